@@ -1,0 +1,469 @@
+=====================================
+jet_finder design specification
+=====================================
+
+``jet_finder`` is the track-jet and missing-transverse-momentum (MET) finder of
+the Level-1 track-trigger correlator ASIC. It takes up to 256 tracks per event
+on two input lanes, bins them into z, phi and eta cells, sums their pT in eight
+SRAM banks, scans the banks for three-cell eta clusters, merges the clusters
+across neighbouring phi rows into jets, and sends the 16 highest jets of the
+best z slice, then that slice's HT and MET. A 384-bit pass bus from the
+particle-flow block crosses the block in two flop stages. Eighteen chips share
+the trigger, so each chip sees every eighteenth event, and one event can start
+every 478 cycles (450 ns).
+
+The block is one flat ASAP7 level closed at 1.0625 GHz (941 ps) on
+``clk_core``. Configuration and counters are reached over AHB-Lite on
+``clk_fab`` (500 MHz, asynchronous to ``clk_core``). Ports, registers and the
+outcome of every collision at the ports are tabled in the interface document
+(*jet_finder interface*). The bit-exact reference model in ``model/`` is
+written from this text.
+
+Size parameter
+==============
+
+The eta-bin count ``ETA_BINS`` (package ``jet_finder_pkg``) is 16. The
+architecture accepts 12, 16 or 20. Every width and loop bound follows from it.
+
+============================  =====================  ==========
+item                          formula                at 16 bins
+============================  =====================  ==========
+eta groups ``G``              ``ETA_BINS / 4``       4
+banks                         ``2 * G``              8
+eta index width               ``clog2(ETA_BINS)``    4
+row width (bits)              ``16 * ETA_BINS``      256
+eta boundary registers        ``ETA_BINS - 1``       15
+============================  =====================  ==========
+
+The bin count was chosen from the first synthesis, as the cell count nearest
+50,000 placed cells. The run records give the count.
+
+Event schedule
+==============
+
+Cycle 0 of an event is the first cycle in which either lane shows a
+start-of-event word at its pins. One event counter times everything from it,
+so the latency is the same for every event. The schedule uses four fixed
+numbers.
+
+======  =====  ===========================================================
+name    value  meaning
+======  =====  ===========================================================
+B       3      input depth: a track at the pins in cycle *a* is offered to
+               its bank queue in cycle *a* + 2 and can issue in *a* + 3
+D       4      update depth: a track issued in cycle *c* is written to its
+               SRAM in cycle *c* + 4
+A       153    last arrival cycle, 160 - D - B
+L       440    cycle of the first result word
+======  =====  ===========================================================
+
+===============  ============================================================
+cycles           activity
+===============  ============================================================
+0 to 153         tracks arrive, at most one a lane a cycle
+2 to 155         tracks are offered to the bank queues
+3 to 156         the queues issue into the update pipelines, one a bank a
+                 cycle
+157              every track still queued is dropped and counted
+up to 160        the last update write lands
+161 to 416       cluster scan, one phi row a cycle, z-major (z 0 to 7, phi 0
+                 to 31); each row is cleared as it is read
+417 to 439       last phi merge of slice 7, best-slice choice, CORDIC
+440 to 457       16 jet words, the HT word and the MET word
+478              earliest start of the next event
+===============  ============================================================
+
+An event is open from its cycle 0 to its cycle 477. A start on either lane
+while no event is open opens one, so back-to-back events start 478 cycles
+apart. The result latency from the first track word to the first result
+word is therefore 440 cycles for every event.
+
+Input lanes
+===========
+
+Track word
+----------
+
+Each lane carries a 96-bit word with ``valid`` and ``start``. ``start`` is
+read only with ``valid`` high. Bits 95 to 60 are ignored.
+
+=======  ========  =================================================
+bits     field     meaning
+=======  ========  =================================================
+15:0     pt        transverse momentum, unsigned, 0.25 GeV a count
+27:16    eta       eta code, unsigned
+39:28    phi       phi code, unsigned, 4096 counts a turn
+51:40    z0        z0 code, unsigned
+55:52    stubs     number of stubs
+59:56    chi2      chi-square bin
+=======  ========  =================================================
+
+Event window and lanes
+----------------------
+
+Each valid word is judged in the cycle it arrives, lane 0 before lane 1.
+
+* With no event open, a start opens an event and its lane joins it. Both
+  lanes join when both start in that cycle. A valid word without start is
+  dropped.
+* In an open event, a lane joins with its own start up to cycle A. A start
+  on a lane that has joined, or a start after cycle A, is refused. A refused
+  lane drops its words until the event closes.
+* A word on a joined lane that has not been refused, in cycles 0 to A, is a
+  track of the event, up to 256 tracks an event. The 257th and later are
+  dropped.
+* Every dropped valid word counts in ``INPUT_DROPS``, and every refused start
+  also counts in ``REFUSED_STARTS``. Accepted tracks count in
+  ``TRACK_COUNT`` and opened events in ``EVENT_COUNT``.
+
+Each track is tagged with its event at the input register. No later stage
+judges a track by the event counter.
+
+Quality cut and binning
+-----------------------
+
+A track passes the quality cut when ``pt >= PT_MIN``, ``stubs >= STUB_MIN``
+and ``chi2 <= CHI2_MAX``. A failing track is discarded without a count.
+Boundaries are compared unsigned, and a bin is the number of boundaries that
+the code reaches, so any programming gives a legal bin.
+
+==========  ============================================  ==============
+item        rule                                          range
+==========  ============================================  ==============
+z           count of i in 0..6 with ``z0 >= Z_BOUND[i]``  0 to 7
+eta bin     count of i in 0..ETA_BINS-2 with
+            ``eta >= ETA_BOUND[i]``                       0 to ETA_BINS-1
+phi bin     ``phi[11:7]``                                 0 to 31
+bank        ``phi_bin[0] * G + eta_bin / 4``              0 to 2G-1
+address     ``{z, phi_bin[4:1]}``                         0 to 127
+lane        ``eta_bin % 4``                               0 to 3
+==========  ============================================  ==============
+
+Banks 0 to G-1 hold even phi bins and banks G to 2G-1 odd ones. One phi row
+of one z slice (``ETA_BINS`` cells) is one word at the same address in each of
+the G banks of that phi's parity.
+
+Bank queues
+-----------
+
+Each bank has a four-entry queue. In each cycle a queue first issues its
+oldest entry, if it has one and the cycle is 156 or earlier. It then takes
+lane 0's offer and lane 1's offer, in that order, while it holds fewer than
+four entries. An offer that finds the queue full is dropped and counted in
+``QUEUE_DROPS``. In cycle 157 every entry still queued is dropped and counted
+in ``CUTOFF_DROPS``, so the last write lands by cycle 160 and the scan at 161
+finds no write in flight.
+
+Cell sums
+=========
+
+A bank is one ``sram_1r1w_128x64``: 128 words of four 16-bit cell sums. A
+write is masked to one 16-bit lane. An issued track adds its pT to its cell
+with saturation at 65535. Because every addition is non-negative, a cell ends
+at ``min(65535, sum of the written pT)``, whatever the order.
+
+The update pipeline is a read-modify-write over D = 4 cycles.
+
+=========  =================================================================
+cycle      step
+=========  =================================================================
+c          issue from the queue into the address register
+c + 1      SRAM read; forwarding matches are compared and registered
+c + 2      registered SRAM read data
+c + 3      lane select, forwarding mux, saturating add into the sum register
+           and the 64-bit write data register
+c + 4      masked SRAM write
+=========  =================================================================
+
+A read and a write of one address in one cycle return the old word, so an
+update reads stale data when an earlier update of the same {address, lane} is
+1, 2 or 3 cycles ahead of it (D - 1 distances, including the write that shares
+the read's cycle). Forwarding takes the nearest such sum: the sum register at
+distance 1, and two delayed copies at distances 2 and 3. Matches are compared
+a cycle early and registered, so the loop from the sum register back to itself
+holds one 2:1 mux and the adder. A track may update the word updated in the
+previous cycle without a stall.
+
+Cluster scan
+============
+
+The scan reads row r (z = r / 32, phi = r % 32) in cycle 161 + r. It reads the
+word at ``{z, phi[4:1]}`` from the G banks of parity ``phi[0]`` and writes zero
+to the same word in the same cycle, which clears it for the next event. Scan
+and update never use a bank at once, so they share the bank's read data
+register and write port.
+
+Row clusters
+------------
+
+For the cells ``c[0..E-1]`` of one row (E = ``ETA_BINS``), cell e is a peak
+when
+
+* ``c[e] > 0`` and ``c[e] >= SEED_MIN``,
+* ``c[e] > c[e-1]``, where e > 0, and
+* ``c[e] >= c[e+1]``, where e < E - 1.
+
+Two peaks are never adjacent. The cluster of peak e sums ``c[e]``,
+``c[e+1]`` (where e < E - 1) and ``c[e-1]`` (where e > 0 and e - 2 is not a
+peak). A cell between two peaks therefore goes to the lower one, and every
+cell belongs to at most one cluster. A cluster sum has 18 bits.
+
+Merge across phi
+----------------
+
+Each slice's rows are merged in phi order with wrap. A cluster of the
+previous row at position p is absorbed by the current row's peak at p, or
+else at p - 1, or else at p + 1, the first that exists. A current peak may
+absorb up to two previous clusters, and a previous cluster goes to at most one
+peak. A jet's position is that of the cluster that absorbs, or of a cluster
+that finishes alone.
+
+================  ==========================================================
+row               step
+================  ==========================================================
+phi 0             every cluster is carried to the next row
+phi 1             carried clusters that are absorbed join their peak, and
+                  the rest are held for the wrap; a peak that absorbs
+                  finishes as a jet; other peaks are carried
+phi 2 to 31       carried clusters that are absorbed join their peak, and the
+                  rest finish alone; a peak that absorbs finishes as a jet;
+                  other peaks are carried
+wrap              the held phi-0 clusters act as the current row against the
+                  clusters carried from phi 31; every held cluster finishes,
+                  with what it absorbs, and the phi-31 clusters that are not
+                  absorbed finish alone
+================  ==========================================================
+
+A jet's pT is the sum of its clusters, up to 20 bits. At most eight jets
+finish in one step, because the positions that finish in one step are never
+adjacent.
+
+Jet lists and HT
+----------------
+
+A jet with ``pT >= JET_MIN`` counts in its slice. Each slice keeps the 16
+highest such jets, ordered by pT, high first. Ties go to the jet that
+finished in the earlier step, then to the lower eta position. HT of a slice is
+the sum of the pT of all its counted jets (24 bits, no overflow for 256
+tracks). The best slice is the one with the highest HT, the lower z on a tie.
+
+MET
+===
+
+MET uses every track that passes the quality cut among the event's accepted
+tracks, whether or not its bank write is dropped later. Each lane looks up
+cos and sin of its track's phi in a 64-entry quarter-wave table over
+``phi[11:4]``, multiplies, truncates and adds into signed 25-bit x and y sums
+of the track's z slice. The sums cannot overflow: 256 tracks at full pT reach
+16,776,960, below 2^24.
+
+The table holds ``T[i] = round(4095 * cos(2 pi (i + 0.5) / 256))`` for i = 0 to
+63:
+
+.. code-block:: text
+
+   4095 4092 4087 4080 4070 4058 4043 4026 4006 3984 3960 3933 3904 3872 3838 3802
+   3764 3723 3680 3635 3588 3538 3486 3433 3377 3319 3259 3197 3133 3068 3000 2931
+   2860 2787 2713 2636 2559 2480 2399 2317 2233 2148 2062 1975 1886 1796 1705 1613
+   1521 1427 1332 1237 1141 1044  946  848  750  651  551  451  351  251  151   50
+
+With quadrant ``q = phi[11:10]`` and index ``i = phi[9:4]``:
+
+========  ================  ================
+q         cos               sin
+========  ================  ================
+0         ``+T[i]``         ``+T[63-i]``
+1         ``-T[63-i]``      ``+T[i]``
+2         ``-T[i]``         ``-T[63-i]``
+3         ``+T[63-i]``      ``-T[i]``
+========  ================  ================
+
+The x term is ``floor(pt * |cos| / 4096)`` with the sign of cos, and the y term
+likewise with sin. The multiply takes two pipeline stages.
+
+CORDIC
+------
+
+An iterative vectoring CORDIC, one iteration a cycle, turns the best slice's
+sums (Sx, Sy) into the MET magnitude and angle. MET points against the
+summed track momentum, so the input is ``X = -Sx`` and ``Y = -Sy`` (26-bit
+signed).
+
+1. If X < 0, set ``X = -X``, ``Y = -Y`` and the angle ``A = 32768``, else
+   ``A = 0``. The angle counts 65536 a turn, modulo 65536.
+2. For i = 0 to 15, with the old X and Y on the right and arithmetic shifts
+   (rounding toward minus infinity): if Y >= 0 then ``X += Y >> i``,
+   ``Y -= X >> i``, ``A += ATAN[i]``, else ``X -= Y >> i``, ``Y += X >> i``,
+   ``A -= ATAN[i]``.
+3. The magnitude is X (26 bits, unsigned, with the CORDIC gain of about
+   1.6468) and the angle is ``A[15:4]`` (4096 counts a turn, like the track
+   phi).
+
+``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``: 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Result words
+============
+
+In cycles L to L + 17 ``result_valid`` is high and ``result_data`` carries the
+best slice's jet list (rank 0 first), the HT word and the MET word. A rank
+without a jet gives an all-zero word. In every other cycle ``result_valid`` is
+low and ``result_data`` is zero. Bits not listed are zero.
+
+===========  ========  ========  ========  ========  ========  ============
+word         [63:60]   [59:48]   [42:40]   [36:32]   [28:24]   low bits
+===========  ========  ========  ========  ========  ========  ============
+jet k        1         k in      best z    phi bin   eta       [19:0] pT
+                       [51:48]                       position
+HT           2         count in  best z                        [23:0] HT
+                       [52:48]
+MET          3         angle     best z                        [25:0]
+                                                               magnitude
+===========  ========  ========  ========  ========  ========  ============
+
+The HT word's count is the number of jets in the list (0 to 16).
+
+Pass bus
+========
+
+``pass_out_data`` is ``pass_in_data`` two cycles earlier, always, in reset
+too. ``pass_out_valid`` is ``pass_in_valid`` two cycles earlier, and is low
+while the core logic is in reset and in the first two cycles after it leaves
+reset. The data flops have no reset.
+
+Configuration and counters
+==========================
+
+The registers live on ``clk_fab`` and are tabled in *jet_finder interface*.
+Configuration crosses to the core as a handshake of held data. A write of a
+configuration register loads the fabric's transfer register, which has no
+reset, with the whole set and raises a request. The core loads a pending copy
+on the synchronized request and acknowledges at once, with or without events.
+The pending copy becomes the active copy when the next event opens. A new set
+therefore applies from the first event that opens after the core has loaded
+it, and every event is binned, clustered and judged with one complete set. A
+configuration write waits (HREADYOUT low) only while an earlier transfer is
+open, a few fabric cycles. A fabric reset can only cancel an open request, so
+the core keeps either the whole old set or the whole new one.
+
+The six counters are 32 bits and wrap. The fabric requests a snapshot of all
+six, the core copies them into a held register on the synchronized request
+and acknowledges, and the fabric then loads its readable copy. Snapshots
+repeat without pause, so a read returns values at most about 20 fabric cycles
+old, and all six in one snapshot are from one core cycle.
+
+Clocks, resets and test
+=======================
+
+``clk_core`` clocks everything but the AHB registers and their half of the
+synchronizers. ``rst_core_n`` and ``rst_fab_n`` are active low, asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. The logic behind them uses the synchronized reset synchronously. The
+logic of a domain is held in reset at every rising edge of its clock while the
+pin is low, and at the first two rising edges after the pin rises. The third
+rising edge after the pin rises is its first normal edge.
+
+Core reset alone
+----------------
+
+A core reset empties the pipelines and queues, drops the event in flight,
+clears the counters, and returns the core's configuration copies to the
+register defaults. From the first rising edge after ``rst_core_n`` falls,
+``result_valid`` and ``pass_out_valid`` are low. After the logic leaves reset
+the core clears all bank words, one address a cycle for 128 cycles, and
+ignores every input word, without counting, until the clear ends. A start is
+accepted from the 128th cycle after the first normal edge. When the fabric
+sees the core leave reset it sends the whole configuration again, so the first
+event after a core reset uses the fabric's registers.
+
+Fabric reset alone
+------------------
+
+A fabric reset returns the registers to their defaults. The core keeps the
+configuration it holds until the next transfer. While ``rst_fab_n`` is low the
+port drives ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires,
+and the fabric must address no transfer to the block. A transfer whose address
+phase is taken after the pin rises, while the register logic is still in
+reset, is held with wait states and then completed normally. A read of a
+counter while the core is in reset returns zero without waiting.
+
+Scan
+----
+
+Every flop except the reset synchronizers and the first stage of each
+clock-domain synchronizer is a scan flop (SDFH, which has no asynchronous
+reset). Sixteen chains are stitched by placement and never mix clocks; the
+``clk_fab`` flops form their own chains. Clock gates take ``scan_en`` on their
+test enable. ``test_mode`` makes each reset synchronizer pass its pin
+straight through, so that the tester controls the resets. ``scan_in`` and
+``scan_out`` stand in the RTL, with ``scan_out`` tied low until the chains are
+stitched.
+
+=========  ========  ==========================================
+mode       clocks    held inputs
+=========  ========  ==========================================
+func       941 ps    ``scan_en`` = 0, ``test_mode`` = 0
+           and 2 ns
+shift      10 ns     ``scan_en`` = 1, ``test_mode`` = 1
+           both
+=========  ========  ==========================================
+
+The flow's own constraints leave ``scan_en`` and ``test_mode`` free, with their
+shift budgets, so that the timer sees the shift paths through the clock gates
+and repairs their hold. Only the sign-off mode definitions hold them.
+
+Timing budget
+=============
+
+At SS (0.63 V, 100 C) the 941 ps period, less 28 ps of setup uncertainty, 5%
+OCV derate and about 100 ps of flop overhead, leaves about 770 ps of logic and
+wire a stage. The SRAM read at SS is about 320 ps to the read data register
+(an estimate that rests on the SRAM views).
+
+===================  ============  ==============  =====================
+interface            port budget   left in block   first or last flop
+===================  ============  ==============  =====================
+track lanes (west)   425 ps in     488 ps          input register
+results (east)       375 ps out    538 ps          output register
+pass bus in (south)  515 ps in     398 ps          pass stage 1
+pass bus out (north) 470 ps out    443 ps          pass stage 2
+AHB (east)           800 ps each   1,172 ps        AHB registers
+===================  ============  ==============  =====================
+
+Every port register therefore stands beside its pins. SLVT cells are held to
+28% of all cells, so LVT is the main flavour and SLVT is used only where a path
+needs it.
+
+Floorplan
+=========
+
+The outline is a rectangle, 1.5:1, wider east-west, sized for 53% utilization
+of the measured standard-cell and macro area. The first synthesis sets it and
+the RTL freeze fixes it. The SRAMs sit in two rows of four in the middle:
+parity 0 (banks 0 to 3) in the south row and parity 1 (banks 4 to 7) in the
+north row, mirrored about x, so that all signal pins face a channel between
+the rows. Eta groups 0 to 3 run west to east.
+
+The channel holds the bit-sliced registers of each eta group: the read data,
+write data and forwarding registers of both banks and the group's 64 bits of
+the row register, each in the column of its SRAM data pin. The cluster compares
+and sums follow in the same columns. The track pins, input registers,
+binners, bank router and MET datapath sit west of the SRAMs. The jet sorter,
+CORDIC, result formatter, AHB registers and synchronizers sit east, with the
+result, AHB and test pins. Pass-bus stage 1 lies in a band along the south edge
+and stage 2 along the north edge. The 384 wires between them run on M7, with
+each output pin straight above its input pin, so that they cross the slice
+columns without taking their rows.
+
+The SRAM views are written by the project's generator: a 128x64 1R1W macro
+with a 4-bit lane write mask, about twice the area of the kit's 128x64
+single-port abstract, with every signal pin on one long edge in bit order,
+each data input beside its data output, and M1 to M4 obstructed. Timing at TT
+follows the kit's 128x64 abstract (218 ps clock to output, 50 ps setup and
+hold) and is scaled to SS and FF by the kit's flop clock-to-output ratio at
+those corners. Every figure that rests on these views is an estimate.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps (dense over the SRAM
+rows, where each macro draws 3.6 mA a rail, sparse elsewhere), M7 straps that
+join M6 to the M8 and M9 mesh, and the block's supply pins on M9. Signals
+route on M2 to M7. Static IR is analysed with 2.5 mW for each SRAM.
