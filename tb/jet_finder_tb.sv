@@ -1,0 +1,723 @@
+// Jet finder testbench
+
+module jet_finder_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // bench sizes
+  localparam int STIMULUS_DEPTH = 8192;
+  localparam int RESULT_DEPTH = 4096;
+  localparam int ERROR_LIMIT = 8;
+  localparam int START_CYCLES = 300;
+  localparam int SYNC_LIMIT = 20000;
+  localparam int POLL_LIMIT = 200;
+  localparam int WATCHDOG_CYCLES = 200000;
+  localparam int EVENT_CYCLES = 478;
+  localparam real FABRIC_PERIOD_NS = 2.0;
+
+  // stimulus opcodes
+  localparam logic [7:0] OP_SEGMENT = 8'h01;
+  localparam logic [7:0] OP_CYCLE = 8'h02;
+  localparam logic [7:0] OP_IDLE = 8'h03;
+  localparam logic [7:0] OP_CORE_RESET = 8'h04;
+  localparam logic [7:0] OP_SYNC = 8'h05;
+  localparam logic [7:0] OP_CHOICE_RESET = 8'h06;
+  localparam logic [7:0] OP_END = 8'h07;
+  localparam logic [7:0] OP_BUS = 8'h10;
+
+  // bus operation kinds
+  localparam logic [7:0] BUS_WRITE = 8'd1;
+  localparam logic [7:0] BUS_READ = 8'd2;
+  localparam logic [7:0] BUS_WAIT_STATUS = 8'd3;
+  localparam logic [7:0] BUS_WAIT = 8'd4;
+  localparam logic [7:0] BUS_RESET = 8'd5;
+
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic [95:0] track0_data = '0;
+  logic track0_valid = 1'b0;
+  logic track0_start = 1'b0;
+  logic [95:0] track1_data = '0;
+  logic track1_valid = 1'b0;
+  logic track1_start = 1'b0;
+  logic [63:0] result_data;
+  logic result_valid;
+  logic [383:0] pass_in_data = '0;
+  logic pass_in_valid = 1'b0;
+  logic [383:0] pass_out_data;
+  logic pass_out_valid;
+  logic clk_fab = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready = 1'b1;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  jet_finder dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .track0_data(track0_data),
+    .track0_valid(track0_valid),
+    .track0_start(track0_start),
+    .track1_data(track1_data),
+    .track1_valid(track1_valid),
+    .track1_start(track1_start),
+    .result_data(result_data),
+    .result_valid(result_valid),
+    .pass_in_data(pass_in_data),
+    .pass_in_valid(pass_in_valid),
+    .pass_out_data(pass_out_data),
+    .pass_out_valid(pass_out_valid),
+    .clk_fab(clk_fab),
+    .rst_fab_n(rst_fab_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  real period_ns = 0.941;
+  realtime core_high = 0.470ns;
+  realtime core_low = 0.471ns;
+  realtime core_drive = 0.235ns;
+  realtime core_check = 0.470ns;
+  int errors = 0;
+  bit started = 1'b0;
+  bit finished = 1'b0;
+
+  // case files
+  logic [255:0] stimulus [0:STIMULUS_DEPTH-1];
+  logic [255:0] expected [0:RESULT_DEPTH-1];
+
+  // core sequencer state
+  int core_cycle = 0;
+  int record_index = 0;
+  int record_done = 0;
+  bit in_segment = 1'b0;
+  int segment = -1;
+  int segment_cycle = 0;
+  bit cycle_in_segment = 1'b0;
+  int cycle_segment_index = 0;
+  int core_reset_left = 0;
+  int core_since_rise = 0;
+  int sync_wait = 0;
+  int result_index = 0;
+  bit choice_old = 1'b1;
+  bit choice_new = 1'b1;
+
+  // core output history, by core cycle modulo 8
+  logic [383:0] pass_data_history [0:7];
+  logic pass_valid_history [0:7];
+  bit reset_edge_history [0:7];
+  int pass_match [1:4];
+  int pass_checked = 0;
+
+  // workload measurements
+  int event_starts [$];
+  int last_start = -100000;
+  int first_latency = -1;
+  int interval_seen = -1;
+  int result_groups = 0;
+  bit result_valid_last = 1'b0;
+
+  // fabric master state
+  logic [255:0] bus_queue [$];
+  int fabric_cycle = 0;
+  bit address_valid = 1'b0;
+  logic [255:0] address_record = '0;
+  bit address_poll = 1'b0;
+  bit data_valid = 1'b0;
+  logic [255:0] data_record = '0;
+  bit data_poll = 1'b0;
+  int fabric_wait_left = 0;
+  int fabric_reset_left = 0;
+  bit polling = 1'b0;
+  int polls = 0;
+  bit fabric_pin_low_edge = 1'b1;
+
+  // report a mismatch and stop after a few
+  task automatic fail(string what);
+    errors++;
+    if (cycle_in_segment) begin
+      $display("BENCH FAIL core cycle %0d (segment %0d cycle %0d) fabric cycle %0d: %s", core_cycle, segment,
+               cycle_segment_index, fabric_cycle, what);
+    end else begin
+      $display("BENCH FAIL core cycle %0d (between segments) fabric cycle %0d: %s", core_cycle, fabric_cycle,
+               what);
+    end
+    if (errors >= ERROR_LIMIT) begin
+      $fatal(1, "BENCH FAIL %0d mismatches, stopping", errors);
+    end
+  endtask
+
+  // check that a case file exists
+  task automatic file_exists(string name, output bit ok);
+    int handle;
+    handle = $fopen(name, "r");
+    ok = handle != 0;
+    if (ok) begin
+      $fclose(handle);
+    end
+  endtask
+
+  // set up the run
+  initial begin
+    string folder;
+    bit ok;
+    int period_ps;
+    for (int i = 0; i < STIMULUS_DEPTH; i++) begin
+      stimulus[i] = '0;
+    end
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      expected[i] = '1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      pass_data_history[i] = '0;
+      pass_valid_history[i] = 1'b0;
+      reset_edge_history[i] = 1'b1;
+    end
+    for (int i = 1; i <= 4; i++) begin
+      pass_match[i] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $fatal(1, "BENCH FAIL no +test=NAME given");
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("bench: core clock period %0.3f ns", period_ns);
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (period_ps < 100) begin
+      $fatal(1, "BENCH FAIL core period %0d ps is too short", period_ps);
+    end
+    core_high = (period_ps / 2) * 1ps;
+    core_low = (period_ps - period_ps / 2) * 1ps;
+    core_drive = (period_ps / 4) * 1ps;
+    core_check = (period_ps / 2) * 1ps;
+
+    folder = {"tests/cases/", test_name, "/"};
+    file_exists({folder, "stimulus.hex"}, ok);
+    if (!ok) begin
+      $fatal(1, "BENCH FAIL cannot open %sstimulus.hex", folder);
+    end
+    file_exists({folder, "results.hex"}, ok);
+    if (!ok) begin
+      $fatal(1, "BENCH FAIL cannot open %sresults.hex", folder);
+    end
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "results.hex"}, expected);
+    $display("bench: run %s", test_name);
+    started = 1'b1;
+  end
+
+  // drive the clocks
+  initial begin
+    wait (started);
+    forever begin
+      #(core_low);
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (started);
+    #0.3ns;
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0);
+      clk_fab = 1'b1;
+      #(FABRIC_PERIOD_NS / 2.0);
+      clk_fab = 1'b0;
+    end
+  end
+
+  // stop a hung run
+  initial begin
+    wait (started);
+    repeat (WATCHDOG_CYCLES) @(posedge clk_core);
+    fail("watchdog: the run did not finish");
+    $fatal(1, "BENCH FAIL watchdog");
+  end
+
+  function automatic bit bus_idle();
+    return bus_queue.size() == 0 && !address_valid && !data_valid && !polling && fabric_wait_left == 0 &&
+           fabric_reset_left == 0;
+  endfunction
+
+  // step the stimulus by one core cycle
+  task automatic sequence_cycle();
+    logic [255:0] record;
+    logic [7:0] opcode;
+    logic [15:0] count;
+    bit consumed;
+    track0_valid = 1'b0;
+    track0_start = 1'($urandom);
+    track1_valid = 1'b0;
+    track1_start = 1'($urandom);
+    track0_data = {$urandom, $urandom, $urandom};
+    track1_data = {$urandom, $urandom, $urandom};
+    consumed = 1'b0;
+    cycle_in_segment = 1'b0;
+    while (!consumed && !finished) begin
+      record = stimulus[record_index];
+      opcode = record[255:248];
+      count = record[247:232];
+      case (opcode)
+        OP_SEGMENT: begin
+          segment++;
+          segment_cycle = 0;
+          in_segment = 1'b1;
+          record_index++;
+        end
+        OP_CORE_RESET: begin
+          core_reset_left = count;
+          record_index++;
+        end
+        OP_BUS: begin
+          bus_queue.push_back(record);
+          record_index++;
+        end
+        OP_CHOICE_RESET: begin
+          $display("bench: the set after the cancelled transfer matched %s",
+                   choice_old && choice_new ? "both" : choice_old ? "the old set" : "the new set");
+          choice_old = 1'b1;
+          choice_new = 1'b1;
+          record_index++;
+        end
+        OP_IDLE: begin
+          consumed = 1'b1;
+          record_done++;
+          if (record_done >= count) begin
+            record_done = 0;
+            record_index++;
+          end
+        end
+        OP_CYCLE: begin
+          consumed = 1'b1;
+          if (record_done < count) begin
+            record_done++;
+          end else begin
+            record_done = 0;
+            record_index++;
+            track0_data = record[95:0];
+            track0_valid = record[96];
+            track0_start = record[97];
+            track1_data = record[193:98];
+            track1_valid = record[194];
+            track1_start = record[195];
+          end
+        end
+        OP_SYNC: begin
+          in_segment = 1'b0;
+          if (bus_idle()) begin
+            sync_wait = 0;
+            record_index++;
+          end else begin
+            consumed = 1'b1;
+            sync_wait++;
+            if (sync_wait > SYNC_LIMIT) begin
+              fail("watchdog: the bus operations did not finish");
+              $fatal(1, "BENCH FAIL watchdog");
+            end
+          end
+        end
+        OP_END: begin
+          in_segment = 1'b0;
+          finished = 1'b1;
+        end
+        default: begin
+          fail($sformatf("bad stimulus record %0d: %h", record_index, record));
+          $fatal(1, "BENCH FAIL bad stimulus");
+        end
+      endcase
+    end
+    if (consumed && in_segment) begin
+      cycle_in_segment = 1'b1;
+      cycle_segment_index = segment_cycle;
+      segment_cycle++;
+    end
+  endtask
+
+  // record event starts for the workload figures
+  task automatic note_start();
+    if ((track0_valid && track0_start) || (track1_valid && track1_start)) begin
+      if (core_cycle - last_start >= EVENT_CYCLES) begin
+        if (last_start >= 0) begin
+          if (interval_seen < 0 || core_cycle - last_start < interval_seen) begin
+            interval_seen = core_cycle - last_start;
+          end
+        end
+        last_start = core_cycle;
+        event_starts.push_back(core_cycle);
+      end
+    end
+  endtask
+
+  // check the result port against the expected words
+  task automatic check_results();
+    logic [255:0] entry;
+    bit want_valid;
+    logic [63:0] word_old;
+    logic [63:0] word_new;
+    want_valid = 1'b0;
+    word_old = '0;
+    word_new = '0;
+    entry = expected[result_index];
+    if (cycle_in_segment && entry[255:240] == 16'(segment) && entry[239:224] == 16'(cycle_segment_index)) begin
+      want_valid = 1'b1;
+      word_old = entry[127:64];
+      word_new = entry[63:0];
+      result_index++;
+    end
+    if (result_valid !== want_valid) begin
+      fail($sformatf("result_valid expected %0b seen %b (word expected %h)", want_valid, result_valid,
+                     word_old));
+    end else if (!want_valid) begin
+      if (result_data !== '0) begin
+        fail($sformatf("result_data expected 0 while not valid, seen %h", result_data));
+      end
+    end else if (word_old == word_new) begin
+      if (result_data !== word_old) begin
+        fail($sformatf("result_data expected %h seen %h", word_old, result_data));
+      end
+    end else begin
+      choice_old &= result_data === word_old;
+      choice_new &= result_data === word_new;
+      if (!choice_old && !choice_new) begin
+        fail($sformatf("result_data expected %h (old set) or %h (new set) seen %h", word_old, word_new,
+                       result_data));
+      end
+    end
+
+    // measure the workload
+    if (result_valid === 1'b1 && !result_valid_last) begin
+      result_groups++;
+      if (event_starts.size() > 0) begin
+        int latency;
+        latency = core_cycle - event_starts.pop_front();
+        if (first_latency < 0) begin
+          first_latency = latency;
+        end else if (latency != first_latency) begin
+          fail($sformatf("result latency %0d differs from the first event's %0d", latency, first_latency));
+        end
+      end
+    end
+    result_valid_last = result_valid === 1'b1;
+  endtask
+
+  // check the pass bus against its inputs two cycles earlier
+  task automatic check_pass();
+    int now;
+    int earlier;
+    bit want_valid;
+    now = core_cycle % 8;
+    earlier = (core_cycle + 6) % 8;
+    if (core_cycle < 4) begin
+      return;
+    end
+    if (pass_out_data !== pass_data_history[earlier]) begin
+      fail($sformatf("pass_out_data expected %h seen %h", pass_data_history[earlier], pass_out_data));
+    end
+    want_valid = pass_valid_history[earlier] && !reset_edge_history[now] &&
+                 !reset_edge_history[(core_cycle + 7) % 8];
+    if (pass_out_valid !== want_valid) begin
+      fail($sformatf("pass_out_valid expected %0b seen %b", want_valid, pass_out_valid));
+    end
+    if (core_cycle >= 8) begin
+      pass_checked++;
+      for (int delay = 1; delay <= 4; delay++) begin
+        if (pass_out_data === pass_data_history[(core_cycle + 8 - delay) % 8]) begin
+          pass_match[delay]++;
+        end
+      end
+    end
+  endtask
+
+  // core domain
+  initial begin
+    bit release_quiet;
+    wait (started);
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      if (!rst_core_n) begin
+        core_since_rise = 0;
+      end else if (core_since_rise < 3) begin
+        core_since_rise++;
+      end
+      reset_edge_history[core_cycle % 8] = !rst_core_n || core_since_rise <= 2;
+      release_quiet = rst_core_n && core_since_rise == 2;
+
+      // drive this cycle's inputs
+      #(core_drive);
+      if (core_cycle == 8) begin
+        rst_core_n = 1'b1;
+      end
+      if (core_cycle > 8 + START_CYCLES) begin
+        sequence_cycle();
+        if (core_reset_left > 0) begin
+          rst_core_n = 1'b0;
+          core_reset_left--;
+        end else begin
+          rst_core_n = 1'b1;
+        end
+        if (test_name == "workload") begin
+          note_start();
+        end
+      end
+      pass_in_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                      $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      // Hold valid low in the cycle before the first normal edge, where the
+      // specification leaves open whether the pass stage takes it, and high in
+      // the other reset cycles, so that a stage that misses its reset shows.
+      if (release_quiet) begin
+        pass_in_valid = 1'b0;
+      end else if (reset_edge_history[core_cycle % 8]) begin
+        pass_in_valid = 1'b1;
+      end else begin
+        pass_in_valid = 1'($urandom);
+      end
+      pass_data_history[core_cycle % 8] = pass_in_data;
+      pass_valid_history[core_cycle % 8] = pass_in_valid;
+
+      // check this cycle's outputs
+      #(core_check);
+      if (core_cycle >= 2) begin
+        check_results();
+        check_pass();
+      end
+    end
+  end
+
+  // start the next bus operation at the head of the queue
+  task automatic fabric_issue();
+    logic [255:0] head;
+    logic [7:0] kind;
+    if (address_valid || fabric_wait_left > 0 || fabric_reset_left > 0) begin
+      return;
+    end
+    if (polling) begin
+      if (!data_valid) begin
+        address_valid = 1'b1;
+        address_poll = 1'b1;
+        address_record = '0;
+        address_record[247:240] = BUS_READ;
+        address_record[219:208] = ADDR_STATUS;
+      end
+      return;
+    end
+    if (bus_queue.size() == 0) begin
+      return;
+    end
+    head = bus_queue[0];
+    kind = head[247:240];
+    if (kind == BUS_WRITE || kind == BUS_READ) begin
+      address_valid = 1'b1;
+      address_poll = 1'b0;
+      address_record = head;
+      void'(bus_queue.pop_front());
+    end else if (!data_valid && kind != BUS_RESET) begin
+      void'(bus_queue.pop_front());
+      case (kind)
+        BUS_WAIT_STATUS: begin
+          polling = 1'b1;
+          polls = 0;
+          address_valid = 1'b1;
+          address_poll = 1'b1;
+          address_record = '0;
+          address_record[247:240] = BUS_READ;
+          address_record[219:208] = ADDR_STATUS;
+        end
+        BUS_WAIT: begin
+          fabric_wait_left = head[239:224];
+        end
+        default: begin
+          fail($sformatf("bad bus record %h", head));
+        end
+      endcase
+    end
+  endtask
+
+  // check the bus outputs and move the transfers on
+  task automatic fabric_check();
+    bit read_phase;
+    logic [31:0] want;
+    logic [31:0] mask;
+    read_phase = data_valid && data_record[247:240] == BUS_READ;
+    if (fabric_cycle >= 2) begin
+      if (ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb_hresp expected 0 seen %b", ahb_hresp));
+      end
+      if (fabric_pin_low_edge && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hreadyout expected 1 while rst_fab_n is low, seen %b", ahb_hreadyout));
+      end
+      if (ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hreadyout unknown: %b", ahb_hreadyout));
+      end
+      if (!read_phase && ahb_hrdata !== '0) begin
+        fail($sformatf("ahb_hrdata expected 0 outside a read data phase, seen %h", ahb_hrdata));
+      end
+    end
+
+    // finish the data phase and take the address phase
+    if (ahb_hreadyout === 1'b1) begin
+      if (data_valid && read_phase) begin
+        if (data_poll) begin
+          polls++;
+          if (ahb_hrdata[0] === 1'b0) begin
+            polling = 1'b0;
+          end else if (polls > POLL_LIMIT) begin
+            fail("STATUS transfer bit stays set");
+            polling = 1'b0;
+          end
+        end else begin
+          want = data_record[191:160];
+          mask = data_record[159:128];
+          if ((ahb_hrdata & mask) !== want) begin
+            fail($sformatf("read of %03h expected %h (mask %h) seen %h", data_record[219:208], want, mask,
+                           ahb_hrdata));
+          end
+        end
+      end
+      data_valid = address_valid;
+      data_record = address_record;
+      data_poll = address_poll;
+      address_valid = 1'b0;
+      address_poll = 1'b0;
+    end
+
+    // This is a single subordinate, so the bus ready is its own ready out.
+    ahb_hready = ahb_hreadyout === 1'b1;
+  endtask
+
+  // drive the bus pins for this cycle
+  task automatic fabric_drive();
+    logic [31:0] junk;
+    junk = $urandom;
+    if (address_valid) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = address_record[219:208];
+      ahb_hwrite = address_record[247:240] == BUS_WRITE;
+      ahb_hsize = 3'b010;
+    end else begin
+      ahb_hsel = junk[0];
+      ahb_htrans = {junk[0] ? 1'b0 : junk[1], junk[2]};
+      ahb_haddr = junk[15:4];
+      ahb_hwrite = junk[3];
+      ahb_hsize = junk[18:16];
+    end
+    if (data_valid && data_record[247:240] == BUS_WRITE) begin
+      ahb_hwdata = data_record[191:160];
+    end else begin
+      ahb_hwdata = $urandom;
+    end
+  endtask
+
+  // fabric domain
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk_fab);
+      fabric_cycle++;
+      fabric_pin_low_edge = !rst_fab_n;
+
+      // move the reset pin away from the edge
+      #0.2ns;
+      if (fabric_cycle == 4) begin
+        rst_fab_n = 1'b1;
+      end
+      if (fabric_cycle > 4 && fabric_reset_left == 0 && bus_queue.size() > 0 &&
+          bus_queue[0][247:240] == BUS_RESET && !address_valid && !data_valid && !polling &&
+          fabric_wait_left == 0) begin
+        fabric_reset_left = bus_queue[0][239:224];
+        void'(bus_queue.pop_front());
+      end
+      if (fabric_reset_left > 0) begin
+        rst_fab_n = 1'b0;
+        fabric_reset_left--;
+      end else if (fabric_cycle > 4) begin
+        rst_fab_n = 1'b1;
+      end
+
+      // present the next transfer
+      #0.3ns;
+      if (fabric_wait_left > 0) begin
+        fabric_wait_left--;
+      end
+      if (rst_fab_n && core_cycle > 8 + START_CYCLES) begin
+        fabric_issue();
+      end
+      fabric_drive();
+
+      // sample at three quarters of the period
+      #1.0ns;
+      fabric_check();
+    end
+  end
+
+  // finish the run
+  initial begin
+    wait (started);
+    wait (finished);
+    while (!bus_idle()) begin
+      @(posedge clk_core);
+    end
+    repeat (20) @(posedge clk_core);
+    if (expected[result_index][255:240] !== 16'hFFFF) begin
+      fail($sformatf("result word %0d (segment %0d cycle %0d) never came", result_index,
+                     expected[result_index][255:240], expected[result_index][239:224]));
+    end
+    if (test_name == "workload") begin
+      int latency;
+      latency = 0;
+      for (int delay = 1; delay <= 4; delay++) begin
+        if (pass_match[delay] == pass_checked) begin
+          latency = delay;
+        end
+      end
+      if (latency != 2) begin
+        fail($sformatf("pass latency measured %0d cycles, expected 2", latency));
+      end
+      if (event_starts.size() != 0 || result_groups < 12) begin
+        fail($sformatf("%0d events gave no result words, %0d gave them", event_starts.size(), result_groups));
+      end
+      $display("FIGURE event_interval_cycles %0d", interval_seen);
+      $display("FIGURE result_latency_cycles %0d", first_latency);
+      $display("FIGURE pass_latency_cycles %0d", latency);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors > 0) begin
+      $fatal(1, "BENCH FAIL %0d mismatches", errors);
+    end
+    $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule

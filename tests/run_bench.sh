@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Jet finder bench runs
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+build=build/tb/verilator
+period_ns=0.941
+mkdir -p "$build"
+
+# build the bench
+sources=(rtl/jet_finder_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/jet_finder_pkg.sv ] || sources+=("$file")
+done
+sources+=(tb/jet_finder_tb.sv)
+
+# model the kit's clock-gate cells that the RTL instantiates
+: > "$build/kit_cells.sv"
+for cell in $(grep -ho 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u); do
+  cat >> "$build/kit_cells.sv" <<EOF
+module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable;
+  always_latch if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+EOF
+done
+sources+=("$build/kit_cells.sv")
+echo "run_bench: building the bench from ${#sources[@]} files"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module jet_finder_tb -j 2 -Mdir "$build" -o jet_finder_tb "${sources[@]}" \
+    > "$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "run_bench: the build failed, see $build/build.log"
+  exit 1
+fi
+
+# run every case folder
+failed=0
+total_start=$(date +%s%N)
+for folder in tests/cases/*/; do
+  run=$(basename "$folder")
+  log="$build/$run.log"
+  start=$(date +%s%N)
+  "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" > "$log" 2>&1
+  status=$?
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
+  # The simulator closes with lines of its own that begin with "- ".
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    printf "run_bench: %-16s pass  %6d ms  %s\n" "$run" "$milliseconds" "$(grep '^FIGURE cycles' "$log")"
+  else
+    printf "run_bench: %-16s FAIL  %6d ms  see %s\n" "$run" "$milliseconds" "$log"
+    grep "BENCH FAIL" "$log" | head -n 8
+    failed=$((failed + 1))
+  fi
+done
+total=$((($(date +%s%N) - total_start) / 1000000))
+grep -h '^FIGURE' "$build/workload.log" 2>/dev/null | grep -v '^FIGURE cycles'
+echo "run_bench: all runs took $total ms"
+
+if [ "$failed" -ne 0 ]; then
+  echo "run_bench: $failed runs failed"
+  exit 1
+fi
+echo "run_bench: every run passed"
