@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# Netlist copy without one output port
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy a flat netlist with an output port turned into a wire.")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--port", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as handle:
+        text = handle.read()
+
+    # Find the top module's header
+    header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"drop_output: module {args.top} not found in {args.netlist}")
+    ports = [port.strip() for port in header.group(1).split(",")]
+    if args.port not in ports:
+        sys.exit(f"drop_output: {args.top} has no port {args.port}")
+    kept = ", ".join(port for port in ports if port != args.port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    # Turn the declaration into a wire
+    declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)" + re.escape(args.port) + r"\s*;", re.M)
+    text, count = declaration.subn(r"\1wire\2" + args.port + ";", text, count=1)
+    if count != 1:
+        sys.exit(f"drop_output: no output declaration of {args.port} in {args.netlist}")
+
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print(f"drop_output: wrote {args.output} without the output {args.port}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,69 @@
+# jet_finder synthesis
+
+foreach name {PLATFORM_DIR SYNTH_LIBS SYNTH_SRAM_LIB SYNTH_FILE_LIST SYNTH_SDC SYNTH_OUT SYNTH_THREADS} {
+    if {![info exists ::env($name)]} {
+        error "synthesis: the environment variable $name is not set"
+    }
+}
+set top jet_finder
+set out $::env(SYNTH_OUT)
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner, LVT first for the units, the SRAM last
+puts "synthesis: reading [llength $::env(SYNTH_LIBS)] cell libraries"
+foreach library $::env(SYNTH_LIBS) {
+    read_liberty $library
+}
+
+# Read the buffer that the constraints name as the port driver, barred from use
+read_liberty -dont_use {*_ASAP7_75t_R} $library_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $::env(SYNTH_SRAM_LIB)
+
+# Keep out the kit's weak cells, latches, scan flops, clock gates and every flop without a scan twin.
+# Plain flops then map to DFFHQN, which place and route swaps for SDFH.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*}
+
+# Read the RTL in the order of the file list
+set sources {}
+set list [open $::env(SYNTH_FILE_LIST)]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} {
+        lappend sources $line
+    }
+}
+close $list
+puts "synthesis: [llength $sources] source files"
+read_rtl -top $top -blackbox sram_1r1w_128x64 $sources
+
+# Name the reset pins
+set_reset_inputs {rst_core_n rst_fab_n}
+
+# Keep every register of the RTL, in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Synthesize
+puts "synthesis: building $top"
+synthesize -stages $out/stages
+
+# Report
+report_results
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_checks -group_path_count 20 -format end > $out/setup_ends.txt
+report_checks -path_count 5 > $out/setup_paths.txt
+report_estimate > $out/estimate.txt
+report_self_check > $out/self_check.txt
+
+# Write the netlist and the register record
+write_netlist -flat $out/$top.v
+write_register_record -flat $out/$top.registers.tsv
+puts "synthesis: wrote $out/$top.v"
