@@ -1,0 +1,43 @@
+# jet_finder build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := jet_finder
+BUILD := build/$(TOP)
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SRAM_VIEWS := views
+comma := ,
+
+# Sources and constraints
+RTL_FILES := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_LIST := $(BUILD)/rtl.f
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SDC := constraints/$(TOP)_flow.sdc
+
+.PHONY: all synth sim eqcheck views views-check clean FORCE
+
+all: synth
+
+include $(sort $(wildcard tools/*.mk))
+
+# Write the file list when the set of sources changes
+$(RTL_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtl: $(words $(RTL_FILES)) files in $@"; fi
+
+# SRAM views
+views:
+	python3 scripts/sram_views.py --out $(SRAM_VIEWS)
+
+views-check:
+	python3 scripts/sram_views.py --out $(BUILD)/views
+	diff -r -q $(SRAM_VIEWS) $(BUILD)/views
+	@echo "views: the committed views match their generator"
+
+clean:
+	rm -rf $(BUILD)

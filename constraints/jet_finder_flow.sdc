@@ -1,0 +1,29 @@
+# jet_finder constraints for synthesis and place and route
+
+set here [file dirname [info script]]
+
+# Clocks at speed
+set core_period 941
+set fabric_period 2000
+source [file join $here jet_finder_clocks.sdc]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+source [file join $here jet_finder_interfaces.sdc]
+source [file join $here jet_finder_scan.sdc]
+
+# Test inputs with their shift budgets, against both clocks since they reach both domains
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 3000 $test_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $test_inputs
+set_input_delay {*}[at_mean_arrival clk_fab] -max 3000 -add_delay $test_inputs
+set_input_delay {*}[at_mean_arrival clk_fab] -min 0 -add_delay $test_inputs
+
+# Time the test inputs and the scan ports over the 10 ns shift period. They change only in test, where both
+# clocks run at the shift rate, so their 3 ns budgets leave 7 ns inside the block. The hold checks stay at the
+# launching edge, so that the flow repairs the shift paths.
+set_max_delay 10000 -from [get_ports {scan_en test_mode scan_in*}]
+set_max_delay 10000 -to [get_ports scan_out*]
+
+# Crossings
+source [file join $here jet_finder_crossings.sdc]
