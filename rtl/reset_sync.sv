@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic pin_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // clear at once and release after two edges
+  always_ff @(posedge clk or negedge pin_n) begin
+    if (!pin_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // let the tester drive the reset in test mode
+  assign reset = test_mode ? !pin_n : !stage2_q;
+
+endmodule

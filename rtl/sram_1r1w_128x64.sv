@@ -1,0 +1,35 @@
+// Two-port 128x64 SRAM model
+
+module sram_1r1w_128x64 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic [6:0]  addr0,
+  input  logic [63:0] din0,
+  input  logic [3:0]  wmask0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [6:0]  addr1,
+  output logic [63:0] dout1
+);
+
+  logic [63:0] words [128];
+
+  // write the selected lanes
+  always_ff @(posedge clk0) begin
+    if (!csb0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (wmask0[lane]) begin
+          words[addr0][16*lane +: 16] <= din0[16*lane +: 16];
+        end
+      end
+    end
+  end
+
+  // read the old word
+  always_ff @(posedge clk1) begin
+    if (!csb1) begin
+      dout1 <= words[addr1];
+    end
+  end
+
+endmodule
