@@ -56,7 +56,7 @@ written. Writes of any size write the whole register from ``ahb_hwdata``.
 Unmapped addresses read zero and ignore writes. Every response is OKAY.
 
 =============  ==================  =====  =====================  ==========================
-address        name                access field                  reset value
+address        name                acc.   field                  reset value
 =============  ==================  =====  =====================  ==========================
 0x000          ID                  R      [31:0]                 ``0x4A46_0100 + ETA_BINS``
 0x004          STATUS              R      [0] transfer open,     0
@@ -76,6 +76,10 @@ address        name                access field                  reset value
 0x110          CUTOFF_DROPS        R      [31:0]                 0
 0x114          REFUSED_STARTS      R      [31:0]                 0
 =============  ==================  =====  =====================  ==========================
+
+STATUS bit 1 is set while the core logic is in reset and for 16 core cycles
+after it, stretched so that a fabric sample cannot miss a short core reset,
+plus the two fabric cycles of its synchronizer.
 
 Writes to PT_MIN to ETA_BOUND are configuration writes. Each one starts a
 transfer of the whole set to the core. ``JET_MIN`` is compared with the 20-bit

@@ -302,6 +302,32 @@ signed).
 ``ATAN[i] = round(atan(2^-i) * 65536 / (2 pi))``: 8192, 4836, 2555, 1297, 651,
 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
 
+Pipeline timing
+===============
+
+The internal schedule is free within the fixed numbers above, and the RTL
+uses the following one.
+
+===============  ==========================================================
+spec cycle       step
+===============  ==========================================================
+a + 1            the sequencer judges the lane words in the input registers,
+                 and the binners compare them against the event's set
+a + 2            offers reach the queues
+2                the event counter starts; the MET sums clear
+a + 2 to a + 5   MET table lookup, two partial products, truncation and sign,
+                 and the add into the slice sums (final by cycle 159)
+164 + r          row r in the row register
+167 + r          row r's finished jets leave the scan (slice 7's wrap at 423)
+427              best slice known; the CORDIC starts
+444              the CORDIC is done (17 cycles)
+===============  ==========================================================
+
+The configuration set of an event is fixed from the cycle the opening word
+is in the input registers (spec cycle 1), since the binners compare that
+word's fields in the same cycle. Outside events the core's active copy follows
+its pending copy.
+
 Result words
 ============
 
@@ -420,15 +446,15 @@ OCV derate and about 100 ps of flop overhead, leaves about 770 ps of logic and
 wire a stage. The SRAM read at SS is about 320 ps to the read data register
 (an estimate that rests on the SRAM views).
 
-===================  ============  ==============  =====================
-interface            port budget   left in block   first or last flop
-===================  ============  ==============  =====================
-track lanes (west)   425 ps in     488 ps          input register
-results (east)       375 ps out    538 ps          output register
-pass bus in (south)  515 ps in     398 ps          pass stage 1
-pass bus out (north) 470 ps out    443 ps          pass stage 2
-AHB (east)           800 ps each   1,172 ps        AHB registers
-===================  ============  ==============  =====================
+=====================  ============  ==============  =====================
+interface              port budget   left in block   first or last flop
+=====================  ============  ==============  =====================
+track lanes (west)     425 ps in     488 ps          input register
+results (east)         375 ps out    538 ps          output register
+pass bus in (south)    515 ps in     398 ps          pass stage 1
+pass bus out (north)   470 ps out    443 ps          pass stage 2
+AHB (east)             800 ps each   1,172 ps        AHB registers
+=====================  ============  ==============  =====================
 
 Every port register therefore stands beside its pins. SLVT cells are held to
 28% of all cells, so LVT is the main flavour and SLVT is used only where a path

@@ -1,0 +1,147 @@
+=============
+Design review
+=============
+
+Before any design work the architecture plan was reviewed by engineers who
+had no part in it and had only the requirements and the plan. They worked
+concrete cases through it by hand and recomputed its budgets. Each finding
+below gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Findings R1 to R8 come from that review.
+Findings from R9 on were raised while the specification and RTL were written,
+and were checked in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The queues issued until cycle 160 and a write lands three cycles after
+       issue. A track issued in 158 or 159 to bank 0, word 0 wrote after the
+       scan had read and cleared that word in 161, so the scan missed it, the
+       clear and the update collided on the write port, and the late write
+       left a sum in the cleared word for the next event.
+     - The queues issue up to cycle 160 - D = 156 and drop everything still
+       queued in cycle 157, so the last write lands by 160 and the scan starts
+       at 161 with no write in flight.
+     - Bench run ``hot_bank``: same-word tracks into one bank up to and past
+       cycle A; the next event starts from empty cells and the drop counters
+       match the model.
+   * - R2
+     - high
+     - Tracks could arrive at any cycle and MET summed every track that passed
+       the quality cut. A sparse event's track at cycle 468 came after the MET
+       word had left, and one at 477 reached the queues when the shared event
+       counter already counted the next event, so it landed in the next
+       event's cells and MET.
+     - One arrival window for banks and MET: tracks after cycle A = 153 are
+       dropped and counted. Each track is tagged with its event at the input
+       register.
+     - Bench run ``sparse``: tracks at A, A + 1 and just before the next
+       start; results and counters match the model.
+   * - R3
+     - high
+     - Lane 0 starts in cycle 0 and lane 1 in cycle 1. A rule that refused
+       any start within 478 cycles of the previous one dropped lane 1's start
+       and lost that lane's tracks.
+     - The first start on either lane opens the event, and the other lane's
+       start joins it up to cycle A. Only a second start on a lane that has
+       joined is refused. Valid words with no open event are dropped and
+       counted.
+     - Bench run ``lane_skew``: skews of 0 to several cycles both ways and an
+       early second start on one lane.
+   * - R4
+     - high
+     - ``rst_fab_n`` rises just before a fabric edge and a write's data phase
+       falls before the reset synchronizer releases. Answering OKAY and
+       discarding it leaves software believing a threshold was set that the
+       core never gets.
+     - While the pin is low the port answers OKAY with HREADYOUT high, and the
+       integration notes forbid transfers then. From the pin's release until
+       the logic leaves reset, a taken transfer is held with wait states and
+       then completed.
+     - Bench run ``reset_access``: a write and a read in the first fabric
+       cycle after ``rst_fab_n`` rises, read back; tracks and a counter read
+       in the first cycle after ``rst_core_n`` rises.
+   * - R5
+     - medium
+     - The core took configuration only at an event start while the fabric
+       held its data until the acknowledge. With no events after reset the
+       second write either hung the bus or changed the held data under an
+       open request. A fabric reset during a transfer also changed the held
+       data while the core sampled it.
+     - A transfer register without reset, loaded only when a request starts.
+       The core loads a pending copy on the synchronized request and
+       acknowledges at once, and moves it to the active copy at the next
+       event. A fabric reset only cancels an open request.
+     - Bench run ``config_transfer``: back-to-back writes with no events, a
+       fabric reset in mid-transfer (the next event uses the whole old or the
+       whole new set), a write during an event applied from the next event.
+   * - R6
+     - medium
+     - The shift mode held ``scan_en`` at 1. An ICG whose test enable is held
+       at 1 passes no rising edge in the timer, so the flow left the gated
+       registers' shift paths untimed and unrepaired for hold.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free with
+       their shift budgets; only the sign-off modes fix them.
+     - Flow report of shift-path hold after the clock tree; sign-off slack in
+       mode ``shift`` at FF.
+   * - R7
+     - medium
+     - One sparse M5 strap across a 24 um SRAM carries 3.6 mA a rail, 42 mV
+       fed at one M6 crossing, against 21 mV (3%) for the whole path. With no
+       M7 power, M8 meets M6 only where they happen to overlap.
+     - Dense M5 and M6 straps over the SRAM rows, and M7 straps joining M6 to
+       the M8 and M9 mesh.
+     - IR analysis of each rail before routing, then sign-off ``ir``.
+   * - R8
+     - low
+     - With SRAM views scaled from the kit's abstract, the SRAM inputs miss
+       hold by about 4 to 10 ps at FF, which needs several hundred delay
+       cells.
+     - Room for hold buffers beside the SRAM pins in the channel.
+     - Sign-off hold at FF.
+   * - R9
+     - high
+     - The active configuration copy was to load at the event start, which
+       the sequencer sees a cycle after the start word arrives. The binners
+       compare that word's fields in the same cycle, so cycle 0's tracks would
+       be binned with the old set and later ones with the new set.
+     - The set is fixed from the cycle the opening word is in the input
+       registers, and outside events the active copy follows the pending copy.
+     - Bench runs ``config_transfer`` and ``workload`` (a write during an
+       event, applied from the next event).
+   * - R10
+     - high
+     - Slice z's wrap step finishes jets in the same cycle as slice z + 1's
+       phi-0 row. If both could finish jets, up to 16 jets of two slices would
+       reach the sorter in one cycle.
+     - A phi-0 row only carries its clusters, so it finishes nothing, and the
+       positions that finish in one step are never adjacent, so a step
+       finishes at most eight jets. The sorter takes eight a cycle.
+     - Bench run ``merge`` (crafted and random cluster patterns, wraps in
+       every slice).
+   * - R11
+     - medium
+     - The AHB address-phase registers had no reset and settled only through
+       their own feedback, so a four-state simulation kept ``ahb_hreadyout``
+       and ``ahb_hrdata`` unknown through the whole reset.
+     - In reset the phase register follows only whether a transfer was taken
+       in reset at the last edge, so an unknown start clears after one edge
+       and a transfer taken after the pin rises is still held.
+     - The four-state reset simulation (``make checks``) and bench run
+       ``reset_release``.
+   * - R12
+     - medium
+     - A core reset shorter than two fabric cycles could pass unseen by the
+       fabric, which then would not send the configuration again, and the
+       core would bin with the defaults.
+     - The core stretches its in-reset status by 16 core cycles before the
+       fabric synchronizes it.
+     - Bench run ``core_reset`` (the configuration is relearned after each
+       core reset).
