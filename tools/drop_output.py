@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Netlist copy without one output port
+# Netlist copy without one output port and the physical cells
 
 import argparse
 import re
@@ -7,11 +7,13 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a flat netlist with an output port turned into a wire.")
+    parser = argparse.ArgumentParser(description="Copy a flat netlist with an output port turned into a wire "
+                                     "and the instances of physical cells left out.")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", required=True)
+    parser.add_argument("--physical", action="append", default=[], help="a cell without pins, once a cell")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -33,9 +35,21 @@ def main():
     if count != 1:
         sys.exit(f"drop_output: no output declaration of {args.port} in {args.netlist}")
 
+    # Leave out the physical cells
+    # An instance of such a cell that connects anything is refused rather than dropped.
+    removed = 0
+    for cell in args.physical:
+        instance = re.compile(r"^\s*" + re.escape(cell) + r"\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);[ \t]*\n?", re.M | re.S)
+        connected = [match.group(1) for match in instance.finditer(text) if match.group(2).strip()]
+        if connected:
+            sys.exit(f"drop_output: {len(connected)} instances of {cell} connect pins, such as {connected[0]}")
+        text, count = instance.subn("", text)
+        removed += count
+        print(f"drop_output: left out {count} instances of {cell}")
+
     with open(args.output, "w") as handle:
         handle.write(text)
-    print(f"drop_output: wrote {args.output} without the output {args.port}")
+    print(f"drop_output: wrote {args.output} without the output {args.port} and {removed} physical cells")
 
 
 if __name__ == "__main__":

@@ -4,9 +4,9 @@ LAYPNR ?= laypnr
 LAYPNR_THREADS := 8
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_DIR ?= build/jet_finder/layout
+LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_FLOW ?= flow
-LAYOUT_NETLIST ?= build/jet_finder/synth/jet_finder.v
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
 LAYOUT_SDC ?= constraints/jet_finder_flow.sdc
 LAYOUT_VIEWS ?= views
 

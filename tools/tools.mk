@@ -26,19 +26,46 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SRAM
 
 # Equivalence of the netlist with the RTL. The checker refuses paths through links and inputs in its
 # own folder, so it runs in the real folder with its inputs one level below.
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_WALL_S ?= 3600
+EQCHECK_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
 eqcheck: $(EQCHECK_DIR)/passed
 
-$(EQCHECK_DIR)/passed: $(SYNTH_NETLIST) tools/drop_output.py
-	@echo "eqcheck: $(SYNTH_NETLIST) against the RTL"
+# Check the placed netlist
+# The placed DEF is a prerequisite, so make first brings synthesis and the layout up to date with
+# the RTL. The netlist of a layout from an older synthesis holds other registers, and the checker
+# then gives no answer after minutes.
+eqcheck-placed: $(CHECKS_PLACED_DEF)
+	$(MAKE) check-placed-netlist
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(CHECKS_PLACED_NETLIST) EQCHECK_DIR=$(BUILD)/eqcheck_placed
+
+# Prove the netlist
+# match_registers.py first refuses, in seconds, a netlist whose registers are not those that this
+# synthesis kept, and the stage hints come from the same synthesis.
+# A pass lets off the following. The checker's pass line names the first four, and the log of
+# drop_output.py the last two.
+# - Registers are free, under mode replace, because synthesis removes registers that nothing reads.
+#   Each power-up of the netlist has to act as some power-up of the RTL.
+# - scan_en is held at 0, so only the functional mode is proved. test_mode and scan_in stay free.
+# - control_rule is off, which two clocks require. Glitches on clocks and resets, and the crossings
+#   between clk_core and clk_fab, go unchecked.
+# - The SRAMs are black boxes, compared at their pins.
+# - scan_out is taken off both designs. The scan shift simulation (check-placed-scan) tests the chains.
+# - The tap cells, which have no pins, are left out of the netlist copy. no_guess then stops the
+#   check at any other cell that the libraries lack, which the checker would otherwise drop.
+$(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py tools/match_registers.py
+	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
+	python3 tools/match_registers.py $(EQCHECK_NETLIST) --record $(SYNTH_DIR)/$(TOP).registers.tsv \
+	  $(addprefix --lib ,$(CELL_LIBS))
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) --blackbox sram_1r1w_128x64 \
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/reference/findings.txt \
 	  -o $(EQCHECK_DIR)/reference/$(TOP).v -f $(RTL_LIST)
-	python3 tools/drop_output.py --top $(TOP) --port scan_out $(SYNTH_NETLIST) $(EQCHECK_DIR)/netlist/$(TOP).v
+	python3 tools/drop_output.py --top $(TOP) --port scan_out $(addprefix --physical ,$(EQCHECK_PHYSICAL_CELLS)) \
+	  $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
@@ -49,6 +76,7 @@ $(EQCHECK_DIR)/passed: $(SYNTH_NETLIST) tools/drop_output.py
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
+	  echo "no_guess: true"; \
 	  echo "clock: ['clk_core', 'clk_fab']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
