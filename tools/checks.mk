@@ -1,0 +1,76 @@
+# Own checks of scan, reset and layout
+
+POPPY ?= poppy
+OPENROAD ?= openroad
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 2
+CHECKS_TIME_LIMIT := 1800
+
+# Layouts and netlists
+CHECKS_FINAL_DIR ?= $(BUILD)/final
+CHECKS_DEF ?= $(CHECKS_FINAL_DIR)/$(TOP).def
+CHECKS_NETLIST ?= $(CHECKS_FINAL_DIR)/$(TOP).v
+CHECKS_PLACED_DEF ?= $(BUILD)/layout/9_place.def
+CHECKS_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+CHECKS_PLACED_NETLIST := $(CHECKS_DIR)/placed/$(TOP).v
+CHECKS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(SRAM_VIEWS)/sram_1r1w_128x64.lef
+
+# Cell models for the simulator
+# The kit models only its RVT cells, so each flavour gets a renamed copy. The
+# physical-only cells come from the kit's empty modules.
+CELL_MODEL_FILES := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+  $(wildcard $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+CHECKS_CELL_MODELS := $(foreach flavour,L SL,$(CHECKS_DIR)/cells/asap7_$(flavour).v)
+
+$(CHECKS_DIR)/cells/asap7_%.v: $(CELL_MODEL_FILES)
+	@test "$(words $(CELL_MODEL_FILES))" -eq 6 || { echo "checks: the kit's cell models are not all in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	mv $@.new $@
+
+# Gate-level simulation
+# Netlists run in four states from X, with zero-delay cells and the SRAM's model.
+GATE_SIMULATOR = $(POPPY) sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
+CHECKS_SIM_ENV = GATE_SIMULATOR="$(GATE_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" \
+  MACRO_MODELS=rtl/sram_1r1w_128x64.sv SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT)
+
+# Checks of one layout
+# The checks read what the flow has written and build nothing of it, so a
+# missing layout or netlist fails the check. Run make with -k to see every verdict.
+define layout_checks
+check-$(1)-layout:
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	timeout $(CHECKS_TIME_LIMIT) python3 scripts/check_layout.py $(2) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  | tee $(CHECKS_DIR)/$(1)/layout.log
+
+check-$(1)-scan: $(CHECKS_CELL_MODELS) $(if $(filter placed,$(1)),check-placed-netlist)
+	$(CHECKS_SIM_ENV) scripts/scan_shift.sh $(3) $(CHECKS_DIR)/$(1)/scan_shift
+
+check-$(1)-reset: $(CHECKS_CELL_MODELS) $(if $(filter placed,$(1)),check-placed-netlist)
+	$(CHECKS_SIM_ENV) scripts/reset_sim.sh $(3) $(CHECKS_DIR)/$(1)/reset
+
+.PHONY: check-$(1)-layout check-$(1)-scan check-$(1)-reset
+endef
+
+$(eval $(call layout_checks,final,$(CHECKS_DEF),$(CHECKS_NETLIST)))
+$(eval $(call layout_checks,placed,$(CHECKS_PLACED_DEF),$(CHECKS_PLACED_NETLIST)))
+
+# Write the stitched netlist of the placed layout
+check-placed-netlist:
+	CHECKS_LEFS="$(CHECKS_LEFS)" INPUT_DEF=$(CHECKS_PLACED_DEF) OUTPUT_NETLIST=$(CHECKS_PLACED_NETLIST) \
+	  timeout $(CHECKS_TIME_LIMIT) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS) \
+	  scripts/write_netlist.tcl
+
+# Reset the synthesized netlist
+check-synth-reset: $(CHECKS_CELL_MODELS)
+	$(CHECKS_SIM_ENV) scripts/reset_sim.sh $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/synth/reset
+
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout
+	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
+
+checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
+	@echo "checks: every check passed on $(CHECKS_PLACED_DEF)"
+
+.PHONY: checks checks-placed check-placed-netlist check-synth-reset
