@@ -31,15 +31,15 @@ EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_WALL_S ?= 3600
 EQCHECK_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQCHECK_DIR)/passed
 
 # Check the placed netlist
 # The placed DEF is a prerequisite, so make first brings synthesis and the layout up to date with
 # the RTL. The netlist of a layout from an older synthesis holds other registers, and the checker
 # then gives no answer after minutes.
-eqcheck-placed: $(CHECKS_PLACED_DEF)
+equivalence-placed: $(CHECKS_PLACED_DEF)
 	$(MAKE) check-placed-netlist
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(CHECKS_PLACED_NETLIST) EQCHECK_DIR=$(BUILD)/eqcheck_placed
+	$(MAKE) equivalence EQCHECK_NETLIST=$(CHECKS_PLACED_NETLIST) EQCHECK_DIR=$(BUILD)/eqcheck_placed
 
 # Prove the netlist
 # match_registers.py first refuses, in seconds, a netlist whose registers are not those that this
