@@ -18,7 +18,7 @@ RTL_LIST := $(BUILD)/rtl.f
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(TOP)_flow.sdc
 
-.PHONY: all synth sim eqcheck eqcheck-placed views views-check clean FORCE
+.PHONY: all synth sim equivalence equivalence-placed views views-check clean FORCE
 
 all: synth
 
@@ -53,7 +53,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/9_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
 	@echo "ci: every step passed"
 
