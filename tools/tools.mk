@@ -88,11 +88,17 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml
 	touch $@
 
-# Simulation
-SIM_LIST ?=
-SIM_TOP ?= tb
-SIM_SEED ?= 1
+# Simulation of the bench
+# The clock gate that the RTL instantiates takes its model from the kit's cell models, renamed to the flavour.
+BENCH_TEST ?= workload
+BENCH_SEED ?= 1
+BENCH_LIST := $(BUILD)/bench_sim.f
 
-sim:
-	@test -n "$(SIM_LIST)" || { echo "sim: set SIM_LIST to the bench's file list"; exit 2; }
-	$(POPPY) sim -f $(SIM_LIST) --top $(SIM_TOP) --seed $(SIM_SEED)
+bench-sim: $(CHECKS_CELL_MODELS) $(RTL_LIST)
+	@mkdir -p $(BUILD)
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/$(TOP)_tb.sv > $(BENCH_LIST)
+	$(POPPY) sim -f $(BENCH_LIST) --top $(TOP)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.941 \
+	  | tee $(BUILD)/bench_sim_$(BENCH_TEST).log
+	tail -n 1 $(BUILD)/bench_sim_$(BENCH_TEST).log | grep -qx 'BENCH PASS'
+
+.PHONY: bench-sim
