@@ -18,7 +18,7 @@ RTL_LIST := $(BUILD)/rtl.f
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(TOP)_flow.sdc
 
-.PHONY: all synth sim equivalence equivalence-placed views views-check clean FORCE
+.PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
 all: synth
 
