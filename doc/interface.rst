@@ -157,10 +157,10 @@ in reset                               the core leaves reset
 fabric reset with a transfer open      the request is cancelled; the core
                                        keeps either the whole old set or the
                                        whole new set
-counter read while it counts           returns a snapshot at most about 20
-                                       fabric cycles old; once the core has
-                                       been idle for 64 fabric cycles a read
-                                       is exact
+counter read while it counts           returns a snapshot 3 to 20 fabric
+                                       cycles old; once the core has been
+                                       idle for 64 fabric cycles a read is
+                                       exact
 counter read while the core is in      returns zero without waiting
 reset, or before the first snapshot
 after it

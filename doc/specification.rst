@@ -374,9 +374,15 @@ the core keeps either the whole old set or the whole new one.
 
 The six counters are 32 bits and wrap. The fabric requests a snapshot of all
 six, the core copies them into a held register on the synchronized request
-and acknowledges, and the fabric then loads its readable copy. Snapshots
-repeat without pause, so a read returns values at most about 20 fabric cycles
-old, and all six in one snapshot are from one core cycle.
+and acknowledges, and the fabric then loads its readable copy. The core holds
+each snapshot unchanged from the synchronized request until the fabric has
+loaded it, so all six in one snapshot are from one core cycle. Snapshots
+repeat without pause, so a read returns counts from 3 to 20 fabric cycles old,
+counted from the edge that samples a word to the read's address phase.
+
+Both crossings are four-phase handshakes. The fabric raises a new request only
+after it has seen the last acknowledge fall, so they work at any ratio of the
+clock frequencies, also with ``clk_fab`` faster than ``clk_core``.
 
 Clocks, resets and test
 =======================

@@ -20,6 +20,8 @@ OP_CORE_RESET = 0x04
 OP_SYNC = 0x05
 OP_CHOICE_RESET = 0x06
 OP_END = 0x07
+OP_FABRIC_CLOCK = 0x08
+OP_TALLY = 0x09
 OP_BUS = 0x10
 
 # bus operation kinds
@@ -28,8 +30,12 @@ BUS_READ = 2
 BUS_WAIT_STATUS = 3
 BUS_WAIT = 4
 BUS_RESET = 5
+BUS_RESET_WAITING = 6
+BUS_READ_AGED = 7
 
 COUNT_MAX = 0xFFFF
+FABRIC_PS = 2000
+FAST_FABRIC_PS = 600
 RESULT_END = 0xFFFF
 STIMULUS_DEPTH = 8192
 RESULT_DEPTH = 4096
@@ -163,6 +169,27 @@ class Case:
     def fabric_reset(self, low_cycles):
         self.model.fabric_reset()
         self.bus(BUS_RESET, low_cycles)
+
+    def reset_in_wait(self, addr, data, low_cycles):
+        """Write a register while a transfer is open and reset the fabric in the write's wait state."""
+        assert not self.in_segment() and not self.model.landings
+        self.bus(BUS_WRITE, 0, addr, data)
+        self.model.fabric_reset()
+        self.bus(BUS_RESET_WAITING, low_cycles)
+
+    def fabric_clock(self, period_ps):
+        assert not self.in_segment()
+        self.sync()
+        self.emit(OP_FABRIC_CLOCK, period_ps)
+
+    def tally(self, on):
+        """Count every valid lane word from here on as a drop, for aged counter reads."""
+        self.flush_idle()
+        base = self.model.counters[jf.INPUT_DROPS]
+        self.emit(OP_TALLY, 0, int(on) << 32 | base)
+
+    def read_aged(self, addr):
+        self.bus(BUS_READ_AGED, 0, addr)
 
     def write_config(self, config):
         for addr, value in config.registers().items():
@@ -483,6 +510,24 @@ def build_sparse(choice):
     case.play({5: ((track(rng, 1, 1, 1, 100), False), None),
                9: (None, (track(rng, 1, 1, 1, 100), False))}, 40)
 
+    # read INPUT_DROPS back to back while words without start are dropped in every cycle
+    case.idle(150)
+    case.tally(True)
+    for group in range(3):
+        for index in range(32):
+            case.read_aged(jf.ADDR_COUNTERS + 4 * jf.INPUT_DROPS)
+        case.fabric_wait(5 + 7 * group)
+    for offset in range(240):
+        before = case.model.counters[jf.INPUT_DROPS]
+        lane0 = (track(rng, 1, offset % 32, 1, 100), False)
+        lane1 = (track(rng, 1, offset % 32, 2, 100), False) if rng.random() < 0.4 else None
+        case.cycle(lane0, lane1)
+        assert case.model.counters[jf.INPUT_DROPS] == before + 1 + (lane1 is not None)
+    case.idle(80)
+    case.sync()
+    case.tally(False)
+    case.begin()
+
     # run sparse random events with words at the edges
     for index in range(5):
         schedule = {}
@@ -728,6 +773,27 @@ def build_core_reset(choice):
     case.play(random_event(case, binner, 220), E)
     case.play(random_event(case, binner, 100), E)
     case.idle(20)
+
+    # Write as the fabric sees the core leave reset, 16 core cycles and two fabric cycles after the
+    # logic does, with the fabric clock faster than the core's. A transfer that starts before the
+    # last acknowledge has fallen then leaves the core a request gap too short to see.
+    case.sync()
+    case.fabric_clock(FAST_FABRIC_PS)
+    case.begin()
+    index = 0
+    for low in (4, 7, 11):
+        for delay in range(15, 23):
+            case.core_reset(low)
+            case.idle(low + delay)
+            changed.jet_min = [0, 0xFFFF][index % 2]
+            index += 1
+            case.write(jf.ADDR_JET_MIN, changed.jet_min)
+            case.idle(jf.JetFinder.LANDING_CYCLES + 1)
+            case.play(random_event(case, binner, 60), E)
+    case.idle(20)
+    case.sync()
+    case.check_counters()
+    case.fabric_clock(FABRIC_PS)
     case.end()
     return case
 
@@ -740,8 +806,15 @@ def build_fabric_reset(choice):
     binner = Binner(config)
     E = jf.EVENT_CYCLES
 
-    # reset the fabric during arrival, scan and results
+    # reset the fabric in the wait state of a write, which finds the port ready at the next edge
     case.write_config(config)
+    for low in (1, 4):
+        case.write(jf.ADDR_JET_MIN, config.jet_min)
+        case.reset_in_wait(jf.ADDR_SEED_MIN, config.seed_min + 1, low)
+        case.read_config()
+        case.write_config(config)
+
+    # reset the fabric during arrival, scan and results
     case.begin()
     for at in (20, 300, 445, 100):
         schedule = random_event(case, binner, 220)
@@ -850,6 +923,28 @@ def spread_banks(cells):
     return ordered
 
 
+def held_clusters(rng):
+    """Phi-0 clusters at every eta position that no phi-1 peak absorbs, so all are held for the wrap."""
+    events = []
+    for first in (0, 1):
+        for flip in (0, 1):
+            cells = []
+            for eta in range(first, jf.ETA_BINS, 2):
+                pt = rng.randrange(1, 1 << 16)
+                pt = pt | 0x5555 if (eta // 2 + flip) % 2 else pt | 0xAAAA
+                cells.append((4, 0, eta, pt))
+            events.append(cells)
+
+    # three-cell clusters reach the top two bits
+    cells = []
+    for peak in range(1, jf.ETA_BINS - 1, 4):
+        centre = rng.randrange(50000, 1 << 16)
+        cells += [(5, 0, peak - 1, rng.randrange(30000, centre)), (5, 0, peak, centre),
+                  (5, 0, peak + 1, rng.randrange(30000, centre))]
+    events.append(cells)
+    return events
+
+
 def build_merge(choice):
     case = Case("merge", 1010, choice)
     rng = case.rng
@@ -874,6 +969,7 @@ def build_merge(choice):
         [(0, 2, 0, 30), (0, 2, 1, 30), (0, 2, 2, 20), (0, 2, 3, 40), (0, 2, 4, 40), (0, 2, 15, 9)],
         [(1, 3, 3, 64), (4, 3, 3, 64), (6, 8, 8, 20)],
     ]
+    crafted += held_clusters(rng)
     case.begin()
     for cells in crafted:
         before = list(case.model.counters)

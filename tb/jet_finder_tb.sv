@@ -16,6 +16,11 @@ module jet_finder_tb;
   localparam int EVENT_CYCLES = 478;
   localparam real FABRIC_PERIOD_NS = 2.0;
 
+  // A counter read shows the dropped words sampled 3 to 20 fabric cycles before its address phase,
+  // since the snapshot is held from the synchronized request until the fabric has loaded it.
+  localparam int COUNT_AGE_MIN = 3;
+  localparam int COUNT_AGE_MAX = 20;
+
   // stimulus opcodes
   localparam logic [7:0] OP_SEGMENT = 8'h01;
   localparam logic [7:0] OP_CYCLE = 8'h02;
@@ -24,6 +29,8 @@ module jet_finder_tb;
   localparam logic [7:0] OP_SYNC = 8'h05;
   localparam logic [7:0] OP_CHOICE_RESET = 8'h06;
   localparam logic [7:0] OP_END = 8'h07;
+  localparam logic [7:0] OP_FABRIC_CLOCK = 8'h08;
+  localparam logic [7:0] OP_TALLY = 8'h09;
   localparam logic [7:0] OP_BUS = 8'h10;
 
   // bus operation kinds
@@ -32,6 +39,8 @@ module jet_finder_tb;
   localparam logic [7:0] BUS_WAIT_STATUS = 8'd3;
   localparam logic [7:0] BUS_WAIT = 8'd4;
   localparam logic [7:0] BUS_RESET = 8'd5;
+  localparam logic [7:0] BUS_RESET_WAITING = 8'd6;
+  localparam logic [7:0] BUS_READ_AGED = 8'd7;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
 
@@ -138,6 +147,15 @@ module jet_finder_tb;
   int pass_match [1:4];
   int pass_checked = 0;
 
+  // dropped words that aged counter reads count, by sampling time
+  bit tally_on = 1'b0;
+  logic [31:0] tally_base = '0;
+  realtime tally_times [$];
+  realtime core_edge_time = 0.0;
+  int aged_reads = 0;
+  realtime aged_newest = 1.0e9;
+  realtime aged_oldest = 0.0;
+
   // workload measurements
   int event_starts [$];
   int last_start = -100000;
@@ -149,6 +167,10 @@ module jet_finder_tb;
   // fabric master state
   logic [255:0] bus_queue [$];
   int fabric_cycle = 0;
+  real fabric_period_ns = FABRIC_PERIOD_NS;
+  real fabric_period_now = FABRIC_PERIOD_NS;
+  realtime fabric_edge_time = 0.0;
+  realtime data_edge_time = 0.0;
   bit address_valid = 1'b0;
   logic [255:0] address_record = '0;
   bit address_poll = 1'b0;
@@ -249,10 +271,13 @@ module jet_finder_tb;
   initial begin
     wait (started);
     #0.3ns;
+
+    // Change the period only at a rising edge, so that the fabric domain never misses an edge.
     forever begin
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(fabric_period_now / 2.0);
+      fabric_period_now = fabric_period_ns;
       clk_fab = 1'b1;
-      #(FABRIC_PERIOD_NS / 2.0);
+      #(fabric_period_now / 2.0);
       clk_fab = 1'b0;
     end
   end
@@ -301,6 +326,20 @@ module jet_finder_tb;
         end
         OP_BUS: begin
           bus_queue.push_back(record);
+          record_index++;
+        end
+        OP_FABRIC_CLOCK: begin
+          if (count < 16'd100) begin
+            $fatal(1, "BENCH FAIL fabric period %0d ps is too short", count);
+          end
+          fabric_period_ns = real'(count) / 1000.0;
+          $display("bench: fabric clock period %0.3f ns from core cycle %0d", fabric_period_ns, core_cycle);
+          record_index++;
+        end
+        OP_TALLY: begin
+          tally_on = record[32];
+          tally_base = record[31:0];
+          tally_times.delete();
           record_index++;
         end
         OP_CHOICE_RESET: begin
@@ -356,6 +395,13 @@ module jet_finder_tb;
           $fatal(1, "BENCH FAIL bad stimulus");
         end
       endcase
+    end
+
+    // note when the dropped words that aged reads count are sampled
+    if (tally_on) begin
+      repeat (int'(track0_valid) + int'(track1_valid)) begin
+        tally_times.push_back(core_edge_time + period_ns * 1ns);
+      end
     end
     if (consumed && in_segment) begin
       cycle_in_segment = 1'b1;
@@ -465,6 +511,7 @@ module jet_finder_tb;
     wait (started);
     forever begin
       @(posedge clk_core);
+      core_edge_time = $realtime;
       core_cycle++;
       if (!rst_core_n) begin
         core_since_rise = 0;
@@ -537,11 +584,17 @@ module jet_finder_tb;
     end
     head = bus_queue[0];
     kind = head[247:240];
-    if (kind == BUS_WRITE || kind == BUS_READ) begin
+    if (kind == BUS_WRITE || kind == BUS_READ || kind == BUS_READ_AGED) begin
       address_valid = 1'b1;
       address_poll = 1'b0;
       address_record = head;
       void'(bus_queue.pop_front());
+    end else if (kind == BUS_RESET_WAITING) begin
+      // This reset falls only into the wait state of the write before it.
+      if (!data_valid) begin
+        fail("the configuration write before the reset did not wait");
+        void'(bus_queue.pop_front());
+      end
     end else if (!data_valid && kind != BUS_RESET) begin
       void'(bus_queue.pop_front());
       case (kind)
@@ -564,12 +617,46 @@ module jet_finder_tb;
     end
   endtask
 
+  // check an aged counter read against the dropped words before its address phase
+  task automatic check_aged(logic [31:0] value);
+    realtime newest;
+    realtime oldest;
+    int fresh;
+    int stale;
+    int counted;
+    newest = data_edge_time - COUNT_AGE_MIN * fabric_period_now * 1ns;
+    oldest = data_edge_time - COUNT_AGE_MAX * fabric_period_now * 1ns;
+    fresh = 0;
+    stale = 0;
+    foreach (tally_times[i]) begin
+      fresh += int'(tally_times[i] <= newest);
+      stale += int'(tally_times[i] <= oldest);
+    end
+    if (!tally_on) begin
+      fail("aged counter read outside a tally of dropped words");
+    end else if (value < tally_base + 32'(stale) || value > tally_base + 32'(fresh)) begin
+      fail($sformatf("counter read %0d, expected %0d to %0d from the words %0d to %0d fabric cycles old",
+                     value, tally_base + 32'(stale), tally_base + 32'(fresh), COUNT_AGE_MAX, COUNT_AGE_MIN));
+    end else begin
+      aged_reads++;
+      counted = int'(value - tally_base);
+      if (counted > 0 && data_edge_time - tally_times[counted - 1] < aged_newest) begin
+        aged_newest = data_edge_time - tally_times[counted - 1];
+      end
+      if (counted < tally_times.size() && data_edge_time - tally_times[counted] > aged_oldest) begin
+        aged_oldest = data_edge_time - tally_times[counted];
+      end
+    end
+  endtask
+
   // check the bus outputs and move the transfers on
   task automatic fabric_check();
     bit read_phase;
+    logic [7:0] data_kind;
     logic [31:0] want;
     logic [31:0] mask;
-    read_phase = data_valid && data_record[247:240] == BUS_READ;
+    data_kind = data_record[247:240];
+    read_phase = data_valid && (data_kind == BUS_READ || data_kind == BUS_READ_AGED);
     if (fabric_cycle >= 2) begin
       if (ahb_hresp !== 1'b0) begin
         fail($sformatf("ahb_hresp expected 0 seen %b", ahb_hresp));
@@ -587,27 +674,28 @@ module jet_finder_tb;
 
     // finish the data phase and take the address phase
     if (ahb_hreadyout === 1'b1) begin
-      if (data_valid && read_phase) begin
-        if (data_poll) begin
-          polls++;
-          if (ahb_hrdata[0] === 1'b0) begin
-            polling = 1'b0;
-          end else if (polls > POLL_LIMIT) begin
-            fail("STATUS transfer bit stays set");
-            polling = 1'b0;
-          end
-        end else begin
-          want = data_record[191:160];
-          mask = data_record[159:128];
-          if ((ahb_hrdata & mask) !== want) begin
-            fail($sformatf("read of %03h expected %h (mask %h) seen %h", data_record[219:208], want, mask,
-                           ahb_hrdata));
-          end
+      if (read_phase && data_poll) begin
+        polls++;
+        if (ahb_hrdata[0] === 1'b0) begin
+          polling = 1'b0;
+        end else if (polls > POLL_LIMIT) begin
+          fail("STATUS transfer bit stays set");
+          polling = 1'b0;
+        end
+      end else if (read_phase && data_kind == BUS_READ_AGED) begin
+        check_aged(ahb_hrdata);
+      end else if (read_phase) begin
+        want = data_record[191:160];
+        mask = data_record[159:128];
+        if ((ahb_hrdata & mask) !== want) begin
+          fail($sformatf("read of %03h expected %h (mask %h) seen %h", data_record[219:208], want, mask,
+                         ahb_hrdata));
         end
       end
       data_valid = address_valid;
       data_record = address_record;
       data_poll = address_poll;
+      data_edge_time = fabric_edge_time + fabric_period_now * 1ns;
       address_valid = 1'b0;
       address_poll = 1'b0;
     end
@@ -640,34 +728,53 @@ module jet_finder_tb;
     end
   endtask
 
+  // pull the fabric reset pin for a queued reset
+  task automatic fabric_reset_pin();
+    logic [7:0] kind;
+    bit waiting_write;
+    kind = bus_queue.size() > 0 ? bus_queue[0][247:240] : 8'd0;
+    waiting_write = data_valid && data_record[247:240] == BUS_WRITE && ahb_hreadyout === 1'b0;
+    if (fabric_cycle > 4 && fabric_reset_left == 0 && !address_valid && !polling && fabric_wait_left == 0) begin
+      if (kind == BUS_RESET && !data_valid) begin
+        fabric_reset_left = bus_queue[0][239:224];
+        void'(bus_queue.pop_front());
+      end else if (kind == BUS_RESET_WAITING && waiting_write) begin
+        // The reset ends the waiting write, as it resets the bus master too.
+        fabric_reset_left = bus_queue[0][239:224];
+        void'(bus_queue.pop_front());
+        data_valid = 1'b0;
+        $display("bench: rst_fab_n falls in the wait state of a configuration write at fabric cycle %0d",
+                 fabric_cycle);
+      end
+    end
+    if (fabric_reset_left > 0) begin
+      rst_fab_n = 1'b0;
+      fabric_reset_left--;
+    end else if (fabric_cycle > 4) begin
+      rst_fab_n = 1'b1;
+    end
+  endtask
+
   // fabric domain
   initial begin
+    real period;
     wait (started);
     forever begin
       @(posedge clk_fab);
+      fabric_edge_time = $realtime;
+      period = fabric_period_now;
       fabric_cycle++;
       fabric_pin_low_edge = !rst_fab_n;
 
       // move the reset pin away from the edge
-      #0.2ns;
+      #(0.1 * period);
       if (fabric_cycle == 4) begin
         rst_fab_n = 1'b1;
       end
-      if (fabric_cycle > 4 && fabric_reset_left == 0 && bus_queue.size() > 0 &&
-          bus_queue[0][247:240] == BUS_RESET && !address_valid && !data_valid && !polling &&
-          fabric_wait_left == 0) begin
-        fabric_reset_left = bus_queue[0][239:224];
-        void'(bus_queue.pop_front());
-      end
-      if (fabric_reset_left > 0) begin
-        rst_fab_n = 1'b0;
-        fabric_reset_left--;
-      end else if (fabric_cycle > 4) begin
-        rst_fab_n = 1'b1;
-      end
+      fabric_reset_pin();
 
       // present the next transfer
-      #0.3ns;
+      #(0.15 * period);
       if (fabric_wait_left > 0) begin
         fabric_wait_left--;
       end
@@ -677,7 +784,7 @@ module jet_finder_tb;
       fabric_drive();
 
       // sample at three quarters of the period
-      #1.0ns;
+      #(0.5 * period);
       fabric_check();
     end
   end
@@ -711,6 +818,10 @@ module jet_finder_tb;
       $display("FIGURE event_interval_cycles %0d", interval_seen);
       $display("FIGURE result_latency_cycles %0d", first_latency);
       $display("FIGURE pass_latency_cycles %0d", latency);
+    end
+    if (aged_reads > 0) begin
+      $display("bench: %0d aged counter reads, %s %0.1f, %s %0.1f fabric cycles before the address phase", aged_reads,
+               "newest word counted", aged_newest / fabric_period_now, "oldest left out", aged_oldest / fabric_period_now);
     end
     $display("FIGURE cycles %0d", core_cycle);
     if (errors > 0) begin

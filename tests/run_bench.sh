@@ -4,7 +4,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+# BENCH_BUILD names another build folder
+build=${BENCH_BUILD:-build/tb/verilator}
 period_ns=0.941
 mkdir -p "$build"
 
