@@ -1,0 +1,139 @@
+# Back-end rules
+
+# The layout rules are read after this file, so their folders are named here too.
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_FLOW ?= flow
+LAYOUT_SDC ?= constraints/jet_finder_flow.sdc
+LAYOUT_VIEWS ?= views
+FINAL_DIR ?= $(BUILD)/final
+HANDOFF_DIR ?= $(BUILD)/handoff
+PICTURE ?= $(BUILD)/$(TOP)_layout.png
+KLAYOUT ?= klayout
+
+# The stage whose layout is handed off. The engineering change delays the
+# reset synchronizers' release, which only sign-off's shift mode times; with
+# FINAL_STAGE = 12_finish the finished layout is handed off as routed.
+FINAL_STAGE ?= 13_eco
+ECO_EDITS ?= $(LAYOUT_FLOW)/eco_edits.tcl
+ECO_SPEF ?=
+
+BACKEND_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_FLOW)/backend_setup.tcl \
+  $(LAYOUT_FLOW)/backend_procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_DIR)/settings/backend_corners.tcl \
+  $(LAYOUT_SDC)
+CLOCK_REPORT := scripts/clock_report.tcl
+
+# Split the back-end settings by section
+BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|power analysis
+backend_section_corners := corners
+backend_section_cts := clock tree|timing repair
+backend_section_route := timing repair|routing
+backend_section_finish := finishing
+backend_section_eco := timing repair|routing|finishing
+backend_section_ir := corners|power analysis
+
+$(LAYOUT_DIR)/settings/backend_%.tcl: $(LAYOUT_FLOW)/backend_settings.tcl
+	@mkdir -p $(@D)
+	@awk -v sections='^# ($(BACKEND_SECTIONS))$$' -v wanted='^# ($(backend_section_$*))$$' \
+	  '$$0 ~ sections { keep = ($$0 ~ wanted) } keep' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Stages
+$(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_DIR)/9_place.odb $(LAYOUT_DIR)/settings/backend_cts.tcl \
+  $(CLOCK_REPORT) $(BACKEND_COMMON)
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+$(LAYOUT_DIR)/11_route.odb: $(LAYOUT_FLOW)/route.tcl $(LAYOUT_DIR)/10_cts.odb $(LAYOUT_DIR)/settings/backend_route.tcl \
+  $(LAYOUT_DIR)/settings/place.tcl $(CLOCK_REPORT) $(BACKEND_COMMON)
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+$(LAYOUT_DIR)/12_finish.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/12_finish.def
+$(LAYOUT_DIR)/12_finish.odb: $(LAYOUT_FLOW)/finish.tcl $(LAYOUT_DIR)/11_route.odb \
+  $(LAYOUT_DIR)/settings/backend_finish.tcl $(LAYOUT_DIR)/settings/backend_route.tcl $(CLOCK_REPORT) $(BACKEND_COMMON)
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+# An engineering change on the finished layout, from an edit file of eco_size,
+# eco_buffer and eco_repair calls; ECO_SPEF may give sign-off's parasitics as
+# pairs of scene and file.
+$(LAYOUT_DIR)/13_eco.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/13_eco.def
+$(LAYOUT_DIR)/13_eco.odb: private export ECO_EDITS := $(ECO_EDITS)
+$(LAYOUT_DIR)/13_eco.odb: private export ECO_SPEF := $(ECO_SPEF)
+$(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/settings/backend_eco.tcl \
+  $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS)
+	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to the edit file"; exit 2; }
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+# Static IR drop of each rail before routing; the stage fails over the budget
+ir: $(LAYOUT_FLOW)/ir.tcl $(LAYOUT_DIR)/10_cts.odb $(LAYOUT_DIR)/settings/backend_ir.tcl $(LAYOUT_DIR)/settings/place.tcl \
+  $(LAYOUT_DIR)/settings/pdn.tcl $(BACKEND_COMMON)
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/ir.log $<
+
+# Final layout
+# The stage's name is kept in a file of its own, so that the final files
+# follow a change of FINAL_STAGE either way.
+$(FINAL_DIR)/stage: FORCE
+	@mkdir -p $(@D)
+	@echo $(FINAL_STAGE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FINAL_DIR)/$(TOP).odb: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stage
+	cp $< $@
+
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stage
+	cp $(LAYOUT_DIR)/$(FINAL_STAGE).def $@
+
+$(FINAL_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP).v
+	cp $< $@
+
+# Merge the cells' layouts into the routed DEF
+# The SRAM has an abstract view alone and stays an empty cell.
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LAYOUT_VIEWS)/sram_1r1w_128x64.lef
+FINAL_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FINAL_DIR)/$(TOP).gds: $(LAYOUT_FLOW)/merge_gds.py $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(KLAYOUT) -zz -r $< -rd def_file=$(word 2,$^) -rd gds_out=$@ -rd top=$(TOP) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FINAL_LEFS)" -rd cell_gds="$(FINAL_CELL_GDS)" \
+	  -rd allow_empty=sram_1r1w_128x64 2>&1 | tee $(LAYOUT_DIR)/logs/gds.log
+
+# Picture of the final layout
+$(PICTURE): $(LAYOUT_FLOW)/final_picture.tcl $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) INPUT_DEF=$(word 2,$^) OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYPNR_THREADS) $<
+
+# Hand-off views
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP).lef &: $(LAYOUT_FLOW)/handoff.tcl \
+  $(FINAL_DIR)/$(TOP).odb $(LAYOUT_DIR)/settings/backend_finish.tcl $(BACKEND_COMMON)
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/handoff.log $<
+
+$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stage
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/$(FINAL_STAGE).spef $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's timing view is written in a session of its own, from the
+# hand-off constraints, which have no port drivers.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_FLOW)/views.tcl $(FINAL_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).sdc \
+  $(HANDOFF_DIR)/$(TOP).spef $(BACKEND_COMMON)
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) FLOW_SDC=$(word 3,$^) INPUT_SPEF=$(word 4,$^) VIEW_CORNER=$* OUTPUT_LIB=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/views_$*.log $<
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+
+# Stage names
+cts: $(LAYOUT_DIR)/10_cts.odb
+route: $(LAYOUT_DIR)/11_route.odb
+finish: $(LAYOUT_DIR)/12_finish.odb
+eco: $(LAYOUT_DIR)/13_eco.odb
+final: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
+gds: $(FINAL_DIR)/$(TOP).gds
+picture: $(PICTURE)
+handoff: $(HANDOFF_FILES)
+
+.PHONY: cts route finish eco ir final gds picture handoff
