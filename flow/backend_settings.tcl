@@ -1,0 +1,59 @@
+# Back-end settings
+
+# corners
+set fast_liberty_files {}
+foreach flavour $cell_flavours {
+  lappend fast_liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}VT_FF_nldm_2*]]
+}
+lappend fast_liberty_files $::env(SRAM_VIEWS)/${sram_master}_ff.lib
+lappend fast_liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_2*]
+set typical_liberty_files {}
+foreach flavour $cell_flavours {
+  lappend typical_liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}VT_TT_nldm_2*]]
+}
+lappend typical_liberty_files $::env(SRAM_VIEWS)/${sram_master}_tt.lib
+lappend typical_liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*]
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_sink_cluster_size 24
+set clock_sink_cluster_diameter 30
+set sram_clock_pins {clk0 clk1}
+
+# A clock with this few registers may be left without a tree, which sign-off fails.
+set small_clock_registers 10
+
+# timing repair
+set repair_setup_margin 10
+set repair_hold_margin 10
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
+# routing
+# M2 keeps the most capacity: the channel between the SRAM rows is the
+# tightest place, and its horizontal M2 tracks decide the overflow there.
+set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+set route_bottom_layer M2
+set route_top_layer M7
+set route_iterations 64
+
+# finishing
+# Each threshold voltage needs fill of its own implant beside it.
+set fill_cells {}
+foreach flavour $cell_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+set supply_nets {VDD VSS}
+
+# power analysis
+# Each net's bumps stand on a square grid over its supply-pin straps and feed
+# them at points along the strap under the pad.
+set ir_supply_voltage 0.7
+set ir_limit_percent 3.0
+set bump_pitch 43.2
+set bump_pad 16.0
+set bump_points {-6.0 0.0 6.0}

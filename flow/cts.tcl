@@ -1,0 +1,192 @@
+# Clock tree
+
+source [file join [file dirname [info script]] backend_setup.tcl]
+check_constraints cts
+
+# Disconnect the SRAM clock pins
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# before the registers, so they join the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 110 "[$inst getName] has no clock on $pin."
+    }
+    set port [clock_port $iterm]
+    if {$port eq ""} {
+      utl::error FLW 111 "[$inst getName]/$pin is not clocked from a port."
+    }
+    lappend sram_clocks [list $iterm $port]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $sram_clocks] SRAM clock pins set aside."
+
+# Build the trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
+  -balance_levels
+
+# Find the register leaves of each clock
+# A leaf qualifies when only buffers stand between it and the clock port, so
+# that an SRAM on it sees neither a clock gate nor an inverted edge.
+proc buffered_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set port [buffered_port $net]
+  if {$port eq ""} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend leaves [list $net $port $x $y]
+    }
+  }
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its clock
+foreach item $sram_clocks {
+  lassign $item iterm port
+  set box [$iterm getBBox]
+  set best ""
+  set best_distance Inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_port x y
+    if {$leaf_port ne $port} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 112 "No ungated register leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver." [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+
+# Give every clock a tree
+# A clock whose port still drives a register or a clock gate has none; one
+# buffer behind the port gives it one.
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  set registers [llength [all_registers -clock $clock -cells]]
+  if {$sinks > 0} {
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${name}_tree -net_name ${name}_tree
+    puts "Clock tree: $name ($registers registers) had $sinks sinks on its port net, now behind a buffer."
+  } elseif {$registers <= $small_clock_registers} {
+    puts "Clock tree: $name has only $registers registers, and a tree."
+  }
+}
+
+# Read the constraints against the tree
+# The port budgets count from the mean clock arrival at the registers, found
+# only once the tree stands. Reading again drops the test inputs' clk_fab delay
+# for one line (STA-9738), which the next line restores; any other message stops.
+set ::clock_tree_built 1
+tee -variable sdc_messages [list read_sdc $flow_sdc]
+set sdc_faults [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $sdc_messages]
+set sdc_faults [lsearch -all -inline -not $sdc_faults {*STA-9738*}]
+if {[llength $sdc_faults] > 0} {
+  utl::error FLW 113 "The constraints gave [llength $sdc_faults] messages after the tree:\n[join $sdc_faults \n]"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary cts_tree
+
+# Repair setup and hold at both corners
+# The first setup pass keeps each cell's threshold voltage and the second
+# changes only cells on failing paths, which holds the share of SLVT cells down.
+repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
+repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_timing -hold -hold_margin $repair_hold_margin
+
+# Buffer the bare ports
+# Sign-off wants a buffer between each port and its logic, and the repairs
+# leave some ports on logic. An output's buffer drives the port alone.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set bare_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
+    if {!$buffer || (!$input && [$iterm isInputSignal])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  if {$input} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer_cell \
+      -buffer_name port_buffer -net_name port_net
+  }
+  incr bare_ports
+}
+puts "Clock tree: $bare_ports bare ports buffered."
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(OUTPUT_DB)
+
+# Report the trees and the timing
+set clock_report_file $report_dir/cts_clocks.rpt
+source [file join $flow_dir .. scripts clock_report.tcl]
+timing_summary cts
+tee -quiet -file $report_dir/cts_paths.rpt {report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 1}
+record_usage cts
