@@ -22,6 +22,11 @@ module reset_sync (
   end
 
   // let the tester drive the reset in test mode
-  assign reset = test_mode ? !pin_n : !stage2_q;
+  // Keep the selected reset as a net of its own. Synthesis otherwise merges the test bypass into the reset logic
+  // of every register, where holding test_mode low no longer cuts the path from the pin.
+  (* keep *) logic selected;
+
+  assign selected = test_mode ? !pin_n : !stage2_q;
+  assign reset = selected;
 
 endmodule
