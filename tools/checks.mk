@@ -67,10 +67,18 @@ check-placed-netlist:
 check-synth-reset: $(CHECKS_CELL_MODELS)
 	$(CHECKS_SIM_ENV) scripts/reset_sim.sh $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/synth/reset
 
-checks: check-synth-reset check-final-reset check-final-scan check-final-layout
+# Measure the sliced registers on the final layout
+# The slots are the ones that the slice placement planned and wrote.
+CHECKS_SLOTS ?= $(BUILD)/layout/reports/slice_registers.rpt
+
+check-final-slice:
+	@mkdir -p $(CHECKS_DIR)/final
+	python3 scripts/slice_report.py $(CHECKS_DEF) $(CHECKS_SLOTS) --report $(CHECKS_DIR)/final/slice.rpt
+
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice
 	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
 
 checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
 	@echo "checks: every check passed on $(CHECKS_PLACED_DEF)"
 
-.PHONY: checks checks-placed check-placed-netlist check-synth-reset
+.PHONY: checks checks-placed check-placed-netlist check-synth-reset check-final-slice
