@@ -145,3 +145,21 @@ and were checked in the same way.
        fabric synchronizes it.
      - Bench run ``core_reset`` (the configuration is relearned after each
        core reset).
+   * - R13
+     - medium
+     - Synthesis merged the reset synchronizer's test-mode bypass into the
+       reset logic of 1,069 registers. Holding ``test_mode`` low then no
+       longer cut the path from ``rst_core_n``, so in functional mode the raw
+       pin reached those registers around its synchronizer.
+     - The selected reset is kept as a net of its own in ``reset_sync``, so
+       the bypass stays one gate that case analysis closes.
+     - Sign-off ``crossings`` in mode ``func``.
+   * - R14
+     - low
+     - Sign-off's shift mode times removal at the reset synchronizers' clear
+       pins from a tester release at the mean clock arrival, which the flow
+       constraints leave out with the reset ports' hold checks; the routed
+       layout missed it by 22 ps.
+     - The ECO stage puts a delay cell in front of each synchronizer's clear
+       pins.
+     - Sign-off ``slack`` (removal in mode ``shift``).

@@ -22,11 +22,13 @@ module reset_sync (
   end
 
   // let the tester drive the reset in test mode
-  // Keep the selected reset as a net of its own. Synthesis otherwise merges the test bypass into the reset logic
-  // of every register, where holding test_mode low no longer cuts the path from the pin.
+  // Keep the bypass and the selected reset as nets of their own. Synthesis otherwise merges the bypass into one
+  // complex gate with the synchronizer output, where holding test_mode low no longer cuts the path from the pin.
+  (* keep *) logic bypass;
   (* keep *) logic selected;
 
-  assign selected = test_mode ? !pin_n : !stage2_q;
+  assign bypass = test_mode && !pin_n;
+  assign selected = bypass || (!test_mode && !stage2_q);
   assign reset = selected;
 
 endmodule
