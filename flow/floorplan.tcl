@@ -26,9 +26,14 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-set core_area [expr {($cell_area + $scan_extra_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+# A frozen outline stands as it is; the utilization it gives is reported below.
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $scan_extra_area + $macro_area) / $core_utilization}]
+  set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+}
 
 # Check that a row of banks fits
 set banks [find_banks]

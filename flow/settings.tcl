@@ -44,6 +44,9 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.5
+
+# The outline was fixed at the RTL freeze, from 53% of the frozen RTL's measured cell and macro area at 1.5:1.
+set frozen_core {190.944 127.170}
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
