@@ -153,7 +153,8 @@ and were checked in the same way.
        pin reached those registers around its synchronizer.
      - The selected reset is kept as a net of its own in ``reset_sync``, so
        the bypass stays one gate that case analysis closes.
-     - Sign-off ``crossings`` in mode ``func``.
+     - Sign-off ``crossings`` in mode ``func``; bench run ``reset_release``
+       (resets with ``test_mode`` high follow their pins at once).
    * - R14
      - low
      - Sign-off's shift mode times removal at the reset synchronizers' clear

@@ -101,7 +101,9 @@ Reset timing
 The logic of each domain is in reset at every rising edge while its reset pin
 is low and at the first two rising edges after the pin rises. The third rising
 edge after the pin rises is the first normal edge. With ``test_mode`` high the
-logic follows the pin at once. Outputs are held as below within one cycle of
+logic follows the pin at once. Change ``test_mode`` only while both reset pins
+are low, or while both pins are high and the logic of both domains is out of
+reset, so that the change puts no domain into or out of reset. Outputs are held as below within one cycle of
 the pin falling.
 
 ===========================  ==================================================

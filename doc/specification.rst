@@ -427,7 +427,10 @@ clock-domain synchronizer is a scan flop (SDFH, which has no asynchronous
 reset). Sixteen chains are stitched by placement and never mix clocks; the
 ``clk_fab`` flops form their own chains. Clock gates take ``scan_en`` on their
 test enable. ``test_mode`` makes each reset synchronizer pass its pin
-straight through, so that the tester controls the resets. ``scan_in`` and
+straight through, so that the tester controls the resets. With ``test_mode``
+high and ``scan_en`` low the block works as in functional operation, except
+that the logic of each domain follows its reset pin at once, and the first
+rising edge after the pin rises is the first normal edge. ``scan_in`` and
 ``scan_out`` stand in the RTL, with ``scan_out`` tied low until the chains are
 stitched.
 

@@ -396,6 +396,7 @@ class JetFinder:
 
     LANDING_CYCLES = 150
     RELEASE_GUARD = 4
+    RELEASE_EDGES = 2
 
     def __init__(self):
         self.fabric = Config()
@@ -406,8 +407,10 @@ class JetFinder:
         self.events = []
         self.results = {}
         self.reset_low = None
+        self.first_normal = None
         self.ignore_last = -1
         self.landings = []
+        self.test_mode = False
 
     # core side
     def core_reset(self, low_cycles):
@@ -419,10 +422,29 @@ class JetFinder:
         self.counters = [0] * 6
         self.pending = self.fabric.copy()
         self.reset_low = (fall, fall + low_cycles)
-        self.ignore_last = fall + low_cycles + 2 + CLEAR_CYCLES - 1
+        self.release()
+
+    def release(self):
+        # With test_mode high the logic follows the pin, so the edge after the pin rises is already normal.
+        rise = self.reset_low[1]
+        self.first_normal = rise if self.test_mode else rise + self.RELEASE_EDGES
+        self.ignore_last = self.first_normal + CLEAR_CYCLES - 1
 
     def core_in_reset(self):
-        return self.reset_low is not None and self.reset_low[0] <= self.cycle < self.reset_low[1] + 3
+        return self.reset_low is not None and self.reset_low[0] <= self.cycle <= self.first_normal
+
+    def pin_low(self):
+        return self.reset_low is not None and self.reset_low[0] < self.cycle < self.reset_low[1]
+
+    def set_test_mode(self, on):
+        """Raise test_mode with the core out of reset, or lower it while rst_core_n is low."""
+        if on:
+            assert not self.core_in_reset(), "test_mode rises while the core is in reset"
+        else:
+            assert self.pin_low(), "test_mode falls while rst_core_n is high"
+        self.test_mode = on
+        if self.pin_low():
+            self.release()
 
     def step(self, lanes):
         """Apply one cycle of lane words: lanes[i] is None or (data, start)."""

@@ -22,6 +22,8 @@ OP_CHOICE_RESET = 0x06
 OP_END = 0x07
 OP_FABRIC_CLOCK = 0x08
 OP_TALLY = 0x09
+OP_TEST_MODE = 0x0A
+OP_FABRIC_HOLD = 0x0B
 OP_BUS = 0x10
 
 # bus operation kinds
@@ -143,6 +145,20 @@ class Case:
         self.model.core_reset(low_cycles)
         self.emit(OP_CORE_RESET, low_cycles)
 
+    def test_mode(self, on):
+        assert self.in_segment()
+        self.flush_idle()
+        self.model.set_test_mode(on)
+        self.emit(OP_TEST_MODE, int(on))
+
+    def fabric_hold(self, on):
+        """Hold rst_fab_n low from the next fabric edge, timed by core cycles rather than by the bus queue."""
+        assert self.in_segment()
+        self.flush_idle()
+        if on:
+            self.model.fabric_reset()
+        self.emit(OP_FABRIC_HOLD, int(on))
+
     # fabric operations
     def write(self, addr, data, landing=None):
         if landing is None:
@@ -154,8 +170,9 @@ class Case:
         self.model.write(addr, data, landing)
         self.bus(BUS_WRITE, 0, addr, data)
 
-    def read(self, addr, mask=0xFFFFFFFF):
-        self.bus(BUS_READ, 0, addr, self.model.read(addr) & mask, mask)
+    def read(self, addr, mask=0xFFFFFFFF, prompt=False):
+        """Read a register; a prompt read must answer without a wait state."""
+        self.bus(BUS_READ, int(prompt), addr, self.model.read(addr) & mask, mask)
 
     def read_status(self):
         self.read(jf.ADDR_STATUS, 0x2)
@@ -610,6 +627,29 @@ def build_reset_release(choice):
     config.pt_min = 30
     config.seed_min = 50
     binner = Binner(config)
+
+    # pulse both resets in test mode, where the logic follows each pin at once
+    case.begin()
+    case.test_mode(True)
+    case.idle(8)
+    for low in (1, 6):
+        case.core_reset(low)
+        case.idle(low + 12)
+    case.fabric_reset(3)
+    case.read(jf.ADDR_ID, prompt=True)
+    case.idle(30)
+
+    # leave test mode with both resets low, then release them normally
+    low = 40
+    case.core_reset(low)
+    case.fabric_hold(True)
+    case.idle(8)
+    case.test_mode(False)
+    case.idle(2)
+    case.fabric_hold(False)
+    case.idle(low - 10 + 2 + jf.CLEAR_CYCLES + 10)
+    case.read(jf.ADDR_ID)
+    case.sync()
 
     # write and read back in the first fabric cycle after the reset
     case.fabric_reset(6)

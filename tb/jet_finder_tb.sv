@@ -31,6 +31,8 @@ module jet_finder_tb;
   localparam logic [7:0] OP_END = 8'h07;
   localparam logic [7:0] OP_FABRIC_CLOCK = 8'h08;
   localparam logic [7:0] OP_TALLY = 8'h09;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0A;
+  localparam logic [7:0] OP_FABRIC_HOLD = 8'h0B;
   localparam logic [7:0] OP_BUS = 8'h10;
 
   // bus operation kinds
@@ -182,6 +184,7 @@ module jet_finder_tb;
   bit polling = 1'b0;
   int polls = 0;
   bit fabric_pin_low_edge = 1'b1;
+  bit fabric_hold = 1'b0;
 
   // report a mismatch and stop after a few
   task automatic fail(string what);
@@ -340,6 +343,26 @@ module jet_finder_tb;
           tally_on = record[32];
           tally_base = record[31:0];
           tally_times.delete();
+          record_index++;
+        end
+        OP_TEST_MODE: begin
+          // Switch test_mode only where the synchronizer state cannot show: raise it with both domains out of
+          // reset, and lower it with both reset pins low, so that each domain then leaves reset normally.
+          if (count[0] && (!rst_core_n || core_since_rise < 3 || !rst_fab_n)) begin
+            fail("test_mode rises while a reset is in effect");
+          end
+          if (!count[0] && (rst_core_n || core_reset_left == 0 || rst_fab_n)) begin
+            fail("test_mode falls while a reset pin is high");
+          end
+          test_mode = count[0];
+          $display("bench: test_mode %0b from core cycle %0d", count[0], core_cycle);
+          record_index++;
+        end
+        OP_FABRIC_HOLD: begin
+          if (count[0] && !bus_idle()) begin
+            fail("rst_fab_n is held low with a bus operation open");
+          end
+          fabric_hold = count[0];
           record_index++;
         end
         OP_CHOICE_RESET: begin
@@ -518,8 +541,13 @@ module jet_finder_tb;
       end else if (core_since_rise < 3) begin
         core_since_rise++;
       end
-      reset_edge_history[core_cycle % 8] = !rst_core_n || core_since_rise <= 2;
-      release_quiet = rst_core_n && core_since_rise == 2;
+      // in test mode the logic follows the pin
+      if (test_mode) begin
+        reset_edge_history[core_cycle % 8] = !rst_core_n;
+      end else begin
+        reset_edge_history[core_cycle % 8] = !rst_core_n || core_since_rise <= 2;
+      end
+      release_quiet = !test_mode && rst_core_n && core_since_rise == 2;
 
       // drive this cycle's inputs
       #(core_drive);
@@ -672,6 +700,12 @@ module jet_finder_tb;
       end
     end
 
+    // check that a prompt read does not wait
+    if (read_phase && data_record[239:224] != 16'd0 && ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("read of %03h waited, expected no wait state", data_record[219:208]));
+      data_record[239:224] = 16'd0;
+    end
+
     // finish the data phase and take the address phase
     if (ahb_hreadyout === 1'b1) begin
       if (read_phase && data_poll) begin
@@ -750,6 +784,8 @@ module jet_finder_tb;
     if (fabric_reset_left > 0) begin
       rst_fab_n = 1'b0;
       fabric_reset_left--;
+    end else if (fabric_hold) begin
+      rst_fab_n = 1'b0;
     end else if (fabric_cycle > 4) begin
       rst_fab_n = 1'b1;
     end
