@@ -20,7 +20,7 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
-all: synth
+all: final handoff picture
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -43,7 +43,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration
-# The bench and its mutants, the flow through placement with its checks, the
+# The bench with its coverage (from the RTL freeze on) and mutants, the flow through placement with its checks, the
 # placed netlist's equivalence with the RTL, and the early sign-off of the
 # placed layout.
 CI_DIR := build/ci
@@ -51,10 +51,25 @@ CI_JOBS := 8
 
 ci:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
 	$(MAKE) equivalence-placed
 	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/9_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
 	@echo "ci: every step passed"
 
 .PHONY: ci
+
+# Whole sign-off
+# Rebuilds the layout to GDS and the hand-off views from the sources, runs the
+# sign-off command, then the project's own checks, which run even when the
+# command finds a miss so that every verdict is seen.
+SIGNOFF_DIR := build/signoff/$(TOP)
+SIGNOFF_JOBS := 8
+
+signoff: final handoff picture
+	rm -f $(SIGNOFF_DIR).failed
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
+	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed
+	test ! -e $(SIGNOFF_DIR).failed
+
+.PHONY: signoff
