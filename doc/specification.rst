@@ -502,3 +502,15 @@ The power grid uses M1 and M2 rails, M5 and M6 straps (dense over the SRAM
 rows, where each macro draws 3.6 mA a rail, sparse elsewhere), M7 straps that
 join M6 to the M8 and M9 mesh, and the block's supply pins on M9. Signals
 route on M2 to M7. Static IR is analysed with 2.5 mW for each SRAM.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c8dd0ac, and the outline with it. The core is
+190.944 x 127.170 um (24,282 um2) inside a die of 195.264 x 131.490 um
+(25,675 um2), with a margin of 2.16 um on each side. It is what 53% starting
+utilization gives at 1.5:1 for the frozen RTL's measured area: 6,339 um2 of
+standard cells, 751 um2 more once the flops are swapped for scan flops, and
+5,791 um2 of SRAM (an estimate from the SRAM views). A later change of the
+design is made as an ECO on the frozen database, so that make still rebuilds
+it.

@@ -21,7 +21,7 @@ something.
      - area
      - record
    * - r01
-     - 18c4eef
+     - 0310982
      - placement, repair (ideal clocks)
      - +49.6
      - 0

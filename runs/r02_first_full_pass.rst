@@ -5,7 +5,7 @@ r02: first full pass to GDS and sign-off
 The full design from synthesis through placement, clock trees, routing,
 finishing and the ECO stage to a merged GDS, then one whole
 ``signoff run signoff/jet_finder.toml --record`` on it. The sources are
-commit 807535b; the layout was built from the RTL of 9ddc0fd, which differs
+commit 20180f8; the layout was built from the RTL of d4bc5d0, which differs
 from it only in documents and scripts.
 
 The back end
