@@ -30,3 +30,23 @@ something.
      - not run
      - core 191.3 x 127.4 um, 54.3% utilization
      - `r01_trial_placement.rst`
+   * - r02
+     - 20180f8
+     - GDS, whole sign-off: 27 passed, crossings failed
+     - +40.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - die 25,756 um2, 57.4% utilization
+     - `r02_first_full_pass.rst`
+   * - r03
+     - 369a688
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +42.7
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - die 25,675 um2, 57.5% utilization
+     - `r03_signoff.rst`
