@@ -65,3 +65,13 @@ that stock blocks also break are not judged; ASAP7 has no antenna rules. The
 two surviving mutants hold the SRAM read enable on in ``bank_update``, which
 only adds reads whose data no output uses, so no test at the ports can see
 them. Hold at FF has 3.2 ps of slack, the thinnest margin of the design.
+
+Each own check was seen to fail once on a bad input: the scan shift
+simulation on a netlist whose clock gates have their test enable tied low
+(15 chains fail), the reset simulation on a netlist with one pass-bus input
+stuck at 1, the layout check on a DEF made all SLVT, on one without its SRAMs
+and on one with two pass-bus pins swapped, the slice report on a DEF with one
+read data register moved 14.5 um, and the floorplan check on a DEF with an
+SRAM flipped and its halo removed. The flow's static IR estimate before
+routing fails its own 3% bar on VSS (3.13% at the timer's default activity of
+104 mW); it stands in ``signoff/pending``.
