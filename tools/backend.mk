@@ -62,10 +62,23 @@ $(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_DIR)/12_finish.odb $(L
 	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to the edit file"; exit 2; }
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
+# Netlist of the clock-tree layout
+# The workload dump of this netlist, made by the checks' rules, gives the IR
+# estimate its switching activity.
+IR_WORK_DIR ?= $(BUILD)/ir
+IR_NETLIST := $(IR_WORK_DIR)/$(TOP)_cts.v
+IR_VCD := $(IR_WORK_DIR)/workload.vcd
+IR_VCD_SCOPE := jet_finder_tb/dut
+
+$(IR_NETLIST): scripts/database_netlist.tcl $(LAYOUT_DIR)/10_cts.odb
+	@mkdir -p $(@D)
+	INPUT_DB=$(word 2,$^) OUTPUT_NETLIST=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(IR_WORK_DIR)/netlist.log $<
+
 # Static IR drop of each rail before routing; the stage fails over the budget
 ir: $(LAYOUT_FLOW)/ir.tcl $(LAYOUT_DIR)/10_cts.odb $(LAYOUT_DIR)/settings/backend_ir.tcl $(LAYOUT_DIR)/settings/place.tcl \
-  $(LAYOUT_DIR)/settings/pdn.tcl $(BACKEND_COMMON)
-	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) \
+  $(LAYOUT_DIR)/settings/pdn.tcl $(BACKEND_COMMON) $(IR_VCD)
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/ir.log $<
 
 # Final layout

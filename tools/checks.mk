@@ -67,6 +67,13 @@ check-placed-netlist:
 check-synth-reset: $(CHECKS_CELL_MODELS)
 	$(CHECKS_SIM_ENV) scripts/reset_sim.sh $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/synth/reset
 
+# Simulate the workload on the clock-tree netlist
+# The dump of the design from the first event on is the switching activity
+# of the pre-route IR estimate.
+$(IR_VCD): scripts/workload_vcd.sh tests/power/workload_vcd.sv $(IR_NETLIST) $(CHECKS_CELL_MODELS) tb/jet_finder_tb.sv \
+  tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
+	$(CHECKS_SIM_ENV) $< $(IR_NETLIST) $@
+
 # Measure the sliced registers on the final layout
 # The slots are the ones that the slice placement planned and wrote.
 CHECKS_SLOTS ?= $(BUILD)/layout/reports/slice_registers.rpt
