@@ -13,6 +13,31 @@ define_scene tt -liberty $typical_liberty_files
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Read the workload's switching activity
+# The drop is judged on the bench's workload alone, so a missing dump stops the
+# stage rather than falling back to the timer's default activity.
+foreach name {IR_VCD IR_VCD_SCOPE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 125 "The environment variable $name is not set."
+  }
+}
+set vcd_file $::env(IR_VCD)
+if {![file readable $vcd_file] || [file size $vcd_file] == 0} {
+  utl::error FLW 126 "The workload dump $vcd_file is missing or empty."
+}
+read_vcd -scope $::env(IR_VCD_SCOPE) $vcd_file
+tee -file $report_dir/ir_activity.rpt {report_activity_annotation}
+set channel [open $report_dir/ir_activity.rpt]
+set text [read $channel]
+close $channel
+if {![regexp {vcd\s+(\d+)} $text -> annotated_pins] ||
+    ![regexp {[Uu]nannotated\s+(\d+)} $text -> unannotated_pins]} {
+  utl::error FLW 127 "The activity annotation report has no count of annotated pins."
+}
+set annotated_share [expr {100.0 * $annotated_pins / max(1, $annotated_pins + $unannotated_pins)}]
+tee -file $report_dir/ir_power.rpt {report_power -corner tt}
+set design_power [lindex [sta::design_power [sta::find_scene tt]] 3]
+
 # Set the SRAM power and the rail voltages
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -145,9 +170,11 @@ foreach net $supply_nets {
 # Write the report
 set report [open $report_dir/ir.rpt w]
 puts $report "Static IR drop before routing, at the typical corner ($ir_supply_voltage V), on placement wire estimates."
-puts $report "Cells switch at the timer's default activity; each SRAM draws [expr {$sram_power * 1e3}] mW, an estimate"
-puts $report "that rests on its abstract view. Each net is fed at points on its $supply_pin_layer straps under"
-puts $report "$bump_pad um bump pads, $bump_pitch um apart for each net.\n"
+puts $report "Cells switch as in the bench's workload, simulated on the clock-tree netlist, from [file tail $vcd_file];"
+puts $report "$annotated_pins of [expr {$annotated_pins + $unannotated_pins}] pins ([format %.1f $annotated_share] %) have an activity of their own, and the"
+puts $report "rest keep the timer's default. The timer gives the cells [format %.1f [expr {$design_power * 1e3}]] mW. Each SRAM draws [expr {$sram_power * 1e3}] mW,"
+puts $report "an estimate that rests on its abstract view. Each net is fed at points on its $supply_pin_layer straps"
+puts $report "under $bump_pad um bump pads, $bump_pitch um apart for each net.\n"
 puts $report [join $lines \n]
 puts $report "\nFeed points for the sign-off's \[power\] table, in um:"
 puts $report [join $points_toml \n]
