@@ -186,7 +186,7 @@ Integration notes
   most 4 fF beyond the block's pin.
 * Feed VDD and VSS from bumps that land on the block's M9 supply straps, one
   16 um pad for each net every 43.2 um in both directions. The VDD pads are
-  centred at x = 11.36 + 43.2i um and y = 11.88 + 43.2j um, the VSS pads at
-  x = 29.76 + 43.2i um and y = 33.48 + 43.2j um, in die coordinates. The
+  centred at x = 11.36 + 43.2i um and y = 11.745 + 43.2j um, the VSS pads at
+  x = 29.76 + 43.2i um and y = 33.345 + 43.2j um, in die coordinates. The
   static IR analysis of the sign-off feeds the grid at three points under
   each of these pads.

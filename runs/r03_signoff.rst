@@ -73,5 +73,9 @@ stuck at 1, the layout check on a DEF made all SLVT, on one without its SRAMs
 and on one with two pass-bus pins swapped, the slice report on a DEF with one
 read data register moved 14.5 um, and the floorplan check on a DEF with an
 SRAM flipped and its halo removed. The flow's static IR estimate before
-routing fails its own 3% bar on VSS (3.13% at the timer's default activity of
-104 mW); it stands in ``signoff/pending``.
+routing failed its own 3% bar on VSS (3.13%) while it used the timer's default
+activity of 104 mW. It now reads the workload run on the clock-tree netlist,
+with all 218,714 pins annotated, and gives 1.02% on VDD and 1.00% on VSS at
+44.2 mW; without the dump the stage stops. The feed points of the sign-off
+were moved by 0.135 um to the straps of the frozen outline, and the power and
+ir checks were run again on them.

@@ -96,5 +96,5 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode = "func"
 workload = "test=workload"
-sources.VDD = [["M9", 11.360, 5.880], ["M9", 11.360, 11.880], ["M9", 11.360, 17.880], ["M9", 54.560, 5.880], ["M9", 54.560, 11.880], ["M9", 54.560, 17.880], ["M9", 97.760, 5.880], ["M9", 97.760, 11.880], ["M9", 97.760, 17.880], ["M9", 140.960, 5.880], ["M9", 140.960, 11.880], ["M9", 140.960, 17.880], ["M9", 184.160, 5.880], ["M9", 184.160, 11.880], ["M9", 184.160, 17.880], ["M9", 11.360, 49.080], ["M9", 11.360, 55.080], ["M9", 11.360, 61.080], ["M9", 54.560, 49.080], ["M9", 54.560, 55.080], ["M9", 54.560, 61.080], ["M9", 97.760, 49.080], ["M9", 97.760, 55.080], ["M9", 97.760, 61.080], ["M9", 140.960, 49.080], ["M9", 140.960, 55.080], ["M9", 140.960, 61.080], ["M9", 184.160, 49.080], ["M9", 184.160, 55.080], ["M9", 184.160, 61.080], ["M9", 11.360, 92.280], ["M9", 11.360, 98.280], ["M9", 11.360, 104.280], ["M9", 54.560, 92.280], ["M9", 54.560, 98.280], ["M9", 54.560, 104.280], ["M9", 97.760, 92.280], ["M9", 97.760, 98.280], ["M9", 97.760, 104.280], ["M9", 140.960, 92.280], ["M9", 140.960, 98.280], ["M9", 140.960, 104.280], ["M9", 184.160, 92.280], ["M9", 184.160, 98.280], ["M9", 184.160, 104.280]]
-sources.VSS = [["M9", 29.760, 27.480], ["M9", 29.760, 33.480], ["M9", 29.760, 39.480], ["M9", 72.960, 27.480], ["M9", 72.960, 33.480], ["M9", 72.960, 39.480], ["M9", 116.160, 27.480], ["M9", 116.160, 33.480], ["M9", 116.160, 39.480], ["M9", 159.360, 27.480], ["M9", 159.360, 33.480], ["M9", 159.360, 39.480], ["M9", 29.760, 70.680], ["M9", 29.760, 76.680], ["M9", 29.760, 82.680], ["M9", 72.960, 70.680], ["M9", 72.960, 76.680], ["M9", 72.960, 82.680], ["M9", 116.160, 70.680], ["M9", 116.160, 76.680], ["M9", 116.160, 82.680], ["M9", 159.360, 70.680], ["M9", 159.360, 76.680], ["M9", 159.360, 82.680], ["M9", 29.760, 113.880], ["M9", 29.760, 119.880], ["M9", 29.760, 125.880], ["M9", 72.960, 113.880], ["M9", 72.960, 119.880], ["M9", 72.960, 125.880], ["M9", 116.160, 113.880], ["M9", 116.160, 119.880], ["M9", 116.160, 125.880], ["M9", 159.360, 113.880], ["M9", 159.360, 119.880], ["M9", 159.360, 125.880]]
+sources.VDD = [["M9", 11.360, 5.745], ["M9", 11.360, 11.745], ["M9", 11.360, 17.745], ["M9", 54.560, 5.745], ["M9", 54.560, 11.745], ["M9", 54.560, 17.745], ["M9", 97.760, 5.745], ["M9", 97.760, 11.745], ["M9", 97.760, 17.745], ["M9", 140.960, 5.745], ["M9", 140.960, 11.745], ["M9", 140.960, 17.745], ["M9", 184.160, 5.745], ["M9", 184.160, 11.745], ["M9", 184.160, 17.745], ["M9", 11.360, 48.945], ["M9", 11.360, 54.945], ["M9", 11.360, 60.945], ["M9", 54.560, 48.945], ["M9", 54.560, 54.945], ["M9", 54.560, 60.945], ["M9", 97.760, 48.945], ["M9", 97.760, 54.945], ["M9", 97.760, 60.945], ["M9", 140.960, 48.945], ["M9", 140.960, 54.945], ["M9", 140.960, 60.945], ["M9", 184.160, 48.945], ["M9", 184.160, 54.945], ["M9", 184.160, 60.945], ["M9", 11.360, 92.145], ["M9", 11.360, 98.145], ["M9", 11.360, 104.145], ["M9", 54.560, 92.145], ["M9", 54.560, 98.145], ["M9", 54.560, 104.145], ["M9", 97.760, 92.145], ["M9", 97.760, 98.145], ["M9", 97.760, 104.145], ["M9", 140.960, 92.145], ["M9", 140.960, 98.145], ["M9", 140.960, 104.145], ["M9", 184.160, 92.145], ["M9", 184.160, 98.145], ["M9", 184.160, 104.145]]
+sources.VSS = [["M9", 29.760, 27.345], ["M9", 29.760, 33.345], ["M9", 29.760, 39.345], ["M9", 72.960, 27.345], ["M9", 72.960, 33.345], ["M9", 72.960, 39.345], ["M9", 116.160, 27.345], ["M9", 116.160, 33.345], ["M9", 116.160, 39.345], ["M9", 159.360, 27.345], ["M9", 159.360, 33.345], ["M9", 159.360, 39.345], ["M9", 29.760, 70.545], ["M9", 29.760, 76.545], ["M9", 29.760, 82.545], ["M9", 72.960, 70.545], ["M9", 72.960, 76.545], ["M9", 72.960, 82.545], ["M9", 116.160, 70.545], ["M9", 116.160, 76.545], ["M9", 116.160, 82.545], ["M9", 159.360, 70.545], ["M9", 159.360, 76.545], ["M9", 159.360, 82.545], ["M9", 29.760, 113.745], ["M9", 29.760, 119.745], ["M9", 29.760, 125.745], ["M9", 72.960, 113.745], ["M9", 72.960, 119.745], ["M9", 72.960, 125.745], ["M9", 116.160, 113.745], ["M9", 116.160, 119.745], ["M9", 116.160, 125.745], ["M9", 159.360, 113.745], ["M9", 159.360, 119.745], ["M9", 159.360, 125.745]]
