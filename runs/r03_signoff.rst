@@ -78,4 +78,4 @@ activity of 104 mW. It now reads the workload run on the clock-tree netlist,
 with all 218,714 pins annotated, and gives 1.02% on VDD and 1.00% on VSS at
 44.2 mW; without the dump the stage stops. The feed points of the sign-off
 were moved by 0.135 um to the straps of the frozen outline, and the power and
-ir checks were run again on them.
+ir checks were run again on them: 43.7 mW and 1.32% (9.2 mV).
