@@ -61,6 +61,8 @@ address        name                acc.   field                  reset value
 0x000          ID                  R      [31:0]                 ``0x4A46_0100 + ETA_BINS``
 0x004          STATUS              R      [0] transfer open,     0
                                           [1] core in reset
+0x008          COMMIT              W      any value sends the    reads 0
+                                          set to the core
 0x010          PT_MIN              RW     [15:0]                 0x0008
 0x014          QUALITY             RW     [3:0] STUB_MIN,        0x00C4
                                           [7:4] CHI2_MAX
@@ -81,9 +83,12 @@ STATUS bit 1 is set while the core logic is in reset and for 16 core cycles
 after it, stretched so that a fabric sample cannot miss a short core reset,
 plus the two fabric cycles of its synchronizer.
 
-Writes to PT_MIN to ETA_BOUND are configuration writes. Each one starts a
-transfer of the whole set to the core. ``JET_MIN`` is compared with the 20-bit
-jet pT, zero-extended.
+PT_MIN to ETA_BOUND are the configuration registers. A write changes only
+the register, which reads back the new value at once. A write of any value to
+COMMIT sends all of them to the core as one set. STATUS bit 0 is set from the
+commit until the core has taken the set and the handshake has closed, and
+reads 0 while the core is in reset. ``JET_MIN`` is compared with the 20-bit jet
+pT, zero-extended.
 
 AHB-Lite timing
 ---------------
@@ -92,8 +97,8 @@ An address phase is taken at a rising edge of ``clk_fab`` with ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` high. Its data phase is the next cycle,
 extended while ``ahb_hreadyout`` is low. A read returns its data in the cycle
 in which ``ahb_hreadyout`` is high. A write takes ``ahb_hwdata`` in that cycle.
-Reads never wait, except after a fabric reset as below. A configuration write
-waits while an earlier transfer is open.
+Reads and register writes never wait, except after a fabric reset as below.
+A write of COMMIT waits while an earlier transfer is open.
 
 Reset timing
 ------------
@@ -136,7 +141,10 @@ both lanes start in one cycle          both join the new event
 second lane starts in cycles 1 to A    it joins; its earlier words are dropped
                                        and counted
 start on a joined lane, or after A,    refused and counted; that lane drops
-before cycle 478                       its words until the event closes
+before cycle 478, except as below      its words until the event closes
+start on a lane that has not joined,   closes the event and opens the next;
+in cycles 458 to 477                   a start on the other lane in the same
+                                       cycle joins it
 valid word with no open event          dropped and counted
 both lanes into one bank in one cycle  lane 0's offer enters first; if one
                                        entry is free, lane 1's is dropped and
@@ -147,15 +155,24 @@ updates of one {address, lane} 1 to 3  forwarded; every update lands, and the
 cycles apart                           cell gets the saturated sum
 scan against update                    cannot meet: the last write lands by
                                        cycle 160, the scan starts at 161
-configuration write while a transfer   waits with HREADYOUT low, then writes
-is open                                and opens the next transfer
-configuration write during an event    the event keeps its set; the new set
+configuration register write          completes at once; the core's set is
+                                       unchanged until a commit
+commit while a transfer is open        waits with HREADYOUT low, then takes
+                                       the registers and opens the next
+                                       transfer
+commit during an event                 the event keeps its set; the new set
                                        applies from the first event that opens
                                        after the core loads it
-configuration write with no events     the core loads it into its pending
+commit with no events                  the core loads it into its pending
                                        copy; the next event uses it
-configuration write while the core is  completes at once; the set is sent when
-in reset                               the core leaves reset
+register write or commit while the     completes without waiting for the core
+core is in reset                       (a commit waits a few fabric cycles for
+                                       a cancelled handshake); the last
+                                       committed set is sent when the core
+                                       leaves reset
+commit open when the core reset        the request is cancelled and the set
+begins                                 is sent again when the core leaves
+                                       reset
 fabric reset with a transfer open      the request is cancelled; the core
                                        keeps either the whole old set or the
                                        whole new set
@@ -171,7 +188,9 @@ core reset in mid-event                the event is dropped and gives no
 fabric reset in mid-traffic            registers return to defaults; the core
                                        keeps its set; the core's events go on
 first cycle after the core reset ends  input words are ignored (bank clear);
-                                       counter reads return zero
+                                       counter reads return zero; the core
+                                       holds the defaults until the last
+                                       committed set arrives
 first cycle after the fabric reset     the transfer is held with wait states
 ends                                   and then completed normally
 =====================================  ========================================

@@ -76,7 +76,10 @@ up to 160        the last update write lands
 An event is open from its cycle 0 to its cycle 477. A start on either lane
 while no event is open opens one, so back-to-back events start 478 cycles
 apart. The result latency from the first track word to the first result
-word is therefore 440 cycles for every event.
+word is therefore 440 cycles for every event. From cycle L + 18 = 458 the
+event has sent its last result word and holds no state that a new event
+would disturb, so a start that did not belong to it may open the next event
+early (see "Event window and lanes").
 
 Input lanes
 ===========
@@ -109,6 +112,10 @@ Each valid word is judged in the cycle it arrives, lane 0 before lane 1.
 * In an open event, a lane joins with its own start up to cycle A. A start
   on a lane that has joined, or a start after cycle A, is refused. A refused
   lane drops its words until the event closes.
+* In cycles 458 to 477 of an open event, a start on a lane that has not
+  joined it closes the event and opens the next one. A start on the other
+  lane in the same cycle joins the new event. A start on a joined lane in
+  these cycles is refused as above.
 * A word on a joined lane that has not been refused, in cycles 0 to A, is a
   track of the event, up to 256 tracks an event. The 257th and later are
   dropped.
@@ -118,6 +125,17 @@ Each valid word is judged in the cycle it arrives, lane 0 before lane 1.
 
 Each track is tagged with its event at the input register. No later stage
 judges a track by the event counter.
+
+The early opening keeps the lanes aligned when one lane misses a start, for
+example at the end of the bank clear after a core reset. Take a lane that
+lags the other by *s* cycles with events 478 cycles apart. If only the
+lagging lane's start is seen, it opens the event, and the leading lane's next
+start arrives in cycle 478 - *s* of it. That start is too late to join, but
+from cycle 458 on it opens the next event, which the lagging lane then joins
+in its cycle *s*. The lanes therefore realign within one event for a skew of
+up to 478 - (L + 18) = 460 - L = 20 cycles. With a larger skew the leading
+lane's starts keep falling between cycles A and 458 and are refused, and its
+tracks are lost until the lanes pause for longer than the skew.
 
 Quality cut and binning
 -----------------------
@@ -361,16 +379,28 @@ Configuration and counters
 ==========================
 
 The registers live on ``clk_fab`` and are tabled in *jet_finder interface*.
-Configuration crosses to the core as a handshake of held data. A write of a
-configuration register loads the fabric's transfer register, which has no
-reset, with the whole set and raises a request. The core loads a pending copy
-on the synchronized request and acknowledges at once, with or without events.
-The pending copy becomes the active copy when the next event opens. A new set
-therefore applies from the first event that opens after the core has loaded
-it, and every event is binned, clustered and judged with one complete set. A
-configuration write waits (HREADYOUT low) only while an earlier transfer is
-open, a few fabric cycles. A fabric reset can only cancel an open request, so
-the core keeps either the whole old set or the whole new one.
+A write of a configuration register changes only the fabric's register and
+never waits. A write of ``COMMIT`` sends the whole set to the core, so you can
+change any number of registers over several writes and make them apply
+together. The set crosses to the core as a handshake of held data. The commit
+loads the fabric's transfer register, which has no reset, with the whole set
+and raises a request. The core loads a pending copy on the synchronized
+request and acknowledges at once, with or without events. The pending copy
+becomes the active copy when the next event opens. A committed set therefore
+applies from the first event that opens after the core has loaded it, and
+every event is binned, clustered and judged with one complete committed set.
+A commit waits (HREADYOUT low) while an earlier commit's transfer is open, a
+few fabric cycles. A fabric reset can only cancel an open request, so the core
+keeps either the whole old set or the whole new one.
+
+While the core is in reset the fabric opens no transfer. It cancels an open
+request as soon as it sees the core's in-reset status, and starts none until
+that status falls. Register writes and commits then complete without waiting
+for the core, except that a commit waits until a cancelled handshake has
+closed, a few fabric cycles. The transfer register keeps the last committed
+set, and the fabric sends it again when the core leaves reset. After its own
+reset the core acknowledges a request only once it has seen the request low,
+so a request raised before the reset is never taken.
 
 The six counters are 32 bits and wrap. The fabric requests a snapshot of all
 six, the core copies them into a held register on the synchronized request
@@ -405,8 +435,10 @@ register defaults. From the first rising edge after ``rst_core_n`` falls,
 the core clears all bank words, one address a cycle for 128 cycles, and
 ignores every input word, without counting, until the clear ends. A start is
 accepted from the 128th cycle after the first normal edge. When the fabric
-sees the core leave reset it sends the whole configuration again, so the first
-event after a core reset uses the fabric's registers.
+sees the core leave reset it sends the last set committed since the fabric
+reset again, so the first event after a core reset uses it. With no commit
+since the fabric reset the core keeps the register defaults. A core reset of
+any length never holds a bus transfer (see "Configuration and counters").
 
 Fabric reset alone
 ------------------
@@ -511,6 +543,13 @@ The RTL is frozen at commit c8dd0ac, and the outline with it. The core is
 (25,675 um2), with a margin of 2.16 um on each side. It is what 53% starting
 utilization gives at 1.5:1 for the frozen RTL's measured area: 6,339 um2 of
 standard cells, 751 um2 more once the flops are swapped for scan flops, and
-5,791 um2 of SRAM (an estimate from the SRAM views). A later change of the
-design is made as an ECO on the frozen database, so that make still rebuilds
-it.
+5,791 um2 of SRAM (an estimate from the SRAM views). The outline stays fixed
+for every later change. A change of the design after sign-off is made as an
+ECO on the frozen database, so that make still rebuilds it.
+
+A second review of the plan changed the event window and the configuration
+transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
+changes added two flops and a few gates, and the design was taken through the
+whole flow again inside the frozen outline, as an RTL revision rather than an
+ECO.
+
