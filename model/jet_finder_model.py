@@ -39,11 +39,13 @@ CUTOFF_CYCLE = ISSUE_LAST + 1
 RESULT_FIRST = 440
 RESULT_WORDS = LIST_LENGTH + 2
 EVENT_CYCLES = 478
+EARLY_OPEN = RESULT_FIRST + RESULT_WORDS
 CLEAR_CYCLES = 128
 
 # register map
 ADDR_ID = 0x000
 ADDR_STATUS = 0x004
+ADDR_COMMIT = 0x008
 ADDR_PT_MIN = 0x010
 ADDR_QUALITY = 0x014
 ADDR_SEED_MIN = 0x018
@@ -388,19 +390,21 @@ class Event:
 class JetFinder:
     """The block at its ports, one core cycle a step.
 
-    Configuration writes that the bench issues during traffic take an uncertain
-    time to reach the core, so they carry a landing window, and an event must not
-    open inside it. Words that arrive where the reset release makes the outcome
-    uncertain raise an error, so that cases keep clear of those cycles.
+    Commits that the bench issues during traffic take an uncertain time to reach
+    the core, so they carry a landing window, and an event must not open inside
+    it. Words that arrive where the reset release makes the outcome uncertain
+    raise an error, so that cases keep clear of those cycles.
     """
 
     LANDING_CYCLES = 150
-    RELEASE_GUARD = 4
+    RELEASE_GUARD = (2, 4)
     RELEASE_EDGES = 2
 
     def __init__(self):
         self.fabric = Config()
+        self.committed = Config()
         self.pending = Config()
+        self.release_guard = self.RELEASE_GUARD
         self.counters = [0] * 6
         self.cycle = 0
         self.event = None
@@ -416,11 +420,13 @@ class JetFinder:
     def core_reset(self, low_cycles):
         """Pull rst_core_n low in this cycle for low_cycles cycles."""
         fall = self.cycle
-        assert not self.landings, "configuration landing across a core reset"
         self.results = {cycle: word for cycle, word in self.results.items() if cycle <= fall}
         self.event = None
         self.counters = [0] * 6
-        self.pending = self.fabric.copy()
+
+        # The fabric cancels an open commit and sends the last committed set again after the reset.
+        self.landings = []
+        self.pending = self.committed.copy()
         self.reset_low = (fall, fall + low_cycles)
         self.release()
 
@@ -453,8 +459,14 @@ class JetFinder:
         if self.event is not None and t - self.event.start >= EVENT_CYCLES:
             self.event = None
 
-        guard_low = self.ignore_last - self.RELEASE_GUARD + 2
-        guard_high = self.ignore_last + self.RELEASE_GUARD
+        # close the event for a start on a lane that has not joined it
+        event = self.event
+        if event is not None and t - event.start >= EARLY_OPEN and t > self.ignore_last:
+            if any(lanes[lane] is not None and lanes[lane][1] and not event.joined[lane] for lane in (0, 1)):
+                self.event = None
+
+        guard_low = self.ignore_last - self.release_guard[0]
+        guard_high = self.ignore_last + self.release_guard[1]
         if any(lanes) and self.reset_low is not None and guard_low <= t <= guard_high:
             raise AssertionError(f"lane word in cycle {t}, at the end of the bank clear")
         if t > self.ignore_last:
@@ -530,9 +542,11 @@ class JetFinder:
 
     # fabric side
     def write(self, addr, data, landing="now"):
-        """Write a register; landing is now, window, old or new (a cancelled transfer)."""
-        if not self.fabric.write(addr, data):
+        """Write a register; a commit lands now, in a window, or old or new (a cancelled transfer)."""
+        if (addr & 0xFFC) != ADDR_COMMIT:
+            self.fabric.write(addr, data)
             return
+        self.committed = self.fabric.copy()
         if landing == "now":
             self.pending = self.fabric.copy()
         elif landing == "window":
@@ -547,6 +561,7 @@ class JetFinder:
     def fabric_reset(self):
         assert not self.landings, "fabric reset while a configuration lands"
         self.fabric = Config()
+        self.committed = Config()
 
     def read(self, addr):
         addr &= 0xFFC

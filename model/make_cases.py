@@ -36,6 +36,11 @@ BUS_RESET_WAITING = 6
 BUS_READ_AGED = 7
 
 COUNT_MAX = 0xFFFF
+WAITS_ANY = COUNT_MAX
+
+# Most wait states of a commit behind an open or cancelled transfer. The four-phase handshake through two
+# synchronizers each way takes about 12 fabric cycles at 2 ns against the 941 ps core clock.
+COMMIT_WAITS = 16
 FABRIC_PS = 2000
 FAST_FABRIC_PS = 600
 RESULT_END = 0xFFFF
@@ -58,6 +63,7 @@ class Case:
         self.idle_run = 0
         self.gap_writes = False
         self.deciding = []
+        self.commit_rng = random.Random(seed + 0xC0)
 
     # record encoding
     def emit(self, opcode, count=0, low=0):
@@ -160,7 +166,8 @@ class Case:
         self.emit(OP_FABRIC_HOLD, int(on))
 
     # fabric operations
-    def write(self, addr, data, landing=None):
+    def write(self, addr, data, landing=None, waits=None):
+        """Write a register; waits is the most wait states allowed, None for any number."""
         if landing is None:
             landing = "window" if self.in_segment() else "now"
         if landing == "cancel":
@@ -168,7 +175,18 @@ class Case:
         if not self.in_segment():
             self.gap_writes = True
         self.model.write(addr, data, landing)
-        self.bus(BUS_WRITE, 0, addr, data)
+        self.bus(BUS_WRITE, WAITS_ANY if waits is None else waits, addr, data)
+
+    def commit(self, landing=None, waits=None):
+        """Send the written set to the core with a write of any value to COMMIT."""
+        self.write(jf.ADDR_COMMIT, self.commit_rng.getrandbits(32), landing, waits)
+
+    def write_set(self, config, waits=None):
+        """Write every register that differs from the fabric's, without a commit."""
+        current = self.model.fabric.registers()
+        for addr, value in config.registers().items():
+            if current[addr] != value:
+                self.write(addr, value, waits=waits)
 
     def read(self, addr, mask=0xFFFFFFFF, prompt=False):
         """Read a register; a prompt read must answer without a wait state."""
@@ -176,6 +194,10 @@ class Case:
 
     def read_status(self):
         self.read(jf.ADDR_STATUS, 0x2)
+
+    def read_transfer_open(self):
+        """Read STATUS while a commit's transfer must still be open."""
+        self.bus(BUS_READ, 0, jf.ADDR_STATUS, 0x1, 0x3)
 
     def wait_status(self):
         self.bus(BUS_WAIT_STATUS)
@@ -188,9 +210,10 @@ class Case:
         self.bus(BUS_RESET, low_cycles)
 
     def reset_in_wait(self, addr, data, low_cycles):
-        """Write a register while a transfer is open and reset the fabric in the write's wait state."""
+        """Write a register and commit while a transfer is open, and reset the fabric in the commit's wait state."""
         assert not self.in_segment() and not self.model.landings
-        self.bus(BUS_WRITE, 0, addr, data)
+        self.write(addr, data, waits=0)
+        self.bus(BUS_WRITE, WAITS_ANY, jf.ADDR_COMMIT, self.commit_rng.getrandbits(32))
         self.model.fabric_reset()
         self.bus(BUS_RESET_WAITING, low_cycles)
 
@@ -211,6 +234,7 @@ class Case:
     def write_config(self, config):
         for addr, value in config.registers().items():
             self.write(addr, value)
+        self.commit()
 
     def read_config(self):
         for addr in self.model.fabric.registers():
@@ -355,6 +379,46 @@ def split_lanes(tracks):
     return tracks[:half], tracks[half:]
 
 
+def put(schedule, offset, lane, word):
+    pair = list(schedule.get(offset, (None, None)))
+    assert pair[lane] is None, f"two words for lane {lane} in cycle {offset}"
+    pair[lane] = word
+    schedule[offset] = tuple(pair)
+
+
+def lane_words(schedule, lane, first, tracks, start=True):
+    """Place one lane's tracks from cycle first on, the first of them with start."""
+    for index, word in enumerate(tracks):
+        put(schedule, first + index, lane, (word, start and index == 0))
+
+
+def schedule_tracks(schedule):
+    return [(offset, lane, pair[lane][0]) for offset, pair in schedule.items() for lane in (0, 1)
+            if pair[lane] is not None]
+
+
+def telling_event(rng, binner, count, expected, others, jets=8, etas=None):
+    """A random event of both lanes whose result words differ under each of the other sets."""
+    for _ in range(40):
+        if etas is None:
+            tracks = jet_tracks(rng, binner, count, jets)
+        else:
+            centres = [(rng.randrange(jf.Z_SLICES), rng.randrange(jf.PHI_BINS)) for _ in range(jets)]
+            tracks = []
+            for _ in range(count):
+                z, phi = rng.choice(centres)
+                tracks.append(binner.track(rng, z, phi, rng.choice(etas), random_pt(rng)))
+        schedule = lane_schedule(*split_lanes(tracks))
+        words = jf.run_event(schedule_tracks(schedule), expected).words
+        if all(jf.run_event(schedule_tracks(schedule), other).words != words for other in others):
+            return schedule
+    raise AssertionError("no random event tells the sets apart")
+
+
+def check_event_set(case, config):
+    assert case.model.events[-1].config == config, f"{case.name}: event {len(case.model.events)} has another set"
+
+
 def random_config(rng, sorted_bounds=True):
     config = jf.Config()
     config.pt_min = rng.choice([0, 1, 8, 20, 50])
@@ -414,6 +478,7 @@ def build_workload(choice):
             case.play(schedule, 60, partial=True)
             case.write(jf.ADDR_SEED_MIN, later.seed_min)
             case.write(jf.ADDR_JET_MIN, later.jet_min)
+            case.commit()
             case.play(schedule, jf.EVENT_CYCLES - 60, 60)
         else:
             case.play(schedule, jf.EVENT_CYCLES)
@@ -615,9 +680,96 @@ def build_lane_skew(choice):
     # send one lane alone, its last track at A
     tracks = jet_tracks(rng, binner, 154, jets=5)
     case.play(lane_schedule(tracks, [], 0, 0), E)
+    early_open_cases(case, binner)
+
+    # realign skewed lanes after a core reset that hides the leading lane's first start
+    for skew in (5, 20, 21):
+        case.begin()
+        skew_after_reset(case, binner, skew)
+        case.sync()
+        case.check_counters()
+    case.begin()
     case.idle(20)
     case.end()
     return case
+
+
+def early_open_cases(case, binner):
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+
+    # refuse lane 1 one cycle before L + 18, and from L + 18 on let it open the next event, which lane 0 joins
+    early = jf.EARLY_OPEN
+    for opener in (early - 1, early, early + 9):
+        schedule = {}
+        lane_words(schedule, 0, 0, jet_tracks(rng, binner, 40, jets=3))
+        lane_words(schedule, 1, opener, jet_tracks(rng, binner, 40, jets=3))
+        lane_words(schedule, 0, opener + 10, jet_tracks(rng, binner, 40, jets=3))
+        events = len(case.model.events)
+        case.play(schedule, opener + E)
+        assert len(case.model.events) == events + (1 if opener < early else 2)
+
+    # start both lanes in one cycle of that window where lane 0 had joined; both join the next event
+    schedule = {}
+    lane_words(schedule, 0, 0, jet_tracks(rng, binner, 30, jets=2))
+    tracks = jet_tracks(rng, binner, 80, jets=4)
+    lane_words(schedule, 0, early + 5, tracks[:40])
+    lane_words(schedule, 1, early + 5, tracks[40:])
+    case.play(schedule, early + 5 + E)
+    assert {lane for _, lane, _ in case.model.events[-1].tracks} == {0, 1}
+
+    # refuse a start on a joined lane in that window, alone on either lane
+    schedule = {}
+    lane_words(schedule, 0, 0, jet_tracks(rng, binner, 30, jets=2))
+    lane_words(schedule, 1, 3, jet_tracks(rng, binner, 30, jets=2))
+    lane_words(schedule, 0, early + 2, jet_tracks(rng, binner, 8, jets=2))
+    lane_words(schedule, 1, E - 3, jet_tracks(rng, binner, 2, jets=1))
+    events = len(case.model.events)
+    case.play(schedule, E)
+    assert len(case.model.events) == events + 1
+
+    # let lane 1, refused after A, open the next event with a start in that window
+    schedule = {}
+    lane_words(schedule, 0, 0, jet_tracks(rng, binner, 30, jets=2))
+    lane_words(schedule, 1, 200, jet_tracks(rng, binner, 5, jets=1))
+    lane_words(schedule, 1, early + 12, jet_tracks(rng, binner, 40, jets=3))
+    lane_words(schedule, 0, early + 19, jet_tracks(rng, binner, 40, jets=3))
+    case.play(schedule, early + 12 + E)
+    assert case.model.events[-1].start - case.model.events[-2].start == early + 12
+
+
+def skew_after_reset(case, binner, skew, periods=4):
+    """Lane 1 lags lane 0 by skew cycles, and the bank clear ends between their first starts."""
+    rng = case.rng
+    model = case.model
+    E = jf.EVENT_CYCLES
+    first_event = len(model.events)
+
+    # Lane 0 starts in the last cycle but one of the bank clear, so that with a skew of 5 lane 1 starts in
+    # the fourth cycle after the clear. The words keep clear only of the clear's last cycle and the three after.
+    model.release_guard = (0, 3)
+    case.core_reset(20)
+    lead = model.ignore_last - 1
+    case.idle(lead - model.cycle)
+
+    # send events every 478 cycles, lane 0 with a gap after its start
+    schedule = {}
+    for period in range(periods):
+        tracks = jet_tracks(rng, binner, 80, jets=4)
+        put(schedule, period * E, 0, (tracks[0], True))
+        lane_words(schedule, 0, period * E + 6, tracks[1:40], start=False)
+        lane_words(schedule, 1, period * E + skew, tracks[40:])
+    case.play(schedule, periods * E + skew + 20)
+    model.release_guard = jf.JetFinder.RELEASE_GUARD
+
+    # check that the model keeps lane 0 from the second event on up to a skew of 20
+    events = model.events[first_event:]
+    lanes = [{lane for _, lane, _ in event.tracks} for event in events]
+    assert len(events) == periods and lanes[0] == {1}
+    if skew <= E - jf.EARLY_OPEN:
+        assert all(found == {0, 1} for found in lanes[1:]), f"skew {skew}: {lanes}"
+    else:
+        assert all(found == {1} for found in lanes[1:]), f"skew {skew}: {lanes}"
 
 
 def build_reset_release(choice):
@@ -657,6 +809,7 @@ def build_reset_release(choice):
     case.read(jf.ADDR_PT_MIN)
     case.write(jf.ADDR_SEED_MIN, config.seed_min | 0xABCD0000)
     case.read(jf.ADDR_SEED_MIN)
+    case.commit()
     case.read(jf.ADDR_ID)
     case.wait_status()
     case.read(jf.ADDR_STATUS)
@@ -664,6 +817,7 @@ def build_reset_release(choice):
     case.read(jf.ADDR_PT_MIN)
     case.write(jf.ADDR_PT_MIN, config.pt_min)
     case.write(jf.ADDR_SEED_MIN, config.seed_min)
+    case.commit()
     case.wait_status()
 
     # run events with the written set
@@ -712,7 +866,7 @@ def build_config_transfer(choice):
     for index in range(2):
         case.play(random_event(case, binner, 200, jets=10), jf.EVENT_CYCLES)
 
-    # write unmapped and read-only registers, with and without the low address bits
+    # write unmapped and read-only registers and COMMIT, with and without the low address bits
     case.sync()
     for addr in (0x000, 0x004, 0x008, 0x00C, 0x03C, 0x040 + 4 * jf.ETA_BOUNDS, 0x0FC, 0x100, 0x114,
                  0x118, 0x200, 0xFFC):
@@ -733,7 +887,8 @@ def build_config_transfer(choice):
     for delay in (0, 1, 2, 4):
         case.write_config(base)
         case.wait_status()
-        case.write(jf.ADDR_JET_MIN, 300, landing="cancel")
+        case.write(jf.ADDR_JET_MIN, 300)
+        case.commit(landing="cancel")
         if delay:
             case.fabric_wait(delay)
         case.fabric_reset(4)
@@ -744,6 +899,7 @@ def build_config_transfer(choice):
         case.play(random_event(case, binner, 120, jets=12), jf.EVENT_CYCLES)
         case.sync()
         case.write(jf.ADDR_JET_MIN, base.jet_min)
+        case.commit()
         case.wait_status()
         case.choice_reset()
 
@@ -757,10 +913,120 @@ def build_config_transfer(choice):
         case.play(schedule, 50, partial=True)
         case.write(jf.ADDR_SEED_MIN, [5, 60, 200, 20][index])
         case.write(jf.ADDR_PT_MIN, [2, 40, 9, 4][index])
+        case.commit()
         case.play(schedule, jf.EVENT_CYCLES - 50, 50)
     case.idle(20)
+    commit_cases(case)
     case.end()
     return case
+
+
+def commit_cases(case):
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    landed = jf.JetFinder.LANDING_CYCLES + 1
+    clear = 2 + jf.CLEAR_CYCLES + 10
+
+    # Write two neighbouring eta boundaries with an event opening between the writes. The event keeps
+    # the committed set, where the first write alone would give boundaries out of order.
+    case.sync()
+    pair = jf.Config()
+    pair.eta_bound[3] = 1000
+    pair.eta_bound[4] = 1100
+    mixed = pair.copy()
+    mixed.eta_bound[3] = 1200
+    moved = mixed.copy()
+    moved.eta_bound[4] = 1300
+    case.write_config(pair)
+    binner = Binner(pair)
+    etas = (3, 4, 5)
+    case.begin()
+    case.write(jf.ADDR_ETA_BOUND + 12, 1200, waits=0)
+    case.read(jf.ADDR_ETA_BOUND + 12, prompt=True)
+    case.idle(landed)
+    schedule = telling_event(rng, binner, 200, pair, [mixed, moved], etas=etas)
+    case.play(schedule, 12, partial=True)
+    case.write(jf.ADDR_ETA_BOUND + 16, 1300, waits=0)
+    case.read(jf.ADDR_ETA_BOUND + 16, prompt=True)
+    case.play(schedule, E - 12, 12)
+    check_event_set(case, pair)
+
+    # keep the uncommitted boundaries out of the next event too, then commit them
+    case.play(telling_event(rng, binner, 200, pair, [moved], etas=etas), E)
+    check_event_set(case, pair)
+    case.commit()
+    case.idle(landed)
+    case.play(telling_event(rng, binner, 200, moved, [pair, mixed], etas=etas), E)
+    check_event_set(case, moved)
+
+    # Commit with no events. A commit waits only behind an open transfer, and register writes never wait.
+    case.sync()
+    case.wait_status()
+    first = random_config(rng)
+    case.write_set(first, waits=0)
+    case.commit(waits=0)
+    case.fabric_wait(1)
+    case.read_transfer_open()
+    second = first.copy()
+    second.jet_min = 70
+    second.seed_min = 25
+    case.write(jf.ADDR_JET_MIN, second.jet_min, waits=0)
+    case.read(jf.ADDR_JET_MIN, prompt=True)
+    case.write(jf.ADDR_SEED_MIN, second.seed_min, waits=0)
+    case.commit(waits=COMMIT_WAITS)
+    third = random_config(rng)
+    third.pt_min = 6
+    case.write_set(third, waits=0)
+    case.read_config()
+    case.commit(waits=COMMIT_WAITS)
+    case.wait_status()
+    case.read(jf.ADDR_STATUS)
+    case.read(jf.ADDR_COMMIT)
+    binner = Binner(third)
+    case.begin()
+    case.play(telling_event(rng, binner, 180, third, [first, second]), E)
+    check_event_set(case, third)
+
+    # keep the committed set through a fabric reset, and return to the defaults at the next core reset
+    custom = random_config(rng)
+    custom.pt_min = 4
+    custom.seed_min = 30
+    custom.jet_min = 90
+    defaults = jf.Config()
+    case.sync()
+    case.write_config(custom)
+    binner = Binner(custom)
+    case.begin()
+    case.play(telling_event(rng, binner, 180, custom, [defaults]), E)
+    case.sync()
+    case.fabric_reset(4)
+    case.read_config()
+    case.begin()
+    case.play(telling_event(rng, binner, 180, custom, [defaults]), E)
+    check_event_set(case, custom)
+    case.core_reset(20)
+    case.idle(20 + clear)
+    case.play(telling_event(rng, binner, 180, defaults, [custom]), E)
+    check_event_set(case, defaults)
+
+    # bring back the last committed set at a core reset, not the registers written after it
+    later = random_config(rng)
+    later.seed_min = 8
+    case.sync()
+    case.write_config(custom)
+    case.write_set(later, waits=0)
+    case.read_config()
+    case.begin()
+    case.play(telling_event(rng, binner, 180, custom, [later]), E)
+    case.core_reset(20)
+    case.idle(20 + clear)
+    case.play(telling_event(rng, binner, 180, custom, [later]), E)
+    check_event_set(case, custom)
+    case.commit()
+    case.idle(landed)
+    case.play(telling_event(rng, Binner(later), 180, later, [custom]), E)
+    check_event_set(case, later)
+    case.idle(20)
 
 
 def build_core_reset(choice):
@@ -795,7 +1061,7 @@ def build_core_reset(choice):
         case.idle(12 + clear)
         case.play(random_event(case, binner, 60), E)
 
-    # write during a long reset; the core takes the set when it leaves reset
+    # write and commit during a long reset; the core takes the set when it leaves reset
     case.core_reset(300)
     case.idle(30)
     case.read_status()
@@ -806,6 +1072,7 @@ def build_core_reset(choice):
     case.idle(10)
     for index, value in enumerate(changed.eta_bound):
         case.write(jf.ADDR_ETA_BOUND + 4 * index, value)
+    case.commit()
     case.idle(40)
     case.read(jf.ADDR_COUNTERS + 4)
     case.idle(300 - 80 + clear)
@@ -814,7 +1081,7 @@ def build_core_reset(choice):
     case.play(random_event(case, binner, 100), E)
     case.idle(20)
 
-    # Write as the fabric sees the core leave reset, 16 core cycles and two fabric cycles after the
+    # Commit as the fabric sees the core leave reset, 16 core cycles and two fabric cycles after the
     # logic does, with the fabric clock faster than the core's. A transfer that starts before the
     # last acknowledge has fallen then leaves the core a request gap too short to see.
     case.sync()
@@ -828,14 +1095,100 @@ def build_core_reset(choice):
             changed.jet_min = [0, 0xFFFF][index % 2]
             index += 1
             case.write(jf.ADDR_JET_MIN, changed.jet_min)
+            case.commit()
             case.idle(jf.JetFinder.LANDING_CYCLES + 1)
             case.play(random_event(case, binner, 60), E)
     case.idle(20)
     case.sync()
     case.check_counters()
     case.fabric_clock(FABRIC_PS)
+    long_reset_cases(case)
     case.end()
     return case
+
+
+def long_reset_cases(case):
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    clear = 2 + jf.CLEAR_CYCLES + 10
+
+    # commit just before a core reset, which cancels the transfer; the set is sent again after it
+    base = case.model.committed.copy()
+    for delay in (8, 14):
+        sent = random_config(rng)
+        sent.seed_min = 12
+        sent.jet_min = 50
+        case.sync()
+        case.write_set(sent)
+        case.begin()
+        case.commit()
+        case.idle(delay)
+        case.core_reset(30)
+        case.idle(30 + clear)
+        case.play(telling_event(rng, Binner(sent), 200, sent, [base]), E)
+        check_event_set(case, sent)
+        base = sent
+
+    # Write and commit from a few cycles before a core reset to a few after it, then write and commit again
+    # at once. The second pair completes within its bounds, well before the reset ends.
+    config = base.copy()
+    for delay in range(-6, 9):
+        config.jet_min = 400 if config.jet_min != 400 else 40
+        case.sync()
+        case.begin()
+        if delay >= 0:
+            case.core_reset(120)
+            case.idle(delay)
+        case.write(jf.ADDR_JET_MIN, config.jet_min)
+        case.commit()
+        if delay < 0:
+            case.idle(-delay)
+            case.core_reset(120)
+        config.seed_min = 100 if config.seed_min != 100 else 10
+        case.write(jf.ADDR_SEED_MIN, config.seed_min, waits=0)
+        case.commit(waits=COMMIT_WAITS)
+        case.idle(120 - max(delay, 0) + clear)
+        case.play(telling_event(rng, Binner(config), 200, config, [base]), E)
+        check_event_set(case, config)
+        base = config.copy()
+
+    # Hold the core in reset for over 1,000 fabric cycles with a register written and committed just before.
+    # Register writes and commits complete within their bounds, and the first event uses the last commit.
+    held = 2400
+    sets = []
+    for index in range(4):
+        config = random_config(rng)
+        config.seed_min = [10, 20, 30, 40][index]
+        config.jet_min = 60
+        sets.append(config)
+    case.sync()
+    case.write_set(sets[0])
+    case.begin()
+    case.write(jf.ADDR_JET_MIN, sets[0].jet_min)
+    case.commit()
+    case.idle(8)
+    fall = case.model.cycle
+    case.core_reset(held)
+    case.idle(2)
+    case.commit(waits=COMMIT_WAITS)
+    case.write_set(sets[1], waits=0)
+    case.commit(waits=COMMIT_WAITS)
+    case.idle(60)
+    case.read(jf.ADDR_STATUS, 0x3)
+    case.write_set(sets[2], waits=0)
+    case.commit(waits=0)
+    case.fabric_wait(1)
+    case.read(jf.ADDR_STATUS, 0x3)
+    case.idle(300)
+    case.write_set(sets[3], waits=0)
+    case.read_config()
+    case.commit(waits=0)
+    case.commit(waits=0)
+    case.idle(fall + held + clear - case.model.cycle)
+    case.read(jf.ADDR_STATUS, 0x3)
+    case.play(telling_event(rng, Binner(sets[3]), 200, sets[3], [base] + sets[:3]), E)
+    check_event_set(case, sets[3])
+    case.idle(20)
 
 
 def build_fabric_reset(choice):
@@ -846,10 +1199,10 @@ def build_fabric_reset(choice):
     binner = Binner(config)
     E = jf.EVENT_CYCLES
 
-    # reset the fabric in the wait state of a write, which finds the port ready at the next edge
+    # reset the fabric in the wait state of a commit, which finds the port ready at the next edge
     case.write_config(config)
     for low in (1, 4):
-        case.write(jf.ADDR_JET_MIN, config.jet_min)
+        case.commit()
         case.reset_in_wait(jf.ADDR_SEED_MIN, config.seed_min + 1, low)
         case.read_config()
         case.write_config(config)
@@ -869,8 +1222,9 @@ def build_fabric_reset(choice):
     case.sync()
     case.check_counters()
 
-    # one write now sends the defaults with it
+    # one commit now sends the defaults with the written register
     case.write(jf.ADDR_JET_MIN, 20)
+    case.commit()
     binner = Binner(case.model.fabric)
     case.begin()
     case.play(random_event(case, binner, 200), E)

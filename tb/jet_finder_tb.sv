@@ -46,6 +46,9 @@ module jet_finder_tb;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
 
+  // A write record's count gives the most wait states allowed, and this value allows any number.
+  localparam logic [15:0] WAITS_ANY = 16'hFFFF;
+
   // ports
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
@@ -179,6 +182,8 @@ module jet_finder_tb;
   bit data_valid = 1'b0;
   logic [255:0] data_record = '0;
   bit data_poll = 1'b0;
+  int data_waits = 0;
+  bit data_wait_failed = 1'b0;
   int fabric_wait_left = 0;
   int fabric_reset_left = 0;
   bit polling = 1'b0;
@@ -618,9 +623,9 @@ module jet_finder_tb;
       address_record = head;
       void'(bus_queue.pop_front());
     end else if (kind == BUS_RESET_WAITING) begin
-      // This reset falls only into the wait state of the write before it.
+      // This reset falls only into the wait state of the commit before it.
       if (!data_valid) begin
-        fail("the configuration write before the reset did not wait");
+        fail("the commit before the reset did not wait");
         void'(bus_queue.pop_front());
       end
     end else if (!data_valid && kind != BUS_RESET) begin
@@ -706,6 +711,16 @@ module jet_finder_tb;
       data_record[239:224] = 16'd0;
     end
 
+    // check that a bounded write ends within its wait states
+    if (data_valid && data_kind == BUS_WRITE && ahb_hreadyout !== 1'b1) begin
+      data_waits++;
+      if (data_record[239:224] != WAITS_ANY && data_waits > int'(data_record[239:224]) && !data_wait_failed) begin
+        fail($sformatf("write of %03h waited more than %0d wait states", data_record[219:208],
+                       data_record[239:224]));
+        data_wait_failed = 1'b1;
+      end
+    end
+
     // finish the data phase and take the address phase
     if (ahb_hreadyout === 1'b1) begin
       if (read_phase && data_poll) begin
@@ -726,9 +741,15 @@ module jet_finder_tb;
                          ahb_hrdata));
         end
       end
+      if (data_valid && data_kind == BUS_WRITE && data_waits > 0 && data_record[239:224] != WAITS_ANY) begin
+        $display("bench: write of %03h took %0d wait states at fabric cycle %0d", data_record[219:208], data_waits,
+                 fabric_cycle);
+      end
       data_valid = address_valid;
       data_record = address_record;
       data_poll = address_poll;
+      data_waits = 0;
+      data_wait_failed = 1'b0;
       data_edge_time = fabric_edge_time + fabric_period_now * 1ns;
       address_valid = 1'b0;
       address_poll = 1'b0;
@@ -777,7 +798,7 @@ module jet_finder_tb;
         fabric_reset_left = bus_queue[0][239:224];
         void'(bus_queue.pop_front());
         data_valid = 1'b0;
-        $display("bench: rst_fab_n falls in the wait state of a configuration write at fabric cycle %0d",
+        $display("bench: rst_fab_n falls in the wait state of a commit at fabric cycle %0d",
                  fabric_cycle);
       end
     end
