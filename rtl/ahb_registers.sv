@@ -18,7 +18,8 @@ module ahb_registers
   output logic hreadyout,
   output logic hresp,
   output config_t fabric_config,
-  output logic fabric_config_write,
+  output logic commit,
+  input  logic commit_wait,
   input  logic transfer_open,
   input  logic core_in_reset,
   input  logic [5:0][31:0] fabric_counters
@@ -26,6 +27,7 @@ module ahb_registers
 
   localparam logic [9:0] ID_INDEX = 10'h000;
   localparam logic [9:0] STATUS_INDEX = 10'h001;
+  localparam logic [9:0] COMMIT_INDEX = 10'h002;
   localparam logic [9:0] PT_MIN_INDEX = 10'h004;
   localparam logic [9:0] QUALITY_INDEX = 10'h005;
   localparam logic [9:0] SEED_MIN_INDEX = 10'h006;
@@ -50,7 +52,9 @@ module ahb_registers
   logic take;
   logic waiting;
   logic complete;
+  logic fabric_config_write;
   logic busy;
+  logic status_open;
   logic [9:0] read_index;
   logic [31:0] read_value;
   config_t config_q;
@@ -60,7 +64,9 @@ module ahb_registers
   assign waiting = phase_q && !hreadyout_q;
   assign complete = phase_q && hreadyout_q;
   assign fabric_config_write = complete && write_q && config_address(address_q);
-  assign busy = transfer_open || (fabric_config_write && !core_in_reset);
+  assign commit = complete && write_q && address_q == COMMIT_INDEX;
+  assign busy = commit_wait || (commit && !core_in_reset);
+  assign status_open = transfer_open || (commit && !core_in_reset);
   assign read_index = take ? haddr[11:2] : address_q;
 
   // Read the addressed register
@@ -70,7 +76,7 @@ module ahb_registers
       read_value = ID_VALUE;
     end
     if (read_index == STATUS_INDEX) begin
-      read_value[1:0] = {core_in_reset, busy};
+      read_value[1:0] = {core_in_reset, status_open};
     end
     if (read_index == PT_MIN_INDEX) begin
       read_value[15:0] = config_next.pt_min;
@@ -133,13 +139,13 @@ module ahb_registers
       hreadyout_q <= 1'b0;
       hrdata_q <= '0;
     end else if (take) begin
-      hreadyout_q <= !(hwrite && config_address(haddr[11:2]) && busy);
+      hreadyout_q <= !(hwrite && haddr[11:2] == COMMIT_INDEX && busy);
       hrdata_q <= hwrite ? 32'd0 : read_value;
     end else if (reset) begin
       hreadyout_q <= !took_q;
       hrdata_q <= '0;
     end else if (waiting) begin
-      hreadyout_q <= !(write_q && config_address(address_q) && busy);
+      hreadyout_q <= !(write_q && address_q == COMMIT_INDEX && busy);
       hrdata_q <= write_q ? 32'd0 : read_value;
     end else begin
       hreadyout_q <= 1'b1;

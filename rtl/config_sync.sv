@@ -9,7 +9,8 @@ module config_sync
   input  logic    fabric_reset,
   input  logic    scan_en,
   input  config_t fabric_config,
-  input  logic    fabric_config_write,
+  input  logic    commit,
+  output logic    commit_wait,
   output logic    transfer_open,
   output logic    core_in_reset,
   input  logic    event_hold,
@@ -22,8 +23,8 @@ module config_sync
   localparam int STATUS_HOLD = 16;
 
   // fabric side
-  logic write_seen_q;
-  logic resend_q;
+  logic committed_q;
+  logic send_q;
   logic request_q;
   config_t transfer_q;
   logic acknowledge_seen;
@@ -32,6 +33,7 @@ module config_sync
 
   // core side
   logic request_seen;
+  logic armed_q;
   logic acknowledge_q;
   logic status_q;
   logic [3:0] status_count_q;
@@ -62,30 +64,34 @@ module config_sync
     .q   (core_in_reset)
   );
 
-  // start a transfer after a write or after a core reset
-  assign start_transfer = (write_seen_q || resend_q)
+  // Send a commit, and the last commit again after a core reset. While the
+  // core is in reset the request is cancelled and none starts, so that no
+  // bus transfer waits for the core.
+  assign start_transfer = send_q
                        && !core_in_reset
                        && !request_q
                        && !acknowledge_seen;
 
   always_ff @(posedge clk_fab) begin
     if (fabric_reset) begin
-      write_seen_q <= 1'b0;
-      resend_q <= 1'b0;
+      committed_q <= 1'b0;
+      send_q <= 1'b0;
       request_q <= 1'b0;
     end else begin
-      write_seen_q <= !core_in_reset && (fabric_config_write || (write_seen_q && !start_transfer));
-      resend_q <= core_in_reset || (resend_q && !start_transfer);
+      committed_q <= committed_q || commit;
+      send_q <= commit || (core_in_reset && committed_q) || (send_q && !start_transfer);
       request_q <= !core_in_reset && (start_transfer || (request_q && !acknowledge_seen));
     end
   end
 
-  assign transfer_open = !core_in_reset && (write_seen_q || request_q || acknowledge_seen);
+  // A commit loads the transfer register only once no handshake is in flight.
+  assign commit_wait = request_q || acknowledge_seen || (send_q && !core_in_reset);
+  assign transfer_open = !core_in_reset && (send_q || request_q || acknowledge_seen);
 
   // load the transfer register with the whole set
   clock_gate u_transfer_gate (
     .clk         (clk_fab),
-    .enable      (start_transfer),
+    .enable      (commit),
     .test_enable (scan_en),
     .gated_clk   (transfer_clk)
   );
@@ -94,14 +100,25 @@ module config_sync
     transfer_q <= fabric_config;
   end
 
+  // Take a request only once it has been seen low after the core reset,
+  // because one raised before the reset is being cancelled and its transfer
+  // register may be loaded again at any time.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      armed_q <= 1'b0;
+    end else begin
+      armed_q <= armed_q || !request_seen;
+    end
+  end
+
   // acknowledge and load the pending copy
-  assign load_pending = request_seen && !acknowledge_q;
+  assign load_pending = armed_q && request_seen && !acknowledge_q;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       acknowledge_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_seen;
+      acknowledge_q <= armed_q && request_seen;
     end
   end
 

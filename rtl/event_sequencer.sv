@@ -24,11 +24,18 @@ module event_sequencer
   localparam int WINDOW_LAST = EVENT_CYCLES;
   localparam int ARRIVAL_JUDGED_LAST = ARRIVAL_LAST + 1;
 
+  // From cycle L + 18 the event has sent its results, so a start on a lane
+  // that did not join it opens the next event, and the lanes realign after
+  // a missed start.
+  localparam int REOPEN_FIRST = RESULT_FIRST + RESULT_WORDS;
+  localparam int REOPEN_JUDGED_FIRST = REOPEN_FIRST + 1;
+
   // time base
   logic window_q;
   logic event_open_q;
   logic [8:0] event_cycle_q;
   logic arrival_open_q;
+  logic reopen_q;
 
   // lanes and tracks of the open event
   logic [1:0] joined_q;
@@ -49,6 +56,10 @@ module event_sequencer
   logic [1:0] valid;
   logic [1:0] start;
   logic opening;
+  logic [1:0] joined;
+  logic [1:0] refused;
+  logic [8:0] track_count;
+  logic window_end;
   logic arrival_open;
   logic [1:0] refuse;
   logic [1:0] member;
@@ -61,24 +72,28 @@ module event_sequencer
   assign start = valid & word_start;
 
   // judge the starts
-  assign opening = !window_q && start != 2'b00;
+  assign opening = start != 2'b00 && (!window_q || (reopen_q && (start & ~joined_q) != 2'b00));
+  assign joined = opening ? 2'b00 : joined_q;
+  assign refused = opening ? 2'b00 : refused_q;
+  assign track_count = opening ? 9'd0 : track_count_q;
   assign arrival_open = opening || (window_q && arrival_open_q);
-  assign refuse = start & (joined_q | {2{!arrival_open}});
+  assign refuse = start & (joined | {2{!arrival_open}});
 
   // judge the words, lane 0 first
   assign member = valid
                 & ~refuse
-                & ~refused_q
-                & (joined_q | start)
+                & ~refused
+                & (joined | start)
                 & {2{arrival_open}};
-  assign full = track_count_q == 9'(MAX_TRACKS);
-  assign last_track = track_count_q == 9'(MAX_TRACKS - 1);
+  assign full = track_count == 9'(MAX_TRACKS);
+  assign last_track = track_count == 9'(MAX_TRACKS - 1);
   assign accept[0] = member[0] && !full;
   assign accept[1] = member[1] && !full && !(accept[0] && last_track);
   assign dropped = valid & ~accept;
 
-  // hold the configuration from the opening word on
-  assign event_hold = opening || event_open_q;
+  // hold the configuration from the opening word to the last result word
+  assign event_hold = opening || (event_open_q && !reopen_q);
+  assign window_end = window_q && event_cycle_q == 9'(WINDOW_LAST);
 
   // run the event time base
   always_ff @(posedge clk) begin
@@ -87,35 +102,41 @@ module event_sequencer
       event_open_q <= 1'b0;
       event_cycle_q <= 9'd0;
       arrival_open_q <= 1'b0;
+      reopen_q <= 1'b0;
     end else if (opening) begin
       window_q <= 1'b1;
       event_open_q <= 1'b1;
       event_cycle_q <= 9'd2;
       arrival_open_q <= 1'b1;
+      reopen_q <= 1'b0;
     end else if (window_q) begin
       event_cycle_q <= event_cycle_q + 9'd1;
       if (event_cycle_q == 9'(ARRIVAL_JUDGED_LAST)) begin
         arrival_open_q <= 1'b0;
       end
+      if (event_cycle_q == 9'(REOPEN_JUDGED_FIRST - 1)) begin
+        reopen_q <= 1'b1;
+      end
       if (event_cycle_q == 9'(EVENT_CYCLES - 1)) begin
         event_open_q <= 1'b0;
       end
-      if (event_cycle_q == 9'(WINDOW_LAST)) begin
+      if (window_end) begin
         window_q <= 1'b0;
+        reopen_q <= 1'b0;
       end
     end
   end
 
   // track the lanes and the track count
   always_ff @(posedge clk) begin
-    if (reset || (window_q && event_cycle_q == 9'(WINDOW_LAST))) begin
+    if (reset || (window_end && !opening)) begin
       joined_q <= 2'b00;
       refused_q <= 2'b00;
       track_count_q <= 9'd0;
     end else begin
-      joined_q <= joined_q | (start & {2{arrival_open}});
-      refused_q <= refused_q | refuse;
-      track_count_q <= track_count_q + 9'(accept[0]) + 9'(accept[1]);
+      joined_q <= joined | (start & {2{arrival_open}});
+      refused_q <= refused | refuse;
+      track_count_q <= track_count + 9'(accept[0]) + 9'(accept[1]);
     end
   end
 

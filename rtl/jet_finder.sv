@@ -66,7 +66,8 @@ module jet_finder
   // Configuration
   config_t active_config;
   config_t fabric_config;
-  logic fabric_config_write;
+  logic commit;
+  logic commit_wait;
   logic transfer_open;
   logic core_in_reset;
   logic event_hold;
@@ -78,7 +79,8 @@ module jet_finder
     .fabric_reset(fabric_reset),
     .scan_en(scan_en),
     .fabric_config(fabric_config),
-    .fabric_config_write(fabric_config_write),
+    .commit(commit),
+    .commit_wait(commit_wait),
     .transfer_open(transfer_open),
     .core_in_reset(core_in_reset),
     .event_hold(event_hold),
@@ -375,7 +377,8 @@ module jet_finder
     .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp),
     .fabric_config(fabric_config),
-    .fabric_config_write(fabric_config_write),
+    .commit(commit),
+    .commit_wait(commit_wait),
     .transfer_open(transfer_open),
     .core_in_reset(core_in_reset),
     .fabric_counters(fabric_counters)

@@ -77,7 +77,7 @@ reason = "the levels of the two four-phase handshakes and the stretched core-in-
 scheme = "qualified"
 from = ["u_config.transfer_q"]
 to = ["u_config.pending_q"]
-reason = "the configuration set is loaded into the transfer register only when a request starts and held until the acknowledge; the core loads its pending copy on the synchronized request"
+reason = "a commit loads the configuration set into the transfer register only while no handshake is in flight, and it is held until the acknowledge; the core loads its pending copy on the synchronized request, and after a core reset only once it has seen the request low"
 
 [[crossing]]
 scheme = "qualified"
