@@ -34,6 +34,8 @@ BUS_WAIT = 4
 BUS_RESET = 5
 BUS_RESET_WAITING = 6
 BUS_READ_AGED = 7
+BUS_WATCH_STATUS = 8
+BUS_EDGE_CHECK = 9
 
 COUNT_MAX = 0xFFFF
 WAITS_ANY = COUNT_MAX
@@ -201,6 +203,15 @@ class Case:
 
     def wait_status(self):
         self.bus(BUS_WAIT_STATUS)
+
+    def watch_status(self, reads):
+        """Read STATUS in each of the next fabric cycles; with no commit or core reset, a clear transfer bit stays
+        clear."""
+        self.bus(BUS_WATCH_STATUS, reads)
+
+    def edge_check(self):
+        """Require a watched commit since the last check that completed as the fabric saw the core leave reset."""
+        self.bus(BUS_EDGE_CHECK)
 
     def fabric_wait(self, cycles):
         self.bus(BUS_WAIT, cycles)
@@ -1103,8 +1114,40 @@ def build_core_reset(choice):
     case.check_counters()
     case.fabric_clock(FABRIC_PS)
     long_reset_cases(case)
+    edge_commit_cases(case)
     case.end()
     return case
+
+
+def edge_commit_cases(case):
+    """Commit as the fabric sees the core leave reset, at the nominal fabric clock, and watch STATUS after."""
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    base = case.model.committed.copy()
+    config = base.copy()
+
+    # Sweep the commit across the fall of the core-in-reset status. The commit that completes at that edge
+    # starts a transfer while the repeat after the reset is still pending. The read before each commit and
+    # the first read of the watch let the bench count the commits that land on the edge.
+    case.sync()
+    case.begin()
+    for low in (4, 9):
+        for delay in range(12, 30):
+            case.core_reset(low)
+            case.idle(low + delay)
+            config.jet_min = 300 if config.jet_min != 300 else 30
+            case.write(jf.ADDR_JET_MIN, config.jet_min)
+            case.read(jf.ADDR_STATUS, 0)
+            case.commit()
+            case.watch_status(64)
+            case.idle(170)
+
+    # check that the first event uses the last set
+    case.play(telling_event(rng, Binner(config), 200, config, [base]), E)
+    check_event_set(case, config)
+    case.idle(20)
+    case.sync()
+    case.edge_check()
 
 
 def long_reset_cases(case):

@@ -43,8 +43,11 @@ module jet_finder_tb;
   localparam logic [7:0] BUS_RESET = 8'd5;
   localparam logic [7:0] BUS_RESET_WAITING = 8'd6;
   localparam logic [7:0] BUS_READ_AGED = 8'd7;
+  localparam logic [7:0] BUS_WATCH_STATUS = 8'd8;
+  localparam logic [7:0] BUS_EDGE_CHECK = 8'd9;
 
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
 
   // A write record's count gives the most wait states allowed, and this value allows any number.
   localparam logic [15:0] WAITS_ANY = 16'hFFFF;
@@ -191,6 +194,18 @@ module jet_finder_tb;
   bit fabric_pin_low_edge = 1'b1;
   bit fabric_hold = 1'b0;
 
+  // STATUS watch state
+  int watch_left = 0;
+  int watch_reads = 0;
+  bit address_watch = 1'b0;
+  bit data_watch = 1'b0;
+  bit watch_closed = 1'b0;
+  bit watch_reset_seen = 1'b0;
+  logic [1:0] status_last = 2'b00;
+  logic [1:0] status_before_commit = 2'b00;
+  int commit_waits_last = 0;
+  int edge_commits = 0;
+
   // report a mismatch and stop after a few
   task automatic fail(string what);
     errors++;
@@ -300,7 +315,7 @@ module jet_finder_tb;
 
   function automatic bit bus_idle();
     return bus_queue.size() == 0 && !address_valid && !data_valid && !polling && fabric_wait_left == 0 &&
-           fabric_reset_left == 0;
+           fabric_reset_left == 0 && watch_left == 0;
   endfunction
 
   // step the stimulus by one core cycle
@@ -602,6 +617,17 @@ module jet_finder_tb;
     if (address_valid || fabric_wait_left > 0 || fabric_reset_left > 0) begin
       return;
     end
+
+    // Read STATUS in every fabric cycle of a watch, so that a transfer bit that clears for one cycle shows.
+    if (watch_left > 0) begin
+      address_valid = 1'b1;
+      address_watch = 1'b1;
+      address_record = '0;
+      address_record[247:240] = BUS_READ;
+      address_record[219:208] = ADDR_STATUS;
+      watch_left--;
+      return;
+    end
     if (polling) begin
       if (!data_valid) begin
         address_valid = 1'b1;
@@ -622,6 +648,14 @@ module jet_finder_tb;
       address_poll = 1'b0;
       address_record = head;
       void'(bus_queue.pop_front());
+    end else if (kind == BUS_WATCH_STATUS) begin
+      // start the watch in the data phase of the write before it
+      void'(bus_queue.pop_front());
+      watch_left = head[239:224];
+      watch_reads = 0;
+      watch_closed = 1'b0;
+      watch_reset_seen = 1'b0;
+      fabric_issue();
     end else if (kind == BUS_RESET_WAITING) begin
       // This reset falls only into the wait state of the commit before it.
       if (!data_valid) begin
@@ -642,6 +676,13 @@ module jet_finder_tb;
         end
         BUS_WAIT: begin
           fabric_wait_left = head[239:224];
+        end
+        BUS_EDGE_CHECK: begin
+          $display("bench: %0d commits completed at the fabric edge where the core left reset", edge_commits);
+          if (edge_commits == 0) begin
+            fail("no commit completed at the fabric edge where the core left reset");
+          end
+          edge_commits = 0;
         end
         default: begin
           fail($sformatf("bad bus record %h", head));
@@ -679,6 +720,30 @@ module jet_finder_tb;
       if (counted < tally_times.size() && data_edge_time - tally_times[counted] > aged_oldest) begin
         aged_oldest = data_edge_time - tally_times[counted];
       end
+    end
+  endtask
+
+  // check one read of a STATUS watch
+  // With no commit and no core reset in the watch, the transfer bit that has read clear stays clear. A read
+  // of STATUS set, a commit with no wait state and then a read of STATUS clear with the transfer bit set mark
+  // a commit that completed at the fabric edge where the core left reset.
+  task automatic check_watch(logic [1:0] value);
+    if (watch_reads == 0 && status_before_commit[1] && commit_waits_last == 0 && value == 2'b01) begin
+      edge_commits++;
+      $display("bench: commit at the fabric edge where the core left reset, fabric cycle %0d", fabric_cycle);
+    end
+    watch_reads++;
+    if (value[1]) begin
+      watch_reset_seen = 1'b1;
+    end else if (value[0] && watch_closed && !watch_reset_seen) begin
+      fail("STATUS transfer bit set again with no commit since it read clear");
+    end
+    if (value == 2'b00) begin
+      watch_closed = 1'b1;
+      watch_reset_seen = 1'b0;
+    end
+    if (watch_left == 0 && !address_watch && value != 2'b00) begin
+      fail($sformatf("STATUS reads %b at the end of a watch of %0d reads", value, watch_reads));
     end
   endtask
 
@@ -733,6 +798,8 @@ module jet_finder_tb;
         end
       end else if (read_phase && data_kind == BUS_READ_AGED) begin
         check_aged(ahb_hrdata);
+      end else if (read_phase && data_watch) begin
+        check_watch(ahb_hrdata[1:0]);
       end else if (read_phase) begin
         want = data_record[191:160];
         mask = data_record[159:128];
@@ -741,6 +808,13 @@ module jet_finder_tb;
                          ahb_hrdata));
         end
       end
+      if (read_phase && data_record[219:208] == ADDR_STATUS) begin
+        status_last = ahb_hrdata[1:0];
+      end
+      if (data_valid && data_kind == BUS_WRITE && data_record[219:208] == ADDR_COMMIT) begin
+        status_before_commit = status_last;
+        commit_waits_last = data_waits;
+      end
       if (data_valid && data_kind == BUS_WRITE && data_waits > 0 && data_record[239:224] != WAITS_ANY) begin
         $display("bench: write of %03h took %0d wait states at fabric cycle %0d", data_record[219:208], data_waits,
                  fabric_cycle);
@@ -748,11 +822,13 @@ module jet_finder_tb;
       data_valid = address_valid;
       data_record = address_record;
       data_poll = address_poll;
+      data_watch = address_watch;
       data_waits = 0;
       data_wait_failed = 1'b0;
       data_edge_time = fabric_edge_time + fabric_period_now * 1ns;
       address_valid = 1'b0;
       address_poll = 1'b0;
+      address_watch = 1'b0;
     end
 
     // This is a single subordinate, so the bus ready is its own ready out.
