@@ -164,3 +164,74 @@ and were checked in the same way.
      - The ECO stage puts a delay cell in front of each synchronizer's clear
        pins.
      - Sign-off ``slack`` (removal in mode ``shift``).
+
+Second review
+=============
+
+A second review read the plan and the requirements again, after the first
+sign-off, and worked three cases through them. Each case was then turned into
+a bench case and run on the signed-off RTL before any change. R15 and R16
+failed there and were fixed in the specification, the model and the RTL. R17
+already held in the specification and the RTL, and its long reset passed
+unchanged. R18 was found while the new cases were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R15
+     - high
+     - Events 478 cycles apart with lane 1 five cycles behind lane 0. After a
+       core reset the bank clear ends between the two starts, so lane 1 opens
+       the event. Lane 0's next start falls in its cycle 473, too late to join
+       and too early to open, and every later event loses lane 0's tracks
+       while its results still come on time.
+     - From cycle L + 18 = 458, when the event has sent its results, a start
+       on a lane that has not joined opens the next event. The lanes realign
+       within one event for a skew of up to 460 - L = 20 cycles.
+     - Bench run ``lane_skew``: lane skews of 5, 20 and 21 cycles after a
+       core reset, and starts of joined and unjoined lanes in cycles 458 to
+       477.
+   * - R16
+     - medium
+     - The 22 boundaries take 22 register writes, and each write started a
+       transfer. An event that opened between the writes of two neighbouring
+       eta boundaries in different registers was binned with a mix of the
+       old and the new set, out of order, with no error shown.
+     - Register writes change only the fabric's registers. A write of
+       ``COMMIT`` sends the whole set, and the reload after a core reset sends
+       the last committed set.
+     - Bench run ``config_transfer``: an event that opens between the writes
+       of boundaries 1000 and 1100 to 1200 and 1300 is binned with the old
+       set, register writes take no wait state, and the commit applies the
+       new set from the next event.
+   * - R17
+     - medium
+     - ``rst_core_n`` held low while the fabric runs. The first configuration
+       write opens a transfer that the core cannot acknowledge, and the
+       second write waits with HREADYOUT low until the core reset ends, which
+       deadlocks a system that releases the core through the same bus.
+     - Already in the specification and the RTL: while the core is in reset
+       the fabric cancels an open request and starts none, so writes complete
+       at once, and the set is sent when the core leaves reset. After its
+       reset the core now takes a request only once it has seen it low.
+     - Bench run ``core_reset``: a core reset held for 2,400 core cycles
+       with register writes (no wait state allowed) and commits (16 at most)
+       in it, a commit open when the reset begins, and commits around the
+       reset's end.
+   * - R18
+     - low
+     - A fabric reset cancels a request just after the core's synchronizer
+       has caught it, and a commit follows at once. The core takes the
+       cancelled request up to two core cycles late, and with ``clk_fab``
+       faster than about 2.1 GHz the commit loads the transfer register in
+       that time, so the core could take a mixed set.
+     - None in the RTL, because ``clk_fab`` runs at 500 MHz, four times
+       slower than the bound. The specification states the bound.
+     - No test reaches the bound. Every bench run keeps ``clk_fab`` at 2 ns,
+       except a part of ``core_reset`` at 600 ps, inside it.

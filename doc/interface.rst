@@ -87,8 +87,10 @@ PT_MIN to ETA_BOUND are the configuration registers. A write changes only
 the register, which reads back the new value at once. A write of any value to
 COMMIT sends all of them to the core as one set. STATUS bit 0 is set from the
 commit until the core has taken the set and the handshake has closed, and
-reads 0 while the core is in reset. ``JET_MIN`` is compared with the 20-bit jet
-pT, zero-extended.
+reads 0 while the core is in reset. After a fabric reset that cancelled a
+request it can also read 1 for a few fabric cycles, until the cancelled
+handshake has closed. ``JET_MIN`` is compared with the 20-bit jet pT,
+zero-extended.
 
 AHB-Lite timing
 ---------------
@@ -155,7 +157,7 @@ updates of one {address, lane} 1 to 3  forwarded; every update lands, and the
 cycles apart                           cell gets the saturated sum
 scan against update                    cannot meet: the last write lands by
                                        cycle 160, the scan starts at 161
-configuration register write          completes at once; the core's set is
+configuration register write           completes at once; the core's set is
                                        unchanged until a commit
 commit while a transfer is open        waits with HREADYOUT low, then takes
                                        the registers and opens the next

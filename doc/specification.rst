@@ -414,6 +414,15 @@ Both crossings are four-phase handshakes. The fabric raises a new request only
 after it has seen the last acknowledge fall, so they work at any ratio of the
 clock frequencies, also with ``clk_fab`` faster than ``clk_core``.
 
+A fabric reset that cancels a configuration request is the one case that
+depends on the ratio. The core can still take the cancelled request up to two
+core cycles after the fabric drops it, and the earliest commit after the reset
+loads the transfer register four fabric cycles after the drop (two with
+``test_mode`` high). The core therefore keeps a whole set for ``clk_fab`` up to
+twice the ``clk_core`` frequency, about 2.1 GHz, or up to the ``clk_core``
+frequency with ``test_mode`` high. After such a reset, STATUS bit 0 can read 1
+for a few fabric cycles while the cancelled handshake closes.
+
 Clocks, resets and test
 =======================
 
