@@ -50,3 +50,13 @@ something.
      - 0
      - die 25,675 um2, 57.5% utilization
      - `r03_signoff.rst`
+   * - r04
+     - f923646
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +38.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - die 25,675 um2, 57.6% utilization
+     - `r04_second_review.rst`
