@@ -82,7 +82,9 @@ mutants, all and control        100%, 90%       100%, 90%
 
 Power, IR drop and every SRAM timing arc rest on the generated SRAM views, so
 those figures are estimates. The r03 IR figure is the re-run at the moved feed
-points.
+points. The flow's static IR estimate before routing (``make ir`` on the r04
+clock-tree netlist with the workload's activity) gives 0.96% on VDD and 1.02%
+on VSS at 44.1 mW.
 
 The own checks passed on the final layout: the scan shift through all 16
 chains (thirteen of 628 and two of 629 ``clk_core`` flops, one of 885
