@@ -99,3 +99,9 @@ max = 448
 figure = "bench_pass_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at the RTL freeze: 53% starting utilization of the frozen
+# RTL's cell and macro area at 1.5:1, a die of 195.264 x 131.490 um
+[[goal]]
+figure = "die_area_um2"
+max = 25676
