@@ -8,6 +8,10 @@ set fabric_period 2000
 source [file join $here jet_finder_clocks.sdc]
 
 # Port budgets
+# The reset pins keep the hold and removal checks that the functional mode takes off. In shift the tester
+# releases each reset at the mean clock arrival and sign-off checks removal at the reset synchronizers against
+# that edge. A hold check from a port does not depend on the period, so the flow repairs it here against the
+# functional clocks.
 source /opt/signoff/sdc.tcl
 source [file join $here jet_finder_interfaces.sdc]
 source [file join $here jet_finder_scan.sdc]

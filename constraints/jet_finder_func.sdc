@@ -20,6 +20,9 @@ source /opt/signoff/sdc.tcl
 source [file join $here jet_finder_interfaces.sdc]
 source [file join $here jet_finder_scan.sdc]
 
+# Leave the reset pins without a hold check. Their release is resynchronized, and their assertion is asynchronous.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
 # Leave scan_out untimed in func. It shows the last register of each chain, which only the tester reads, in shift.
 set_false_path -to [get_ports scan_out*]
 

@@ -35,6 +35,3 @@ set_input_delay {*}$fabric_edge 0 [get_ports rst_fab_n]
 # Bound the reset pins instead of timing them to one edge. Each pin is asserted asynchronously and released
 # through a two-stage synchronizer in its own domain, so it only has to settle within one core period.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-
-# Leave the reset pins without a hold check. Their release is resynchronized, and their assertion is asynchronous.
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
