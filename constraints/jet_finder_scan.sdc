@@ -1,7 +1,7 @@
 # jet_finder scan port budgets
 
 # Split the chains by clock
-set fabric_chains {15}
+set fabric_chains {14 15}
 set core_scan_inputs {}
 set core_scan_outputs {}
 set fabric_scan_inputs {}

@@ -10,9 +10,9 @@ start at its pins. All inputs are sampled at the rising edge of their clock.
 Ports
 =====
 
-===================  =====  ====  =========  ======  ======================================
+===================  =====  ====  =========  ======  ========================================================
 port                 dir    bits  clock      edge    function
-===================  =====  ====  =========  ======  ======================================
+===================  =====  ====  =========  ======  ========================================================
 clk_core             in     1                west    core clock, 941 ps
 rst_core_n           in     1     async      west    core reset, active low
 track0_data          in     96    clk_core   west    lane 0 track word
@@ -41,9 +41,9 @@ ahb_hreadyout        out    1     clk_fab    east    AHB ready out
 ahb_hresp            out    1     clk_fab    east    AHB response, always OKAY (0)
 scan_en              in     1     both       east    scan shift enable
 test_mode            in     1     both       east    test mode, resets follow their pins
-scan_in              in     16    both       east    scan chain inputs
-scan_out             out    16    both       east    scan chain outputs
-===================  =====  ====  =========  ======  ======================================
+scan_in              in     16    both       east    scan chain inputs, 13:0 clk_core, 15:14 clk_fab
+scan_out             out    16    both       east    scan chain outputs, 13:0 clk_core, 15:14 clk_fab
+===================  =====  ====  =========  ======  ========================================================
 
 The track word fields are in *jet_finder design specification*, section
 "Track word".

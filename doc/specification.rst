@@ -465,8 +465,12 @@ Scan
 
 Every flop except the reset synchronizers and the first stage of each
 clock-domain synchronizer is a scan flop (SDFH, which has no asynchronous
-reset). Sixteen chains are stitched by placement and never mix clocks; the
-``clk_fab`` flops form their own chains. Clock gates take ``scan_en`` on their
+reset). Sixteen chains are stitched by placement and never mix clocks.
+Chains 0 to 13 hold the ``clk_core`` flops and chains 14 and 15 the
+``clk_fab`` flops, and each clock's flops are shared out equally among its
+chains in bands across the die. With about 9,400 ``clk_core`` and 900
+``clk_fab`` flops, no chain is longer than about 680 flops, so the shift of
+one pattern takes about 680 cycles. Clock gates take ``scan_en`` on their
 test enable. ``test_mode`` makes each reset synchronizer pass its pin
 straight through, so that the tester controls the resets. With ``test_mode``
 high and ``scan_en`` low the block works as in functional operation, except

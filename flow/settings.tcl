@@ -102,8 +102,9 @@ set cut_pitch_m8_m9 0.114
 set scan_chain_count 16
 
 # Chains by clock, numbered in this order; the scan port budgets of the
-# constraints give clk_fab the last chain.
-set scan_clock_chains {clk_core 15 clk_fab 1}
+# constraints give clk_fab the last two chains.
+# 9,422 clk_core and 885 clk_fab flops give chains of at most 673 and 443.
+set scan_clock_chains {clk_core 14 clk_fab 2}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
