@@ -211,6 +211,13 @@ to the same word in the same cycle, which clears it for the next event. Scan
 and update never use a bank at once, so they share the bank's read data
 register and write port.
 
+A bank's read port (``csb1`` low) is enabled in cycle c + 1 of each track
+issued to that bank, in each scan cycle that reads a row of the bank's parity,
+and in each of the 128 cycles of the clear after a core reset, and in no other
+cycle. The clear shares the scan's port, and its read data is not used. In an
+event that runs to its end, each bank is therefore read 128 times by the scan
+and once for each track written to it.
+
 Row clusters
 ------------
 
