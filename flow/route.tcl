@@ -10,10 +10,17 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Record the tracks that obstructions take, for the channel report
+# That route skips every net, and the limit is kept by later routes, so the
+# real route lifts it again.
+source [file join $flow_dir .. scripts channel_usage.tcl]
+record_blocked_tracks
+
 # Route globally and stop on overflow
 # The router accepts a few tracks over the adjusted capacity without an error,
 # so its final congestion report is read here.
-tee -variable global_log [list global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose]
+tee -variable global_log [list global_route -congestion_report_file $report_dir/route_congestion.rpt \
+  -skip_large_fanout_nets 1000000 -verbose]
 set overflow [gcell_overflow $global_log]
 if {$overflow > 0} {
   utl::error FLW 130 "Global routing left $overflow tracks of overflow; see $report_dir/route_congestion.rpt."
@@ -30,6 +37,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 timing_summary global_route_repaired
+
+# Report the usage of the channel between the SRAM rows
+report_channel_usage $report_dir/route_channel.rpt $report_dir/route_gcells.txt
 
 # Repair the antennas
 # The kit's technology LEF states no antenna rules and has no diode cell, so
