@@ -10,10 +10,10 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 PICTURE ?= $(BUILD)/$(TOP)_layout.png
 KLAYOUT ?= klayout
 
-# The stage whose layout is handed off. The engineering change delays the
-# reset synchronizers' release, which only sign-off's shift mode times; with
-# FINAL_STAGE = 12_finish the finished layout is handed off as routed.
-FINAL_STAGE ?= 13_eco
+# The stage whose layout is handed off: the finished layout as routed. The
+# engineering change stage (FINAL_STAGE = 13_eco) applies the edit file to it
+# when a later change calls for one.
+FINAL_STAGE ?= 12_finish
 ECO_EDITS ?= $(LAYOUT_FLOW)/eco_edits.tcl
 ECO_SPEF ?=
 
@@ -21,6 +21,7 @@ BACKEND_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_FLO
   $(LAYOUT_FLOW)/backend_procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_DIR)/settings/backend_corners.tcl \
   $(LAYOUT_SDC)
 CLOCK_REPORT := scripts/clock_report.tcl
+CHANNEL_REPORT := scripts/channel_usage.tcl
 
 # Split the back-end settings by section
 BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|power analysis
@@ -43,7 +44,7 @@ $(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_DIR)/9_place.odb $(LAY
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
 $(LAYOUT_DIR)/11_route.odb: $(LAYOUT_FLOW)/route.tcl $(LAYOUT_DIR)/10_cts.odb $(LAYOUT_DIR)/settings/backend_route.tcl \
-  $(LAYOUT_DIR)/settings/place.tcl $(CLOCK_REPORT) $(BACKEND_COMMON)
+  $(LAYOUT_DIR)/settings/place.tcl $(CLOCK_REPORT) $(CHANNEL_REPORT) $(BACKEND_COMMON)
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
 $(LAYOUT_DIR)/12_finish.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/12_finish.def
@@ -116,6 +117,12 @@ $(PICTURE): $(LAYOUT_FLOW)/final_picture.tcl $(FINAL_DIR)/$(TOP).def
 	$(LAYOUT_ENV) INPUT_DEF=$(word 2,$^) OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYPNR_THREADS) $<
 
+# Congestion picture of the global route
+CONGESTION_PICTURE ?= $(BUILD)/$(TOP)_congestion.png
+
+$(CONGESTION_PICTURE): scripts/congestion_picture.py $(LAYOUT_DIR)/11_route.odb
+	python3 $< $(LAYOUT_DIR)/reports/route_gcells.txt $@
+
 # Hand-off views
 $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP).lef &: $(LAYOUT_FLOW)/handoff.tcl \
   $(FINAL_DIR)/$(TOP).odb $(LAYOUT_DIR)/settings/backend_finish.tcl $(BACKEND_COMMON)
@@ -146,7 +153,7 @@ finish: $(LAYOUT_DIR)/12_finish.odb
 eco: $(LAYOUT_DIR)/13_eco.odb
 final: $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v
 gds: $(FINAL_DIR)/$(TOP).gds
-picture: $(PICTURE)
+picture: $(PICTURE) $(CONGESTION_PICTURE)
 handoff: $(HANDOFF_FILES)
 
 .PHONY: cts route finish eco ir final gds picture handoff
