@@ -441,6 +441,14 @@ logic of a domain is held in reset at every rising edge of its clock while the
 pin is low, and at the first two rising edges after the pin rises. The third
 rising edge after the pin rises is its first normal edge.
 
+Each clock has a buffered tree, balanced over its registers. The SRAMs join
+the ``clk_core`` tree once it is built: each SRAM gets a clock buffer of its
+own beside the driver of the tree net two levels above its nearest register
+leaf, so that it is clocked about 20 ps ahead of the registers at FF and 35 ps
+at SS. The SRAM's hold time at FF is then met with few hold buffers on its
+inputs, and the read path, which has about 500 ps to spare, gives up nothing
+that matters.
+
 Core reset alone
 ----------------
 
@@ -534,7 +542,11 @@ the rows. Eta groups 0 to 3 run west to east.
 The channel holds the bit-sliced registers of each eta group: the read data,
 write data and forwarding registers of both banks and the group's 64 bits of
 the row register, each in the column of its SRAM data pin. The cluster compares
-and sums follow in the same columns. The track pins, input registers,
+and sums follow in the same columns. The channel is sized so that the sliced
+registers fill 30% of its rows, which gives 45 rows (14.3 um between the SRAM
+rows). The rest holds each bank's lane select and adder, the cluster logic and
+the buffers, and it leaves the horizontal layers room for later changes. The
+track pins, input registers,
 binners, bank router and MET datapath sit west of the SRAMs. The jet sorter,
 CORDIC, result formatter, AHB registers and synchronizers sit east, with the
 result, AHB and test pins. Pass-bus stage 1 lies in a band along the south edge

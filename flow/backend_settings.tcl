@@ -22,6 +22,12 @@ set clock_max_skew 20
 set clock_sink_cluster_size 24
 set clock_sink_cluster_diameter 30
 set sram_clock_pins {clk0 clk1}
+# Clock each SRAM from a buffer of its own two levels above the nearest
+# register leaf, about 20 ps ahead of the registers at FF. Its inputs then need
+# far fewer hold buffers, which otherwise fill the channel, and its read data
+# have time to spare. With no buffer the pins hang on the upper net itself.
+set sram_clock_levels_ahead 2
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
 # A clock with this few registers may be left without a tree, which sign-off fails.
 set small_clock_registers 10

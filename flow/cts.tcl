@@ -80,7 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its clock
+# Hang each SRAM clock pin on the tree above the nearest leaf of its clock
+set sram_groups [dict create]
 foreach item $sram_clocks {
   lassign $item iterm port
   set box [$iterm getBBox]
@@ -100,9 +101,54 @@ foreach item $sram_clocks {
   if {$best eq ""} {
     utl::error FLW 112 "No ungated register leaf of $port for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
   }
+
+  # Step up the tree from the leaf
+  # An SRAM clocked ahead of its registers needs few hold buffers on its
+  # inputs, and its read data arrive earlier.
+  for {set level 0} {$level < $sram_clock_levels_ahead} {incr level} {
+    set driver ""
+    foreach driver_pin [$best getITerms] {
+      if {[$driver_pin isOutputSignal]} {
+        set driver [$driver_pin getInst]
+      }
+    }
+    set parent [expr {$driver eq "" ? "NULL" : [[$driver findITerm A] getNet]}]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
+      utl::error FLW 114 "The leaf [$best getName] has fewer than $sram_clock_levels_ahead buffer levels above it."
+    }
+    set best $parent
+  }
   $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver." [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+  dict lappend sram_groups [list [$best getName] [[$iterm getInst] getName]] \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "Clock tree: %s/%s on %s, %d levels above the leaf %.1f um away." [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $sram_clock_levels_ahead [microns $best_distance]]
+}
+
+# Give each SRAM a clock buffer beside the upper net's driver
+# The buffer keeps the SRAM's pins and wire off the upper net, whose leaves
+# would otherwise arrive later; the next legalization moves it to a free site.
+if {$sram_clock_levels_ahead > 0 && $sram_clock_buffer ne ""} {
+  dict for {group pins} $sram_groups {
+    set driver ""
+    foreach iterm [[$block findNet [lindex $group 0]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_clock_buffer -buffer_name sram_clock \
+      -net_name sram_clock
+
+    # Move the new buffer, the driver of the SRAM's clock net, beside the upper driver
+    lassign [split [lindex $pins 0] /] sram_name pin_name
+    foreach iterm [[[[$block findInst $sram_name] findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation {*}[$driver getLocation]
+        [$iterm getInst] setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "Clock tree: [dict size $sram_groups] SRAM clock buffers."
 }
 
 # Give every clock a tree

@@ -73,8 +73,10 @@ set macro_south_orientation R0
 set macro_north_orientation MX
 
 # The channel is sized so that the sliced registers fill this share of it; the
-# rest holds the cluster compares and sums, repair and hold buffers.
-set channel_register_share 0.35
+# rest holds the cluster compares and sums, repair and hold buffers. At 0.35 (38
+# rows) the horizontal layers between the banks' lane selects and adders ran
+# at their limit; 45 rows give them 18% more tracks.
+set channel_register_share 0.30
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
