@@ -36,6 +36,8 @@ UPDATE_DEPTH = 4
 ARRIVAL_LAST = 160 - UPDATE_DEPTH - INPUT_DEPTH
 ISSUE_LAST = 160 - UPDATE_DEPTH
 CUTOFF_CYCLE = ISSUE_LAST + 1
+SCAN_FIRST = 161
+SCAN_ROWS = Z_SLICES * PHI_BINS
 RESULT_FIRST = 440
 RESULT_WORDS = LIST_LENGTH + 2
 EVENT_CYCLES = 478
@@ -275,7 +277,7 @@ def merge_slice(rows):
 
 
 def run_queues(offers):
-    """Run the bank queues; return issued offers and the drop counts."""
+    """Run the bank queues; return issued offers, each with its issue cycle, and the drop counts."""
     queues = [deque() for _ in range(BANKS)]
     issued = []
     queue_drops = 0
@@ -286,7 +288,9 @@ def run_queues(offers):
             return issued, queue_drops, cutoff_drops
         for queue in queues:
             if queue and cycle <= ISSUE_LAST:
-                issued.append(queue.popleft())
+                offer = queue.popleft()
+                offer["issue"] = cycle
+                issued.append(offer)
         for offer in offers.get(cycle, []):
             queue = queues[offer["bank"]]
             if len(queue) < QUEUE_DEPTH:
@@ -305,6 +309,8 @@ class EventResult:
         self.best_z = 0
         self.ht = [0] * Z_SLICES
         self.jets = []
+        self.reads = []
+        self.bank_reads = [0] * BANKS
 
 
 def run_event(tracks, config):
@@ -341,6 +347,16 @@ def run_event(tracks, config):
     for offer in issued:
         cells[offer["cell"]] = min(CELL_MAX, cells.get(offer["cell"], 0) + offer["pt"])
     result.cells = cells
+
+    # read each bank once for each issued track and once for each scanned row of its parity
+    for offer in issued:
+        result.reads.append((offer["issue"] + 1, offer["bank"]))
+    for row in range(SCAN_ROWS):
+        parity = row % PHI_BINS % 2
+        for group in range(ETA_GROUPS):
+            result.reads.append((SCAN_FIRST + row, parity * ETA_GROUPS + group))
+    for _, bank in result.reads:
+        result.bank_reads[bank] += 1
 
     # scan, merge and list each slice
     lists = []
@@ -394,6 +410,10 @@ class JetFinder:
     the core, so they carry a landing window, and an event must not open inside
     it. Words that arrive where the reset release makes the outcome uncertain
     raise an error, so that cases keep clear of those cycles.
+
+    The model starts after the bank clear of a power-up reset, so that clear's
+    reads fall before cycle 0. A read in cycle x is the SRAM's at the rising
+    edge that ends cycle x, and a core reset that falls in cycle x keeps it.
     """
 
     LANDING_CYCLES = 150
@@ -415,11 +435,24 @@ class JetFinder:
         self.ignore_last = -1
         self.landings = []
         self.test_mode = False
+        self.read_cycles = [set() for _ in range(BANKS)]
+        self.clears = [[-CLEAR_CYCLES, -1]]
 
     # core side
     def core_reset(self, low_cycles):
         """Pull rst_core_n low in this cycle for low_cycles cycles."""
         fall = self.cycle
+
+        # keep the reads up to the first edge in reset, also those of an event still in arrival
+        event = self.event
+        if event is not None and event.result is None:
+            self.log_reads(event.start, run_event(event.tracks, event.config).reads)
+        self.read_cycles = [{cycle for cycle in cycles if cycle <= fall} for cycles in self.read_cycles]
+        for clear in self.clears:
+            clear[1] = min(clear[1], fall)
+        self.clears = [clear for clear in self.clears if clear[0] <= clear[1]]
+        self.clears.append(None)
+
         self.results = {cycle: word for cycle, word in self.results.items() if cycle <= fall}
         self.event = None
         self.counters = [0] * 6
@@ -435,6 +468,9 @@ class JetFinder:
         rise = self.reset_low[1]
         self.first_normal = rise if self.test_mode else rise + self.RELEASE_EDGES
         self.ignore_last = self.first_normal + CLEAR_CYCLES - 1
+
+        # the clear reads every bank in the cycles after the first normal edge
+        self.clears[-1] = [self.first_normal + 1, self.first_normal + CLEAR_CYCLES]
 
     def core_in_reset(self):
         return self.reset_low is not None and self.reset_low[0] <= self.cycle <= self.first_normal
@@ -477,11 +513,32 @@ class JetFinder:
         event = self.event
         if event is not None and t - event.start == ARRIVAL_LAST:
             event.result = run_event(event.tracks, event.config)
+            self.log_reads(event.start, event.result.reads)
             self.counters[QUEUE_DROPS] += event.result.queue_drops
             self.counters[CUTOFF_DROPS] += event.result.cutoff_drops
             for index, word in enumerate(event.result.words):
                 self.results[event.start + RESULT_FIRST + index] = word
         self.cycle += 1
+
+    def log_reads(self, start, reads):
+        for offset, bank in reads:
+            cycle = start + offset
+            assert cycle not in self.read_cycles[bank], f"bank {bank} read twice in cycle {cycle}"
+            self.read_cycles[bank].add(cycle)
+
+    def bank_reads(self, first=None, last=None):
+        """Reads of each bank in cycles first to last - 1; None leaves that end open."""
+        low = -(1 << 60) if first is None else first
+        high = (1 << 60) if last is None else last
+        counts = [sum(1 for cycle in cycles if low <= cycle < high) for cycles in self.read_cycles]
+        for clear_first, clear_last in self.clears:
+            overlap = max(0, min(clear_last + 1, high) - max(clear_first, low))
+            counts = [count + overlap for count in counts]
+        return counts
+
+    def last_read(self):
+        cycles = [max(cycles) for cycles in self.read_cycles if cycles]
+        return max(cycles + [clear[1] for clear in self.clears])
 
     def land(self, item, t):
         first, last, config = item

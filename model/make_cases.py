@@ -48,6 +48,8 @@ FAST_FABRIC_PS = 600
 RESULT_END = 0xFFFF
 STIMULUS_DEPTH = 8192
 RESULT_DEPTH = 4096
+READ_DEPTH = 1024
+READ_BANKS_MAX = 12
 
 
 class Case:
@@ -66,6 +68,7 @@ class Case:
         self.gap_writes = False
         self.deciding = []
         self.commit_rng = random.Random(seed + 0xC0)
+        self.samples = []
 
     # record encoding
     def emit(self, opcode, count=0, low=0):
@@ -93,6 +96,7 @@ class Case:
         self.flush_idle()
         model = self.model
         assert model.idle(), f"{self.name}: segment {self.segment} ends while the core is busy"
+        assert model.last_read() < model.cycle, f"{self.name}: segment {self.segment} ends before a read"
         for cycle in sorted(model.results):
             if cycle >= self.segment_start:
                 self.results.append((self.segment, cycle - self.segment_start, model.results[cycle]))
@@ -115,10 +119,20 @@ class Case:
         self.emit(OP_SYNC)
         self.gap_writes = False
 
+    def sample_reads(self, cycle):
+        """Mark a core cycle in which the bench compares each bank's reads since the last sample."""
+        point = (self.segment, cycle - self.segment_start, cycle)
+        if not self.samples or self.samples[-1] != point:
+            assert not self.samples or self.samples[-1][2] < cycle
+            self.samples.append(point)
+
     # core cycles
     def cycle(self, lane0=None, lane1=None):
         assert self.in_segment()
+        events = len(self.model.events)
         self.model.step([lane0, lane1])
+        if len(self.model.events) > events:
+            self.sample_reads(self.model.events[-1].start)
         if lane0 is None and lane1 is None:
             self.idle_run += 1
             return
@@ -150,6 +164,7 @@ class Case:
     def core_reset(self, low_cycles):
         assert self.in_segment()
         self.flush_idle()
+        self.sample_reads(self.model.cycle + 1)
         self.model.core_reset(low_cycles)
         self.emit(OP_CORE_RESET, low_cycles)
 
@@ -276,6 +291,26 @@ class Case:
     def stimulus_lines(self):
         return [f"{record:064x}" for record in self.records]
 
+    def read_windows(self):
+        """Each bank's reads up to each sample and from the last sample to the end of the run."""
+        windows = []
+        first = None
+        for segment, cycle, model_cycle in self.samples:
+            windows.append((segment, cycle, first, model_cycle, self.model.bank_reads(first, model_cycle)))
+            first = model_cycle
+        windows.append((RESULT_END, 0, first, None, self.model.bank_reads(first, None)))
+
+        # check the events that read to their end against their own counts
+        whole = 0
+        ends = {first: last for _, _, first, last, _ in windows}
+        for event in self.model.events:
+            last = ends[event.start]
+            if event.result is not None and (last is None or last >= event.start + jf.SCAN_FIRST + jf.SCAN_ROWS):
+                counts = next(entry[4] for entry in windows if entry[2] == event.start)
+                assert counts == event.result.bank_reads, f"{self.name}: event at {event.start} reads {counts}"
+                whole += 1
+        return windows, whole
+
 
 def write_case(name, variants):
     """Write one run folder; variants are Cases built with each possible choice."""
@@ -294,15 +329,29 @@ def write_case(name, variants):
     for segment in first.deciding:
         assert segment in differing, f"{name}: segment {segment} does not tell the choices apart"
 
+    # write the reads of each bank between samples, bank 0 in the low 16 bits
+    windows, whole = first.read_windows()
+    for other in variants[1:]:
+        assert other.read_windows() == (windows, whole), f"{name}: variants differ in SRAM reads"
+    read_lines = []
+    for segment, cycle, _, _, counts in windows:
+        assert jf.BANKS <= READ_BANKS_MAX and all(count <= COUNT_MAX for count in counts)
+        fields = "".join(f"{count:04x}" for count in reversed(counts + [0] * (READ_BANKS_MAX - jf.BANKS)))
+        read_lines.append(f"{segment:04x}{cycle:04x}{jf.BANKS:04x}{0:04x}{fields}")
+
     assert len(first.records) < STIMULUS_DEPTH and len(lines) < RESULT_DEPTH, f"{name}: too many records"
+    assert len(read_lines) < READ_DEPTH, f"{name}: too many read samples"
     folder = CASE_ROOT / name
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "stimulus.hex").write_text("\n".join([HEADER] + first.stimulus_lines()) + "\n")
     (folder / "results.hex").write_text("\n".join([HEADER] + lines) + "\n")
+    (folder / "reads.hex").write_text("\n".join([HEADER] + read_lines) + "\n")
     events = len(first.model.events)
     counters = ", ".join(f"{counter} {value}" for counter, value in zip(jf.COUNTER_NAMES, first.model.counters))
     print(f"{name}: {len(first.records)} stimulus records, {events} events, "
           f"{len(first.results)} result words; {counters}")
+    reads = sum(sum(window[4]) for window in windows)
+    print(f"{name}: {len(windows)} read windows, {reads} SRAM reads, {whole} of {events} events read whole")
 
 
 # track helpers

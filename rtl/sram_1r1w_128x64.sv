@@ -1,5 +1,10 @@
 // Two-port 128x64 SRAM model
 
+// Read counts of every instance, for the testbench
+package sram_1r1w_128x64_reads;
+  int unsigned count [$];
+endpackage
+
 module sram_1r1w_128x64 (
   input  logic        clk0,
   input  logic        csb0,
@@ -13,6 +18,7 @@ module sram_1r1w_128x64 (
 );
 
   logic [63:0] words [128];
+  int instance_index;
 
   // write the selected lanes
   always_ff @(posedge clk0) begin
@@ -29,6 +35,19 @@ module sram_1r1w_128x64 (
   always_ff @(posedge clk1) begin
     if (!csb1) begin
       dout1 <= words[addr1];
+    end
+  end
+
+  // count the reads
+  // An unknown select counts as a read, so that it shows in the testbench's comparison.
+  initial begin
+    instance_index = sram_1r1w_128x64_reads::count.size();
+    sram_1r1w_128x64_reads::count.push_back(0);
+  end
+
+  always @(posedge clk1) begin
+    if (csb1 !== 1'b1) begin
+      sram_1r1w_128x64_reads::count[instance_index]++;
     end
   end
 

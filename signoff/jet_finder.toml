@@ -16,6 +16,11 @@ lef = "views/sram_1r1w_128x64.lef"
 lib = { slow = "views/sram_1r1w_128x64_ss.lib", typical = "views/sram_1r1w_128x64_tt.lib", fast = "views/sram_1r1w_128x64_ff.lib" }
 model = ["rtl/sram_1r1w_128x64.sv"]
 
+# The SRAM model stands for the hard macro and counts its reads for the bench
+[[mutants.keep]]
+module = "sram_1r1w_128x64"
+reason = "the simulation model of the SRAM macro, kept whole so that its read counts, which the bench compares with the reference model, stand in the mutant runs"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]

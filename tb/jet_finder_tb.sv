@@ -8,6 +8,8 @@ module jet_finder_tb;
   // bench sizes
   localparam int STIMULUS_DEPTH = 8192;
   localparam int RESULT_DEPTH = 4096;
+  localparam int READ_DEPTH = 1024;
+  localparam int BANKS_MAX = 12;
   localparam int ERROR_LIMIT = 8;
   localparam int START_CYCLES = 300;
   localparam int SYNC_LIMIT = 20000;
@@ -131,6 +133,7 @@ module jet_finder_tb;
   // case files
   logic [255:0] stimulus [0:STIMULUS_DEPTH-1];
   logic [255:0] expected [0:RESULT_DEPTH-1];
+  logic [255:0] read_windows [0:READ_DEPTH-1];
 
   // core sequencer state
   int core_cycle = 0;
@@ -147,6 +150,14 @@ module jet_finder_tb;
   int result_index = 0;
   bit choice_old = 1'b1;
   bit choice_new = 1'b1;
+
+  // SRAM reads at the last sample
+  int read_banks = 0;
+  int read_index = 0;
+  bit read_base_taken = 1'b0;
+  int unsigned read_base [BANKS_MAX];
+  string read_since = "the reset release";
+  int read_total = 0;
 
   // core output history, by core cycle modulo 8
   logic [383:0] pass_data_history [0:7];
@@ -242,6 +253,9 @@ module jet_finder_tb;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       expected[i] = '1;
     end
+    for (int i = 0; i < READ_DEPTH; i++) begin
+      read_windows[i] = '1;
+    end
     for (int i = 0; i < 8; i++) begin
       pass_data_history[i] = '0;
       pass_valid_history[i] = 1'b0;
@@ -274,8 +288,27 @@ module jet_finder_tb;
     if (!ok) begin
       $fatal(1, "BENCH FAIL cannot open %sresults.hex", folder);
     end
+    file_exists({folder, "reads.hex"}, ok);
+    if (!ok) begin
+      $fatal(1, "BENCH FAIL cannot open %sreads.hex", folder);
+    end
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "results.hex"}, expected);
+    $readmemh({folder, "reads.hex"}, read_windows);
+
+    // check that every read window names the bank count and that the last one closes the run
+    read_banks = int'(read_windows[0][223:208]);
+    if (read_banks < 1 || read_banks > BANKS_MAX) begin
+      $fatal(1, "BENCH FAIL %sreads.hex gives %0d banks", folder, read_banks);
+    end
+    for (int i = 0; i < READ_DEPTH; i++) begin
+      if (int'(read_windows[i][223:208]) != read_banks) begin
+        $fatal(1, "BENCH FAIL %sreads.hex record %0d is not a read window of %0d banks", folder, i, read_banks);
+      end
+      if (read_windows[i][255:240] == 16'hFFFF) begin
+        break;
+      end
+    end
     $display("bench: run %s", test_name);
     started = 1'b1;
   end
@@ -548,6 +581,51 @@ module jet_finder_tb;
     end
   endtask
 
+  // check that the SRAM model counts the reads of every bank and take the counts at the reset release
+  // The model counts each instance's reads in the order the instances start, which need not be the bank
+  // order, so the counts of a window are compared as a sorted list.
+  task automatic start_reads();
+    if (sram_1r1w_128x64_reads::count.size() != read_banks) begin
+      $fatal(1, "BENCH FAIL the SRAM model counts the reads of %0d instances, not %0d banks",
+             sram_1r1w_128x64_reads::count.size(), read_banks);
+    end
+    for (int bank = 0; bank < read_banks; bank++) begin
+      read_base[bank] = sram_1r1w_128x64_reads::count[bank];
+    end
+    read_base_taken = 1'b1;
+  endtask
+
+  // compare the banks' reads since the last sample with a read window
+  task automatic compare_reads(logic [255:0] window, string here);
+    int unsigned seen [$];
+    int unsigned wanted [$];
+    if (!read_base_taken) begin
+      fail("SRAM reads compared before the reset release");
+    end
+    for (int bank = 0; bank < read_banks; bank++) begin
+      seen.push_back(sram_1r1w_128x64_reads::count[bank] - read_base[bank]);
+      wanted.push_back(int'(window[16*bank +: 16]));
+      read_base[bank] = sram_1r1w_128x64_reads::count[bank];
+      read_total += int'(seen[bank]);
+    end
+    seen.sort();
+    wanted.sort();
+    if (seen != wanted) begin
+      fail($sformatf("the banks read %p times from %s to %s, expected %p", seen, read_since, here, wanted));
+    end
+    read_since = here;
+    read_index++;
+  endtask
+
+  // sample the reads where the next window ends
+  task automatic check_reads();
+    logic [255:0] window;
+    window = read_windows[read_index];
+    if (cycle_in_segment && window[255:240] == 16'(segment) && window[239:224] == 16'(cycle_segment_index)) begin
+      compare_reads(window, $sformatf("segment %0d cycle %0d", segment, cycle_segment_index));
+    end
+  endtask
+
   // core domain
   initial begin
     bit release_quiet;
@@ -573,9 +651,11 @@ module jet_finder_tb;
       #(core_drive);
       if (core_cycle == 8) begin
         rst_core_n = 1'b1;
+        start_reads();
       end
       if (core_cycle > 8 + START_CYCLES) begin
         sequence_cycle();
+        check_reads();
         if (core_reset_left > 0) begin
           rst_core_n = 1'b0;
           core_reset_left--;
@@ -934,6 +1014,13 @@ module jet_finder_tb;
       fail($sformatf("result word %0d (segment %0d cycle %0d) never came", result_index,
                      expected[result_index][255:240], expected[result_index][239:224]));
     end
+    if (read_windows[read_index][255:240] !== 16'hFFFF) begin
+      fail($sformatf("read sample %0d (segment %0d cycle %0d) never came", read_index,
+                     read_windows[read_index][255:240], read_windows[read_index][239:224]));
+    end else begin
+      compare_reads(read_windows[read_index], "the end of the run");
+    end
+    $display("bench: %0d SRAM reads of %0d banks in %0d windows", read_total, read_banks, read_index);
     if (test_name == "workload") begin
       int latency;
       latency = 0;
