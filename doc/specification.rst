@@ -444,7 +444,7 @@ rising edge after the pin rises is its first normal edge.
 Each clock has a buffered tree, balanced over its registers. The SRAMs join
 the ``clk_core`` tree once it is built: each SRAM gets a clock buffer of its
 own beside the driver of the tree net two levels above its nearest register
-leaf, so that it is clocked about 20 ps ahead of the registers at FF and 35 ps
+leaf, so that it is clocked about 25 ps ahead of the registers at FF and 40 ps
 at SS. The SRAM's hold time at FF is then met with few hold buffers on its
 inputs, and the read path, which has about 500 ps to spare, gives up nothing
 that matters.

@@ -60,3 +60,13 @@ something.
      - 0
      - die 25,675 um2, 57.6% utilization
      - `r04_second_review.rst`
+   * - r05
+     - 16aa888
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +38.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r05_closure.rst`
