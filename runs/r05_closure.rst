@@ -37,8 +37,11 @@ other hold checks. A ``--only slack`` run on the layout as routed
 (``FINAL_STAGE = 12_finish``) passed in both modes before the channel work
 (removal in shift +25.3 ps at FF), and r05 itself hands off the finished
 layout as routed, with removal in shift at +20.7, +13.2 and +8.7 ps at SS, TT
-and FF. The ECO stage stays in the flow (``make eco FINAL_STAGE=13_eco``) and
-its edit file holds no edit.
+and FF. The ECO stage stays in the flow (``make eco``, handed off with
+``FINAL_STAGE=13_eco``) for later changes, and its edit file holds no edit.
+Run on r05's finished layout it took 17 s, touched no net, left no DRC
+violation and left the flow's timing as it was (setup +31.4 ps at SS in the
+flow's own extraction).
 
 Scan chains
 ===========
