@@ -104,8 +104,11 @@ and were checked in the same way.
      - With SRAM views scaled from the kit's abstract, the SRAM inputs miss
        hold by about 4 to 10 ps at FF, which needs several hundred delay
        cells.
-     - Room for hold buffers beside the SRAM pins in the channel.
-     - Sign-off hold at FF.
+     - Room for hold buffers beside the SRAM pins in the channel. From run
+       r05 on, each SRAM is also clocked about 25 ps ahead of its registers,
+       which takes most of those buffers out of the channel.
+     - Sign-off hold at FF (r05: +8.3 ps, +17.2 ps at the SRAM inputs at
+       SS).
    * - R9
      - high
      - The active configuration copy was to load at the event start, which
