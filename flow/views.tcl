@@ -1,4 +1,4 @@
-# Timing view of one corner
+# Timing view of one mode and corner
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/backend_settings.tcl
@@ -23,4 +23,5 @@ switch $corner {
 set_propagated_clock [all_clocks]
 read_spef $::env(INPUT_SPEF)
 
-write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $::env(OUTPUT_LIB)
+write_timing_model -scene $corner -library_name ${design}_$::env(VIEW_MODE)_$corner -cell_name $design \
+  $::env(OUTPUT_LIB)
