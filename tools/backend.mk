@@ -124,7 +124,7 @@ $(CONGESTION_PICTURE): scripts/congestion_picture.py $(LAYOUT_DIR)/11_route.odb
 	python3 $< $(LAYOUT_DIR)/reports/route_gcells.txt $@
 
 # Hand-off views
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP).lef &: $(LAYOUT_FLOW)/handoff.tcl \
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(LAYOUT_FLOW)/handoff.tcl \
   $(FINAL_DIR)/$(TOP).odb $(LAYOUT_DIR)/settings/backend_finish.tcl $(BACKEND_COMMON)
 	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/handoff.log $<
@@ -137,14 +137,31 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each corner's timing view is written in a session of its own, from the
-# hand-off constraints, which have no port drivers.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_FLOW)/views.tcl $(FINAL_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP).sdc \
-  $(HANDOFF_DIR)/$(TOP).spef $(BACKEND_COMMON)
-	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) FLOW_SDC=$(word 3,$^) INPUT_SPEF=$(word 4,$^) VIEW_CORNER=$* OUTPUT_LIB=$@ \
-	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/views_$*.log $<
+# Each mode's constraints, those that sign-off reads for it, written against
+# the final layout without the port drivers
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(LAYOUT_FLOW)/handoff_sdc.tcl $(FINAL_DIR)/$(TOP).odb constraints/$(TOP)_%.sdc \
+  $(LAYOUT_CONSTRAINTS) $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) FLOW_SDC=$(word 3,$^) OUTPUT_SDC=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/handoff_sdc_$*.log $<
+
+# Each mode and corner's timing view is written in a session of its own, from
+# that mode's hand-off constraints and the final parasitics.
+define handoff_view
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(LAYOUT_FLOW)/views.tcl $(FINAL_DIR)/$(TOP).odb $(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+  $(HANDOFF_DIR)/$(TOP).spef $(BACKEND_COMMON)
+	$$(LAYOUT_ENV) INPUT_DB=$$(word 2,$$^) FLOW_SDC=$$(word 3,$$^) INPUT_SPEF=$$(word 4,$$^) VIEW_MODE=$(1) \
+	  VIEW_CORNER=$(2) OUTPUT_LIB=$$@ \
+	  $$(LAYPNR) -exit -no_init -threads $$(LAYPNR_THREADS) -log $$(LAYOUT_DIR)/logs/views_$(1)_$(2).log $$<
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_VIEWS))
 
 # Stage names
 cts: $(LAYOUT_DIR)/10_cts.odb
