@@ -34,10 +34,15 @@ $(RTL_LIST): FORCE
 views:
 	python3 scripts/sram_views.py --out $(SRAM_VIEWS)
 
-views-check:
-	python3 scripts/sram_views.py --out $(BUILD)/views
+views-check: $(BUILD)/views.stamp
 	diff -r -q $(SRAM_VIEWS) $(BUILD)/views
 	@echo "views: the committed views match their generator"
+
+# Write the views again for sign-off's comparison with the committed ones
+$(BUILD)/views.stamp: scripts/sram_views.py
+	rm -rf $(BUILD)/views
+	python3 scripts/sram_views.py --out $(BUILD)/views
+	touch $@
 
 clean:
 	rm -rf $(BUILD)
@@ -66,7 +71,7 @@ ci:
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 
-signoff: final handoff picture
+signoff: final handoff picture $(BUILD)/views.stamp
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed

@@ -21,6 +21,11 @@ model = ["rtl/sram_1r1w_128x64.sv"]
 module = "sram_1r1w_128x64"
 reason = "the simulation model of the SRAM macro, kept whole so that its read counts, which the bench compares with the reference model, stand in the mutant runs"
 
+# The SRAM views as their generator writes them again
+[[rebuilt]]
+committed = "views/sram_1r1w_128x64*"
+built = "build/jet_finder/views/sram_1r1w_128x64*"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]
