@@ -26,6 +26,31 @@ reason = "the simulation model of the SRAM macro, kept whole so that its read co
 committed = "views/sram_1r1w_128x64*"
 built = "build/jet_finder/views/sram_1r1w_128x64*"
 
+# Bad inputs that each own check must fail on, planted again at a release
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slice_register.py build/jet_finder/final/jet_finder.def"
+command = "make check-final-slice"
+says = "slice_report: FAIL: worst distance 14.580 um is over 2.0 um"
+needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/layout/reports/slice_registers.rpt"]
+release = true
+
+[[fault]]
+name = "layout_all_slvt"
+build = "python3 tests/faults/make_all_slvt.py build/jet_finder/final/jet_finder.def"
+command = "make check-final-layout"
+says = "check_layout: FAIL: SLVT share 100.0 %"
+needs = ["build/jet_finder/final/jet_finder.def"]
+release = true
+
+[[fault]]
+name = "clock_gate_test_enable_low"
+build = "python3 tests/faults/tie_scan_enable_low.py build/jet_finder/final/jet_finder.v"
+command = "make check-final-scan"
+says = "scan_shift: FAIL"
+needs = ["build/jet_finder/final/jet_finder.v"]
+release = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]
