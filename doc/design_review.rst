@@ -2,11 +2,12 @@
 Design review
 =============
 
-Before any design work the architecture plan was reviewed by engineers who
-had no part in it and had only the requirements and the plan. They worked
-concrete cases through it by hand and recomputed its budgets. Each finding
-below gives the failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. Findings R1 to R8 come from that review.
+Before any design work the architecture plan was reviewed against the
+requirements alone. Concrete cases were worked through it step by step, one
+review each for ordinary operation, for limits, errors and mode changes, and
+for the budgets, and its budgets were recomputed. Each finding below gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Findings R1 to R8 come from that review.
 Findings from R9 on were raised while the specification and RTL were written,
 and were checked in the same way.
 
