@@ -441,13 +441,48 @@ logic of a domain is held in reset at every rising edge of its clock while the
 pin is low, and at the first two rising edges after the pin rises. The third
 rising edge after the pin rises is its first normal edge.
 
-Each clock has a buffered tree, balanced over its registers. The SRAMs join
-the ``clk_core`` tree once it is built: each SRAM gets a clock buffer of its
-own beside the driver of the tree net two levels above its nearest register
-leaf, so that it is clocked about 25 ps ahead of the registers at FF and 40 ps
-at SS. The SRAM's hold time at FF is then met with few hold buffers on its
-inputs, and the read path, which has about 500 ps to spare, gives up nothing
-that matters.
+Clock trees
+-----------
+
+Each clock enters at its own pin, ``clk_core`` on the west edge and
+``clk_fab`` on the east edge, and drives a buffered tree that the tree builder
+balances over that clock's registers, with a BUFx16f root and BUFx12f
+buffers, leaf clusters of up to 24 sinks within 30 um, and clock wires on M4
+to M7. The builder's skew target is 20 ps. The 23 clock gates (the
+``clock_gate`` wrapper around an ICG cell, with ``scan_en`` on its test
+enable) stand inside the trees, and their gated branches are balanced against
+the free ones, so that a gated register sees the same latency as any other.
+
+The SRAMs are not sinks of the tree. Their clock pins are set aside before the
+tree is built and join the ``clk_core`` tree once it stands, so that they can
+be clocked ahead of the registers rather than balanced with them. Each SRAM gets
+a BUFx12f of its own beside the driver of the tree net two levels above its
+nearest register leaf, a leaf that is reached through buffers alone, so that
+the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
+about 25 ps ahead of the registers at FF and 40 ps at SS. Its hold time at FF
+is met with few hold buffers on its inputs, and the read path, which has about
+500 ps to spare, gives up nothing that matters. Because the buffer stands
+beside the upper driver, the upper net carries only its input pin and none of
+the SRAM's wire, and the register leaves below it keep their latency.
+
+The trees are judged by sign-off: a clock slew of at most 60 ps at the
+registers, and a skew at the port registers of at most 5% of the period
+(47 ps for ``clk_core``). Run r05 measured these, at the mean register
+arrival:
+
+============  ======  =======  ===============  ===================
+clock         corner  latency  register spread  SRAM less registers
+============  ======  =======  ===============  ===================
+``clk_core``  SS      257 ps   19.5 ps          -39.4 ps
+``clk_core``  FF      155 ps   13.3 ps          -24.5 ps
+``clk_fab``   SS      190 ps   9.4 ps
+``clk_fab``   FF      113 ps   8.2 ps
+============  ======  =======  ===============  ===================
+
+The latency is sign-off's mean clock arrival, and the spread and the SRAM
+offset come from the flow's clock report of the routed layout. Sign-off gave
+a clock skew of 15.7 ps, a port register skew of 8.2 ps and a clock slew of
+22.1 ps.
 
 Core reset alone
 ----------------

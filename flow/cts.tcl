@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] backend_setup.tcl]
 check_constraints cts
 
 # Disconnect the SRAM clock pins
-# The tree builder would put the SRAMs on a tree of their own, clocked well
-# before the registers, so they join the register tree once it stands.
+# The tree builder would balance the SRAMs with the registers, so they join
+# the register tree once it stands, ahead of the registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
