@@ -11,4 +11,6 @@ file mkdir $handoff_dir
 write_verilog -remove_cells [concat $fill_cells $tap_master] $handoff_dir/$design.v
 
 # Write the abstract
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+# Every layer is obstructed over the whole die here; the hand-off's abstract
+# opens the signal pins and the space between the upper straps afterwards.
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)

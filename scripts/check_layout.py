@@ -2,21 +2,13 @@
 # SLVT share, utilization and pass bus pins of a layout
 
 import argparse
+import csv
 import re
 import sys
+from decimal import Decimal, InvalidOperation
 
 PHYSICAL_CLASSES = {"CORE WELLTAP", "ENDCAP", "ENDCAP PRE", "ENDCAP POST", "CORE SPACER"}
 FILL_CLASSES = {"CORE SPACER"}
-ORIENTATIONS = {
-    "N": lambda x, y: (x, y),
-    "S": lambda x, y: (-x, -y),
-    "W": lambda x, y: (-y, x),
-    "E": lambda x, y: (y, -x),
-    "FN": lambda x, y: (-x, y),
-    "FS": lambda x, y: (x, -y),
-    "FW": lambda x, y: (y, x),
-    "FE": lambda x, y: (-y, -x),
-}
 
 
 class LayoutError(Exception):
@@ -126,18 +118,6 @@ def read_def(path):
     return layout
 
 
-# Place the shape of a pin
-def pin_box(ports):
-    (layer, x1, y1, x2, y2), (x, y, orientation) = ports[0]
-    if orientation not in ORIENTATIONS:
-        raise LayoutError(f"unknown pin orientation {orientation}")
-    turn = ORIENTATIONS[orientation]
-    corners = [turn(int(x1), int(y1)), turn(int(x2), int(y2))]
-    xs = [int(x) + corner[0] for corner in corners]
-    ys = [int(y) + corner[1] for corner in corners]
-    return min(xs), min(ys), max(xs), max(ys), layer
-
-
 # Take the core as the rows' bounding box
 def core_area(layout, sites):
     units = layout["units"]
@@ -209,79 +189,97 @@ def check_cells(layout, macros, arguments, sites):
     return results
 
 
+# Read the pass bus pin table
+def read_pin_table(path, bits):
+    columns = ["bit", "input", "input_layer", "input_edge", "input_x_um",
+               "output", "output_layer", "output_edge", "output_x_um"]
+    try:
+        with open(path, newline="") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise LayoutError(f"cannot read {path}: {error}")
+    if lines and lines[-1] == "":
+        lines.pop()
+    if not lines or not lines[0].startswith("#"):
+        raise LayoutError(f"{path}: the first line is not the generator's comment")
+    rows = list(csv.reader(lines[1:]))
+    if not rows or rows[0] != columns:
+        raise LayoutError(f"{path}: the header is not {','.join(columns)}")
+    table = {}
+    for number, row in enumerate(rows[1:], start=3):
+        if len(row) != len(columns):
+            raise LayoutError(f"{path}:{number}: cannot read '{','.join(row)[:60]}'")
+        entry = dict(zip(columns, row))
+        bit = entry["bit"]
+        if bit != "valid" and not (bit.isdigit() and int(bit) < bits):
+            raise LayoutError(f"{path}:{number}: bit '{bit}' is neither valid nor 0 to {bits - 1}")
+        suffix = f"_data[{bit}]" if bit != "valid" else "_valid"
+        if entry["input"] != f"pass_in{suffix}" or entry["output"] != f"pass_out{suffix}":
+            raise LayoutError(f"{path}:{number}: pins {entry['input']} and {entry['output']} "
+                              f"do not belong to bit {bit}")
+        for side in ("input", "output"):
+            try:
+                entry[f"{side}_x_um"] = Decimal(entry[f"{side}_x_um"])
+            except InvalidOperation:
+                raise LayoutError(f"{path}:{number}: cannot read the {side} x '{entry[side + '_x_um']}'")
+            if not entry[f"{side}_layer"] or not entry[f"{side}_edge"]:
+                raise LayoutError(f"{path}:{number}: the {side} has no layer or edge")
+        key = int(bit) if bit != "valid" else bit
+        if key in table:
+            raise LayoutError(f"{path}:{number}: bit {bit} is given twice")
+        table[key] = entry
+    return table
+
+
 # Judge the pass bus pins
-def check_pass_pins(layout, arguments):
+def check_pass_pins(table, arguments):
     results = []
-    pins = layout["pins"]
-    _, die_y1, _, die_y2 = layout["die"]
-    boxes = {}
-    faults = []
-    for side in ("in", "out"):
-        for bit in range(arguments.pass_bits):
-            name = f"pass_{side}_data[{bit}]"
-            if name not in pins or len(pins[name]) != 1:
-                faults.append(f"{name} has {len(pins.get(name, []))} placed ports, not 1")
-                continue
-            boxes[name] = pin_box(pins[name])
-        bits = [re.fullmatch(rf"pass_{side}_data\[(\d+)\]", name) for name in pins]
-        extra = [bit for bit in bits if bit and int(bit.group(1)) >= arguments.pass_bits]
-        if extra:
-            faults.append(f"{len(extra)} pass_{side}_data pins lie beyond bit {arguments.pass_bits - 1}")
-        valid = f"pass_{side}_valid"
-        if valid not in pins or len(pins[valid]) != 1:
-            faults.append(f"{valid} has {len(pins.get(valid, []))} placed ports, not 1")
-        else:
-            boxes[valid] = pin_box(pins[valid])
-    if faults:
-        for fault in faults[:8]:
-            print(f"check_layout: {fault}")
-        results.append((False, f"pass bus pins: {len(faults)} missing or doubled"))
+    missing = [bit for bit in list(range(arguments.pass_bits)) + ["valid"] if bit not in table]
+    if missing:
+        print(f"check_layout: the pin table has no row for bit {', '.join(map(str, missing[:8]))}")
+        results.append((False, f"pass bus pins: {len(missing)} bits missing from the table"))
         return results
 
     # Edges
     off_edge = []
-    for name, (x1, y1, x2, y2, _) in boxes.items():
-        if "_in_" in name and y1 != die_y1:
-            off_edge.append(f"{name} at y {y1 / layout['units']:.3f}, not on the south edge")
-        if "_out_" in name and y2 != die_y2:
-            off_edge.append(f"{name} at y {y2 / layout['units']:.3f}, not on the north edge")
+    for bit, entry in table.items():
+        if "south" not in entry["input_edge"].split("+"):
+            off_edge.append(f"{entry['input']} on edge {entry['input_edge']}, not on the south edge")
+        if "north" not in entry["output_edge"].split("+"):
+            off_edge.append(f"{entry['output']} on edge {entry['output_edge']}, not on the north edge")
     for fault in off_edge[:8]:
         print(f"check_layout: {fault}")
     results.append((not off_edge, f"pass bus inputs on the south edge and outputs on the north edge, "
                                   f"{len(off_edge)} pins off"))
 
     # Columns
-    def center(name):
-        x1, _, x2, _, _ = boxes[name]
-        return (x1 + x2) / 2
-
     apart = []
     for bit in list(range(arguments.pass_bits)) + ["valid"]:
-        names = (f"pass_in_data[{bit}]", f"pass_out_data[{bit}]") if bit != "valid" else ("pass_in_valid",
-                                                                                          "pass_out_valid")
-        if center(names[0]) != center(names[1]):
-            apart.append(f"{names[1]} at x {center(names[1]) / layout['units']:.3f}, "
-                         f"{names[0]} at x {center(names[0]) / layout['units']:.3f}")
+        entry = table[bit]
+        if entry["input_x_um"] != entry["output_x_um"]:
+            apart.append(f"{entry['output']} at x {entry['output_x_um']}, "
+                         f"{entry['input']} at x {entry['input_x_um']}")
     for fault in apart[:8]:
         print(f"check_layout: {fault}")
     results.append((not apart, f"each pass output above its input, valid too, {len(apart)} apart"))
 
     # Order
     unordered = []
-    for side in ("in", "out"):
+    for side in ("input", "output"):
         for bit in range(1, arguments.pass_bits):
-            if center(f"pass_{side}_data[{bit}]") <= center(f"pass_{side}_data[{bit - 1}]"):
-                unordered.append(f"pass_{side}_data[{bit}] does not lie east of bit {bit - 1}")
+            if table[bit][f"{side}_x_um"] <= table[bit - 1][f"{side}_x_um"]:
+                unordered.append(f"{table[bit][side]} at x {table[bit][side + '_x_um']} does not lie east of "
+                                 f"bit {bit - 1} at x {table[bit - 1][side + '_x_um']}")
     for fault in unordered[:8]:
         print(f"check_layout: {fault}")
     results.append((not unordered, f"pass bus pins in ascending bit order west to east, {len(unordered)} out of order"))
-    layers = sorted({box[4] for box in boxes.values()})
-    print(f"check_layout: {len(boxes)} pass bus pins on {', '.join(layers)}")
+    layers = sorted({entry[f"{side}_layer"] for entry in table.values() for side in ("input", "output")})
+    print(f"check_layout: {2 * len(table)} pass bus pins on {', '.join(layers)}")
     return results
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the SLVT share, the utilization and the pass bus pins of a DEF.")
+    parser = argparse.ArgumentParser(description="Check the SLVT share and the utilization of a DEF and the pass bus pin table.")
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", required=True, help="a technology, cell or macro LEF")
     parser.add_argument("--checks", default="slvt,utilization,pass_pins")
@@ -291,6 +289,7 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=2.0)
     parser.add_argument("--max-utilization", type=float, default=100.0)
     parser.add_argument("--pass-bits", type=int, default=384)
+    parser.add_argument("--pin-table", help="the pass bus pin table that the pass_pins check reads")
     arguments = parser.parse_args()
     checks = set(arguments.checks.split(","))
     if not checks <= {"slvt", "utilization", "pass_pins"}:
@@ -310,7 +309,10 @@ def main():
                 if name in checks:
                     results.append(result)
         if "pass_pins" in checks:
-            results += check_pass_pins(layout, arguments)
+            if not arguments.pin_table:
+                raise LayoutError("the pass_pins check reads the pin table, give it with --pin-table")
+            print(f"check_layout: reading {arguments.pin_table}")
+            results += check_pass_pins(read_pin_table(arguments.pin_table, arguments.pass_bits), arguments)
     except LayoutError as error:
         print(f"check_layout: {error}")
         print("check_layout: FAIL")

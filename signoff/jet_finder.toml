@@ -51,6 +51,22 @@ says = "scan_shift: FAIL"
 needs = ["build/jet_finder/final/jet_finder.v"]
 release = true
 
+[[fault]]
+name = "pass_pins_swapped"
+build = "python3 tests/faults/swap_pass_pins.py build/jet_finder/handoff/jet_finder_pass_pins.csv"
+command = "make check-final-layout"
+says = "check_layout: FAIL: pass bus pins in ascending bit order west to east, 2 out of order"
+needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/handoff/jet_finder_pass_pins.csv"]
+release = true
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/jet_finder/handoff/jet_finder.lef"
+command = "make check-lef"
+says = "check_lef: FAIL: pin shapes in die coordinates"
+needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/handoff/jet_finder.lef"]
+release = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]
