@@ -124,10 +124,16 @@ $(CONGESTION_PICTURE): scripts/congestion_picture.py $(LAYOUT_DIR)/11_route.odb
 	python3 $< $(LAYOUT_DIR)/reports/route_gcells.txt $@
 
 # Hand-off views
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(LAYOUT_FLOW)/handoff.tcl \
+ABSTRACT_LEF := $(LAYOUT_DIR)/$(TOP)_abstract.lef
+
+$(HANDOFF_DIR)/$(TOP).v $(ABSTRACT_LEF) &: $(LAYOUT_FLOW)/handoff.tcl \
   $(FINAL_DIR)/$(TOP).odb $(LAYOUT_DIR)/settings/backend_finish.tcl $(BACKEND_COMMON)
-	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) HANDOFF_DIR=$(HANDOFF_DIR) ABSTRACT_LEF=$(ABSTRACT_LEF) \
 	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/handoff.log $<
+
+# Open the abstract at the signal pins and between the M8 and M9 straps
+$(HANDOFF_DIR)/$(TOP).lef: scripts/abstract_lef.py scripts/check_lef.py $(ABSTRACT_LEF) $(FINAL_DIR)/$(TOP).def
+	python3 $< $(ABSTRACT_LEF) $(FINAL_DIR)/$(TOP).def $@
 
 $(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stage
 	@mkdir -p $(@D)
@@ -159,9 +165,24 @@ $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(LAYOUT_FLOW)/views.tcl $(FINAL_DIR)/$(TOP
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
+# Pass-bus pin order of the final layout, and the slice reports after the
+# slice placement's legalization and on the final layout
+$(HANDOFF_DIR)/$(TOP)_pass_pins.csv: scripts/pass_pin_table.py scripts/check_lef.py $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(@D)
+	python3 $< $(FINAL_DIR)/$(TOP).def $@
+
+$(HANDOFF_DIR)/$(TOP)_slice_placed.rpt: $(LAYOUT_DIR)/6_slice.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/reports/slice.rpt $@
+
+$(HANDOFF_DIR)/$(TOP)_slice_final.rpt: scripts/slice_report.py $(FINAL_DIR)/$(TOP).def $(LAYOUT_DIR)/6_slice.odb
+	@mkdir -p $(@D)
+	python3 $< $(FINAL_DIR)/$(TOP).def $(LAYOUT_DIR)/reports/slice_registers.rpt --report $@
+
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_VIEWS))
+  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_VIEWS) \
+  $(TOP)_pass_pins.csv $(TOP)_slice_placed.rpt $(TOP)_slice_final.rpt)
 
 # Stage names
 cts: $(LAYOUT_DIR)/10_cts.odb

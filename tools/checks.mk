@@ -40,10 +40,10 @@ CHECKS_SIM_ENV = GATE_SIMULATOR="$(GATE_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_M
 # The checks read what the flow has written and build nothing of it, so a
 # missing layout or netlist fails the check. Run make with -k to see every verdict.
 define layout_checks
-check-$(1)-layout:
+check-$(1)-layout: $(if $(filter placed,$(1)),check-placed-pin-table)
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	timeout $(CHECKS_TIME_LIMIT) python3 scripts/check_layout.py $(2) $(addprefix --lef ,$(CHECKS_LEFS)) \
-	  | tee $(CHECKS_DIR)/$(1)/layout.log
+	  --pin-table $(4) | tee $(CHECKS_DIR)/$(1)/layout.log
 
 check-$(1)-scan: $(CHECKS_CELL_MODELS) $(if $(filter placed,$(1)),check-placed-netlist)
 	$(CHECKS_SIM_ENV) scripts/scan_shift.sh $(3) $(CHECKS_DIR)/$(1)/scan_shift
@@ -54,8 +54,24 @@ check-$(1)-reset: $(CHECKS_CELL_MODELS) $(if $(filter placed,$(1)),check-placed-
 .PHONY: check-$(1)-layout check-$(1)-scan check-$(1)-reset
 endef
 
-$(eval $(call layout_checks,final,$(CHECKS_DEF),$(CHECKS_NETLIST)))
-$(eval $(call layout_checks,placed,$(CHECKS_PLACED_DEF),$(CHECKS_PLACED_NETLIST)))
+# The final layout's pass-bus pin order is the table of the hand-off; the
+# placed layout's is written here.
+CHECKS_PIN_TABLE ?= $(BUILD)/handoff/$(TOP)_pass_pins.csv
+CHECKS_PLACED_PIN_TABLE := $(CHECKS_DIR)/placed/pass_pins.csv
+$(eval $(call layout_checks,final,$(CHECKS_DEF),$(CHECKS_NETLIST),$(CHECKS_PIN_TABLE)))
+$(eval $(call layout_checks,placed,$(CHECKS_PLACED_DEF),$(CHECKS_PLACED_NETLIST),$(CHECKS_PLACED_PIN_TABLE)))
+
+check-placed-pin-table:
+	@mkdir -p $(CHECKS_DIR)/placed
+	python3 scripts/pass_pin_table.py $(CHECKS_PLACED_DEF) $(CHECKS_PLACED_PIN_TABLE)
+
+# Check the hand-off abstract against the final layout
+# The abstract leaves one M4 or M5 track pitch open around each signal pin.
+CHECKS_LEF ?= $(BUILD)/handoff/$(TOP).lef
+check-lef:
+	@mkdir -p $(CHECKS_DIR)/final
+	timeout $(CHECKS_TIME_LIMIT) python3 scripts/check_lef.py $(CHECKS_LEF) $(CHECKS_DEF) --pin-margin 0.048 \
+	  | tee $(CHECKS_DIR)/final/lef.log
 
 # Write the stitched netlist of the placed layout
 check-placed-netlist:
@@ -82,10 +98,10 @@ check-final-slice:
 	@mkdir -p $(CHECKS_DIR)/final
 	python3 scripts/slice_report.py $(CHECKS_DEF) $(CHECKS_SLOTS) --report $(CHECKS_DIR)/final/slice.rpt
 
-checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-lef
 	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
 
 checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
 	@echo "checks: every check passed on $(CHECKS_PLACED_DEF)"
 
-.PHONY: checks checks-placed check-placed-netlist check-synth-reset check-final-slice
+.PHONY: checks checks-placed check-placed-netlist check-placed-pin-table check-synth-reset check-final-slice check-lef
