@@ -67,13 +67,15 @@ ci:
 # Whole sign-off
 # Rebuilds the layout to GDS and the hand-off views from the sources, runs the
 # sign-off command, then the project's own checks, which run even when the
-# command finds a miss so that every verdict is seen.
+# command finds a miss so that every verdict is seen. A release runs it with
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS ?=
 
 signoff: final handoff picture $(BUILD)/views.stamp
 	rm -f $(SIGNOFF_DIR).failed
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
