@@ -67,6 +67,14 @@ says = "check_lef: FAIL: pin shapes in die coordinates"
 needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/handoff/jet_finder.lef"]
 release = true
 
+[[fault]]
+name = "model_arc_edited"
+build = "python3 tests/faults/edit_model_arc.py build/jet_finder/handoff/jet_finder_func_ss.lib"
+command = "make check-model-func-ss"
+says = "compare_models: outside: track0_valid     setup rise"
+needs = ["build/jet_finder/handoff/jet_finder_func_ss.lib", "build/jet_finder/handoff/jet_finder.v", "build/jet_finder/handoff/jet_finder.spef"]
+release = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]
