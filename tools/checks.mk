@@ -98,10 +98,26 @@ check-final-slice:
 	@mkdir -p $(CHECKS_DIR)/final
 	python3 scripts/slice_report.py $(CHECKS_DEF) $(CHECKS_SLOTS) --report $(CHECKS_DIR)/final/slice.rpt
 
-checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-lef
+# Compare the hand-off timing models with flat timing, mode by mode and corner by corner
+MODEL_CHECK_DIR := $(CHECKS_DIR)/models
+MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,check-model-$(mode)-$(corner)))
+
+define model_check
+check-model-$(1)-$(2):
+	@mkdir -p $(MODEL_CHECK_DIR)
+	MODEL_MODE=$(1) MODEL_CORNER=$(2) HANDOFF_DIR=$(BUILD)/handoff MODEL_CHECK_DIR=$(MODEL_CHECK_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) timeout $(CHECKS_TIME_LIMIT) \
+	  $$(LAYPNR) -exit -no_init -threads 4 -log $(MODEL_CHECK_DIR)/$(1)_$(2).log scripts/compare_models.tcl
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call model_check,$(mode),$(corner)))))
+
+check-models: $(MODEL_CHECKS)
+
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-lef check-models
 	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
 
 checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
 	@echo "checks: every check passed on $(CHECKS_PLACED_DEF)"
 
-.PHONY: checks checks-placed check-placed-netlist check-placed-pin-table check-synth-reset check-final-slice check-lef
+.PHONY: checks checks-placed check-placed-netlist check-placed-pin-table check-synth-reset check-final-slice check-lef \
+  check-models $(MODEL_CHECKS)
