@@ -90,6 +90,33 @@ $(IR_VCD): scripts/workload_vcd.sh tests/power/workload_vcd.sv $(IR_NETLIST) $(C
   tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
 	$(CHECKS_SIM_ENV) $< $(IR_NETLIST) $@
 
+# Static IR drop of the final layout at each feed
+# The workload dump of the final netlist gives the activity. A feed over the
+# limit is marked in its report and the summary, and does not stop the rule.
+IR_FEED_DIR ?= $(BUILD)/ir_feed
+IR_FEED_NETLIST := $(FINAL_DIR)/$(TOP).v
+IR_FEED_VCD := $(IR_FEED_DIR)/workload.vcd
+IR_FEEDS := pads_43.2 pads_64.8 pads_86.4 edge
+
+$(IR_FEED_VCD): scripts/workload_vcd.sh tests/power/workload_vcd.sv $(IR_FEED_NETLIST) $(CHECKS_CELL_MODELS) \
+  tb/jet_finder_tb.sv tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
+	$(CHECKS_SIM_ENV) $< $(IR_FEED_NETLIST) $@
+
+$(IR_FEED_DIR)/reports/ir_feed_%.rpt: $(LAYOUT_FLOW)/ir_feed.tcl $(FINAL_DIR)/$(TOP).odb $(IR_FEED_VCD) signoff/$(TOP).toml \
+  $(LAYOUT_DIR)/settings/backend_ir.tcl $(BACKEND_COMMON)
+	@mkdir -p $(IR_FEED_DIR)/logs
+	$(LAYOUT_ENV) LAYOUT_DIR=$(IR_FEED_DIR) INPUT_DB=$(word 2,$^) IR_VCD=$(IR_FEED_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE) \
+	  IR_FEED=$(word 1,$(subst _, ,$*)) IR_PAD_PITCH=$(word 2,$(subst _, ,$*)) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(IR_FEED_DIR)/logs/ir_feed_$*.log $<
+
+$(IR_FEED_DIR)/summary.txt: $(foreach feed,$(IR_FEEDS),$(IR_FEED_DIR)/reports/ir_feed_$(feed).rpt)
+	for report in $^; do cat $$report; echo; done > $@
+	@cat $@
+
+ir-feed: $(IR_FEED_DIR)/summary.txt
+
+.PHONY: ir-feed
+
 # Measure the sliced registers on the final layout
 # The slots are the ones that the slice placement planned and wrote.
 CHECKS_SLOTS ?= $(BUILD)/layout/reports/slice_registers.rpt
