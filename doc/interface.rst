@@ -200,14 +200,225 @@ ends                                   and then completed normally
 Integration notes
 =================
 
+The block is handed over as the files below, written by ``make handoff`` into
+``build/jet_finder/handoff/`` from the signed-off layout. The figures in these
+notes come from the release run named in the README.
+
+Hand-off files
+--------------
+
+=================================  ===============================================
+file                               use
+=================================  ===============================================
+``jet_finder.gds``                 layout with the kit's cells merged; each SRAM
+                                   is an empty cell of its name
+``jet_finder.lef``                 abstract for placement and routing at the top
+``jet_finder.v``                   final netlist, without fill and tap cells
+``jet_finder.spef``                final parasitics, for flat timing at the top
+``jet_finder_func.sdc``            constraints of mode ``func``, as sign-off reads
+                                   them, without port drivers
+``jet_finder_shift.sdc``           the same for mode ``shift``
+``jet_finder_func_ss.lib``         timing model, mode ``func``, SS; also ``_ff``
+``jet_finder_shift_ss.lib``        timing model, mode ``shift``, SS; also ``_ff``
+``jet_finder_pass_pins.csv``       pass-bus pin order of the final layout
+``jet_finder_slice_placed.rpt``    slice report after the slice placement
+``jet_finder_slice_final.rpt``     slice report on the final layout
+=================================  ===============================================
+
+Each constraint file writes the port budgets against a register clock pin of
+this layout that stands at the mean clock arrival (``-reference_pin``), so it
+reads as written on the block's netlist. Each model was written in a session
+of its own from its mode's constraints and the final parasitics. Take the
+mode's own model: the ``func`` model has no scan arcs, and the ``shift`` model
+holds ``scan_en`` and ``test_mode`` high.
+
+The model writer leaves out false paths to outputs and every path delay
+bound, so each view is written to carry them where it can, and the top
+applies the rest:
+
+====================================  ============================================
+exception of the constraints          at the top
+====================================  ============================================
+``func``: false path to ``scan_out``  carried: the ``func`` views have no
+                                      ``scan_out`` arcs
+``func``: hold false path from        carried: the views have no hold arcs on
+``rst_core_n`` and ``rst_fab_n``      those pins
+``func``: 941 ps path delay bound     not carried, since it ignores the clock
+from ``rst_core_n`` and               latency: the views leave the release without
+``rst_fab_n``, clock latency ignored  a late check, and the top must deliver each
+                                      pin within the bound below
+both modes: path delay bounds and     inside the block only; nothing to apply
+hold false paths between
+``clk_core`` and ``clk_fab``
+====================================  ============================================
+
+The reset pins' bound, as the latest arrival at the pin from the top's
+launching edge with the clock latency left out, is 839.6 ps (release) and
+875.9 ps (assertion) for ``rst_core_n`` and 798.7 and 784.0 ps for
+``rst_fab_n`` at SS, and 881.0, 901.7, 861.8 and 859.9 ps at FF.
+``make check-models`` compares each view with flat timing of the final
+netlist and its parasitics, port by port, within the larger of 2% of the
+period and 5 ps. All four views were within it in the release run; the
+largest difference is the ``clk_core`` insertion delay at SS (-18.7 ps), whose
+clock-tree arcs carry no derate. The views' delay arcs are written without
+the 5% derate, so the top must apply it to the block's instance.
+
+Pins
+----
+
+Signal pins lie on the die edge, on M4 on the west and east sides and on M5 on
+the south and north sides. The table lists each side's pins in order of
+rising coordinate (south to north, or west to east).
+
+=====  =====  ======  ==============  ============  =================================================
+side   layer  pins    span (um)       pitch (um)    order
+=====  =====  ======  ==============  ============  =================================================
+west   M4     198     y 6.44-125.05   0.576-0.624   ``track0_data[0:95]``, ``track0_valid``,
+                                                    ``track0_start``, ``rst_core_n``, ``clk_core``,
+                                                    ``track1_start``, ``track1_valid``,
+                                                    ``track1_data[0:95]``
+east   M4     187     y 6.49-125.00   0.624-0.672   ``result_data[0:63]``, ``result_valid``,
+                                                    ``clk_fab``, ``rst_fab_n``, the AHB pins,
+                                                    ``scan_en``, ``test_mode``, ``scan_in[0:15]``,
+                                                    ``scan_out[0:15]``
+south  M5     385     x 6.40-188.84   0.432-0.480   ``pass_in_data[0:383]``, ``pass_in_valid``
+north  M5     385     x 6.40-188.84   0.432-0.480   ``pass_out_data[0:383]``, ``pass_out_valid``
+=====  =====  ======  ==============  ============  =================================================
+
+Each pass-bus output stands straight above its input, at the same x, so that
+the stage before the block and the stage after it line up in columns.
+``jet_finder_pass_pins.csv`` gives every bit's input and output pin, layer and
+x position, read from the final layout. The AHB pins follow the order of the
+port table above, each bus from bit 0 up.
+
+Clocks
+------
+
+============  =====  ==================  ==========================
+clock pin     side   insertion, SS, FF   port register skew, SS, FF
+============  =====  ==================  ==========================
+``clk_core``  west   257 ps, 155 ps      8.2 ps, 3.8 ps
+``clk_fab``   east   190 ps, 113 ps      1.8 ps, 5.1 ps
+============  =====  ==================  ==========================
+
+The insertion delay is the mean clock arrival at the block's registers, which
+is also the edge that the constraints' port budgets count from. The SRAMs are
+clocked about 40 ps (SS) and 25 ps (FF) ahead of the registers, inside the
+block. *jet_finder design specification*, section "Clock trees", describes
+the trees.
+
+Routing over the block
+----------------------
+
+The block routes signals on M1 to M7 and its supply grid on M8 and M9. The top
+must route nothing over the block on M1 to M7, which the abstract obstructs
+outside one track pitch around each signal pin. On M8 and M9 the top may
+route between the block's straps, which the abstract obstructs:
+
+* M8: horizontal straps 1.6 um wide, VSS from y = 5.36 + 21.6j um
+  (x = 3.888 to 188.032 um) and VDD from y = 8.56 + 21.6j um (x = 4.912 to
+  189.056 um), lower edges given, j = 0 to 5;
+* M9: the supply pins, vertical straps 1.6 um wide from y = 2.151 to
+  129.339 um, VDD centred at x = 11.36 + 21.6i um and VSS at
+  x = 8.16 + 21.6i um, i = 0 to 8.
+
+Power
+-----
+
+VDD and VSS are the M9 straps above, each a pin of its net. Feed the block through bumps over its core. Place a 16 um pad of each net
+no farther than 64.8 um from the next in both directions, centred on an M9
+strap of that net. The straps of each net repeat every 21.6 um, so the pad
+pitch must be a multiple of 21.6 um. Sign-off feeds each net every 43.2 um,
+with the VDD pads centred at x = 11.36 + 43.2i um and y = 11.745 + 43.2j um
+and the VSS pads at x = 29.76 + 43.2i um and y = 33.345 + 43.2j um in die
+coordinates, at three points under each pad. A pitch of 86.4 um, or a feed at
+the strap ends alone, takes a rail over the 3% limit.
+
+=============================  ==============  ==============
+feed                           VDD             VSS
+=============================  ==============  ==============
+pads every 43.2 um (sign-off)  6.9 mV, 0.99%   8.6 mV, 1.23%
+pads every 64.8 um             13.8 mV, 1.97%  11.7 mV, 1.67%
+pads every 86.4 um             18.3 mV, 2.61%  24.6 mV, 3.51%
+strap ends only                21.5 mV, 3.07%  20.1 mV, 2.87%
+=============================  ==============  ==============
+
+The table gives the worst static drop of each rail on the final layout at
+the typical corner (0.7 V), from the flow's own analysis (``make ir-feed``)
+with the switching activity of the bench's workload on the final netlist and
+2.5 mW for each SRAM, so it is an estimate. Each pad grid starts at the
+sign-off's south-west pad of its net and steps by its pitch in both
+directions. The strap-end feed has one point at each
+end of every M9 strap, on the core's south and north edges. The worst drop
+lies at clock buffers half-way up the die. At the sign-off feed this analysis
+reads about 6% below the sign-off's own (1.23% against 1.31%), so the margins
+are smaller than the table shows, and only the alignment given here was
+analysed at 64.8 um.
+
+SRAM black box
+--------------
+
+The eight ``sram_1r1w_128x64`` SRAMs are black boxes. Their LEF and Liberty
+views are written by the project's generator (``scripts/sram_views.py``) from
+the kit's 128x64 abstract, so every SRAM timing arc, the SRAM power and all
+figures that rest on them are estimates. The hand-off GDS holds an empty cell
+of that name at each SRAM, and LVS checked the block at the SRAM pins.
+
+Chip integration must supply the real memory: its GDS, to fill the empty
+cells, and its LEF, Liberty at SS, TT and FF, simulation model and supply
+current. The floorplan relies on the abstract's size (40.014 x 18.090 um) and
+on its pins, all on one long edge on M3 in bit order, each data input beside
+its data output. When the real views arrive, put them in ``views/`` and run
+``make signoff`` again, which takes the layout through the whole flow and
+sign-off again. A real LEF with other pin places moves the slice slots and
+the channel, and a real hold time other than the estimate's 37 ps at FF
+changes the hold buffers on the SRAM inputs and the SRAMs' clock advance.
+The IR analysis assumes 2.5 mW for each SRAM.
+
+Scan
+----
+
+=========  =========  ======  =====================================
+chain      clock      flops   ``scan_out`` against the bit shifted in
+=========  =========  ======  =====================================
+0 to 13    clk_core   673     inverted
+14         clk_fab    442     same
+15         clk_fab    443     inverted
+=========  =========  ======  =====================================
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. For shift, hold
+``test_mode`` and ``scan_en`` high and run both clocks at up to 100 MHz; the
+scan ports' budgets are 3 ns in and out of the 10 ns period. The SDFH scan
+flops have only an inverted output, so each flop holds the inverse of the one
+before it. The clock gates pass the clock while ``scan_en`` is high. With
+``test_mode`` high each reset synchronizer passes its pin straight through,
+so the tester holds the resets with the pins.
+
+Start-up and configuration
+--------------------------
+
+1. Hold ``rst_core_n`` and ``rst_fab_n`` low, with both clocks running and
+   ``scan_en`` and ``test_mode`` low, for at least two cycles of each clock.
+2. Release both pins, in either order. Address no AHB transfer to the block
+   while ``rst_fab_n`` is low; a transfer after it rises is held with wait
+   states until the register logic leaves reset.
+3. Write the configuration registers (PT_MIN to ETA_BOUND), then write any
+   value to COMMIT. Poll STATUS until bit 0 reads 0: the core has taken the
+   set, and it applies from the first event that opens after that.
+4. Send events from the 128th ``clk_core`` cycle after the core's first
+   normal edge (the third rising edge after ``rst_core_n`` rises), once the
+   banks are clear. Words before that are ignored and not counted.
+
+A core reset alone drops the event in flight and clears the banks again, and
+the fabric sends the last committed set to the core when it leaves reset. A
+fabric reset alone returns the registers to their defaults while the core
+keeps its set; write the registers and COMMIT again to change it.
+
+Rules
+-----
+
 * Address no AHB transfer to the block while ``rst_fab_n`` is low.
 * Hold ``scan_en`` and ``test_mode`` low in functional operation.
 * Drive every input from a register or a buffer no weaker than the
   Liberty driver named in the sign-off limits, and load each output with at
   most 4 fF beyond the block's pin.
-* Feed VDD and VSS from bumps that land on the block's M9 supply straps, one
-  16 um pad for each net every 43.2 um in both directions. The VDD pads are
-  centred at x = 11.36 + 43.2i um and y = 11.745 + 43.2j um, the VSS pads at
-  x = 29.76 + 43.2i um and y = 33.345 + 43.2j um, in die coordinates. The
-  static IR analysis of the sign-off feeds the grid at three points under
-  each of these pads.
