@@ -197,6 +197,13 @@ first cycle after the fabric reset     the transfer is held with wait states
 ends                                   and then completed normally
 =====================================  ========================================
 
+One case departs from the table in the frozen RTL. A set committed while an
+event runs is not applied to an event that a lane opens early at exactly
+cycle 458 of it (L + 18); that event keeps the set active before the commit,
+and the committed set applies from the next event. An early opening from
+cycle 459 on gets the committed set. The bench keeps this case as a known
+miss (``tests/known_misses.txt``) until an ECO changes the RTL.
+
 Integration notes
 =================
 

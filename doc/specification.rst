@@ -216,7 +216,9 @@ issued to that bank, in each scan cycle that reads a row of the bank's parity,
 and in each of the 128 cycles of the clear after a core reset, and in no other
 cycle. The clear shares the scan's port, and its read data is not used. In an
 event that runs to its end, each bank is therefore read 128 times by the scan
-and once for each track written to it.
+and once for each track written to it. Its write port (``csb0`` low) is
+enabled in cycle c + 4 of each track issued to it, in each scan cycle that
+reads it, and in each cycle of the clear, and in no other cycle.
 
 Row clusters
 ------------

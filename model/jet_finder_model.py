@@ -311,6 +311,8 @@ class EventResult:
         self.jets = []
         self.reads = []
         self.bank_reads = [0] * BANKS
+        self.writes = []
+        self.bank_writes = [0] * BANKS
 
 
 def run_event(tracks, config):
@@ -348,15 +350,20 @@ def run_event(tracks, config):
         cells[offer["cell"]] = min(CELL_MAX, cells.get(offer["cell"], 0) + offer["pt"])
     result.cells = cells
 
-    # read each bank once for each issued track and once for each scanned row of its parity
+    # read each bank once for each issued track and once for each scanned row of its parity, and write it in
+    # the last cycle of each update and in each scan cycle of the row
     for offer in issued:
         result.reads.append((offer["issue"] + 1, offer["bank"]))
+        result.writes.append((offer["issue"] + UPDATE_DEPTH, offer["bank"]))
     for row in range(SCAN_ROWS):
         parity = row % PHI_BINS % 2
         for group in range(ETA_GROUPS):
             result.reads.append((SCAN_FIRST + row, parity * ETA_GROUPS + group))
+            result.writes.append((SCAN_FIRST + row, parity * ETA_GROUPS + group))
     for _, bank in result.reads:
         result.bank_reads[bank] += 1
+    for _, bank in result.writes:
+        result.bank_writes[bank] += 1
 
     # scan, merge and list each slice
     lists = []
@@ -414,6 +421,8 @@ class JetFinder:
     The model starts after the bank clear of a power-up reset, so that clear's
     reads fall before cycle 0. A read in cycle x is the SRAM's at the rising
     edge that ends cycle x, and a core reset that falls in cycle x keeps it.
+    Writes follow the same rule, and the clear writes every bank in each of its
+    cycles as it reads them.
     """
 
     LANDING_CYCLES = 150
@@ -436,6 +445,7 @@ class JetFinder:
         self.landings = []
         self.test_mode = False
         self.read_cycles = [set() for _ in range(BANKS)]
+        self.write_cycles = [set() for _ in range(BANKS)]
         self.clears = [[-CLEAR_CYCLES, -1]]
 
     # core side
@@ -443,11 +453,12 @@ class JetFinder:
         """Pull rst_core_n low in this cycle for low_cycles cycles."""
         fall = self.cycle
 
-        # keep the reads up to the first edge in reset, also those of an event still in arrival
+        # keep the reads and writes up to the first edge in reset, also those of an event still in arrival
         event = self.event
         if event is not None and event.result is None:
-            self.log_reads(event.start, run_event(event.tracks, event.config).reads)
+            self.log_accesses(event.start, run_event(event.tracks, event.config))
         self.read_cycles = [{cycle for cycle in cycles if cycle <= fall} for cycles in self.read_cycles]
+        self.write_cycles = [{cycle for cycle in cycles if cycle <= fall} for cycles in self.write_cycles]
         for clear in self.clears:
             clear[1] = min(clear[1], fall)
         self.clears = [clear for clear in self.clears if clear[0] <= clear[1]]
@@ -513,31 +524,37 @@ class JetFinder:
         event = self.event
         if event is not None and t - event.start == ARRIVAL_LAST:
             event.result = run_event(event.tracks, event.config)
-            self.log_reads(event.start, event.result.reads)
+            self.log_accesses(event.start, event.result)
             self.counters[QUEUE_DROPS] += event.result.queue_drops
             self.counters[CUTOFF_DROPS] += event.result.cutoff_drops
             for index, word in enumerate(event.result.words):
                 self.results[event.start + RESULT_FIRST + index] = word
         self.cycle += 1
 
-    def log_reads(self, start, reads):
-        for offset, bank in reads:
-            cycle = start + offset
-            assert cycle not in self.read_cycles[bank], f"bank {bank} read twice in cycle {cycle}"
-            self.read_cycles[bank].add(cycle)
+    def log_accesses(self, start, result):
+        for accesses, logged in ((result.reads, self.read_cycles), (result.writes, self.write_cycles)):
+            for offset, bank in accesses:
+                cycle = start + offset
+                assert cycle not in logged[bank], f"bank {bank} used twice in cycle {cycle}"
+                logged[bank].add(cycle)
 
-    def bank_reads(self, first=None, last=None):
+    def bank_reads(self, first=None, last=None, logged=None):
         """Reads of each bank in cycles first to last - 1; None leaves that end open."""
         low = -(1 << 60) if first is None else first
         high = (1 << 60) if last is None else last
-        counts = [sum(1 for cycle in cycles if low <= cycle < high) for cycles in self.read_cycles]
+        logged = self.read_cycles if logged is None else logged
+        counts = [sum(1 for cycle in cycles if low <= cycle < high) for cycles in logged]
         for clear_first, clear_last in self.clears:
             overlap = max(0, min(clear_last + 1, high) - max(clear_first, low))
             counts = [count + overlap for count in counts]
         return counts
 
-    def last_read(self):
-        cycles = [max(cycles) for cycles in self.read_cycles if cycles]
+    def bank_writes(self, first=None, last=None):
+        """Writes of each bank in cycles first to last - 1."""
+        return self.bank_reads(first, last, self.write_cycles)
+
+    def last_access(self):
+        cycles = [max(cycles) for cycles in self.read_cycles + self.write_cycles if cycles]
         return max(cycles + [clear[1] for clear in self.clears])
 
     def land(self, item, t):
@@ -598,8 +615,11 @@ class JetFinder:
             all(cycle < self.cycle for cycle in self.results) and self.cycle > self.ignore_last
 
     # fabric side
-    def write(self, addr, data, landing="now"):
-        """Write a register; a commit lands now, in a window, or old or new (a cancelled transfer)."""
+    def write(self, addr, data, landing="now", first=None):
+        """Write a register; a commit lands now, in a window, or old or new (a cancelled transfer).
+
+        A window opens at the commit, or at cycle first where the bench bounds the commit's completion.
+        """
         if (addr & 0xFFC) != ADDR_COMMIT:
             self.fabric.write(addr, data)
             return
@@ -607,7 +627,8 @@ class JetFinder:
         if landing == "now":
             self.pending = self.fabric.copy()
         elif landing == "window":
-            self.landings.append((self.cycle, self.cycle + self.LANDING_CYCLES, self.fabric.copy()))
+            first = self.cycle if first is None else first
+            self.landings.append((first, self.cycle + self.LANDING_CYCLES, self.fabric.copy()))
         elif landing == "new":
             self.pending = self.fabric.copy()
         elif landing == "old":

@@ -43,6 +43,11 @@ WAITS_ANY = COUNT_MAX
 # Most wait states of a commit behind an open or cancelled transfer. The four-phase handshake through two
 # synchronizers each way takes about 12 fabric cycles at 2 ns against the 941 ps core clock.
 COMMIT_WAITS = 16
+
+# Fewest wait states of a commit right behind another. Its transfer stays open until the fabric has seen the
+# acknowledge rise and fall, each through a two-stage synchronizer.
+COMMIT_WAITS_LEAST = 4
+
 FABRIC_PS = 2000
 FAST_FABRIC_PS = 600
 RESULT_END = 0xFFFF
@@ -81,10 +86,11 @@ class Case:
             self.emit(OP_IDLE, count)
             self.idle_run -= count
 
-    def bus(self, kind, count=0, addr=0, data=0, mask=0xFFFFFFFF):
+    def bus(self, kind, count=0, addr=0, data=0, mask=0xFFFFFFFF, least=0, within=(0, 0)):
         self.flush_idle()
+        assert 0 <= least <= COUNT_MAX and 0 <= within[0] <= within[1] <= COUNT_MAX
         low = kind << 240 | count << 224 | (addr & 0xFFFF) << 208 | (data & 0xFFFFFFFF) << 160
-        self.emit(OP_BUS, 0, low | (mask & 0xFFFFFFFF) << 128)
+        self.emit(OP_BUS, 0, low | (mask & 0xFFFFFFFF) << 128 | least << 112 | within[0] << 96 | within[1] << 80)
 
     # segments
     def in_segment(self):
@@ -96,7 +102,7 @@ class Case:
         self.flush_idle()
         model = self.model
         assert model.idle(), f"{self.name}: segment {self.segment} ends while the core is busy"
-        assert model.last_read() < model.cycle, f"{self.name}: segment {self.segment} ends before a read"
+        assert model.last_access() < model.cycle, f"{self.name}: segment {self.segment} ends before an SRAM access"
         for cycle in sorted(model.results):
             if cycle >= self.segment_start:
                 self.results.append((self.segment, cycle - self.segment_start, model.results[cycle]))
@@ -183,20 +189,29 @@ class Case:
         self.emit(OP_FABRIC_HOLD, int(on))
 
     # fabric operations
-    def write(self, addr, data, landing=None, waits=None):
-        """Write a register; waits is the most wait states allowed, None for any number."""
+    def write(self, addr, data, landing=None, waits=None, least=0, within=None):
+        """Write a register; waits is the most wait states allowed, None for any number, and least the fewest.
+
+        With within the write must complete within that many core cycles of this one, and a commit then lands
+        no earlier than the third core edge after it: two to synchronize the request and one to load the set.
+        """
         if landing is None:
             landing = "window" if self.in_segment() else "now"
         if landing == "cancel":
             landing = self.choice
         if not self.in_segment():
             self.gap_writes = True
-        self.model.write(addr, data, landing)
-        self.bus(BUS_WRITE, WAITS_ANY if waits is None else waits, addr, data)
+        first = None
+        if within is not None:
+            assert self.in_segment() and landing == "window"
+            first = self.model.cycle + within[1] + 3
+        self.model.write(addr, data, landing, first)
+        self.bus(BUS_WRITE, WAITS_ANY if waits is None else waits, addr, data, least=least,
+                 within=(0, 0) if within is None else within)
 
-    def commit(self, landing=None, waits=None):
+    def commit(self, landing=None, waits=None, least=0, within=None):
         """Send the written set to the core with a write of any value to COMMIT."""
-        self.write(jf.ADDR_COMMIT, self.commit_rng.getrandbits(32), landing, waits)
+        self.write(jf.ADDR_COMMIT, self.commit_rng.getrandbits(32), landing, waits, least, within)
 
     def write_set(self, config, waits=None):
         """Write every register that differs from the fabric's, without a commit."""
@@ -292,22 +307,25 @@ class Case:
         return [f"{record:064x}" for record in self.records]
 
     def read_windows(self):
-        """Each bank's reads up to each sample and from the last sample to the end of the run."""
+        """Each bank's reads and writes up to each sample and from the last sample to the end of the run."""
         windows = []
         first = None
+        model = self.model
         for segment, cycle, model_cycle in self.samples:
-            windows.append((segment, cycle, first, model_cycle, self.model.bank_reads(first, model_cycle)))
+            windows.append((segment, cycle, first, model_cycle, model.bank_reads(first, model_cycle),
+                            model.bank_writes(first, model_cycle)))
             first = model_cycle
-        windows.append((RESULT_END, 0, first, None, self.model.bank_reads(first, None)))
+        windows.append((RESULT_END, 0, first, None, model.bank_reads(first, None), model.bank_writes(first, None)))
 
-        # check the events that read to their end against their own counts
+        # check the events that run to their end against their own counts
         whole = 0
-        ends = {first: last for _, _, first, last, _ in windows}
-        for event in self.model.events:
+        ends = {entry[2]: entry[3] for entry in windows}
+        for event in model.events:
             last = ends[event.start]
             if event.result is not None and (last is None or last >= event.start + jf.SCAN_FIRST + jf.SCAN_ROWS):
-                counts = next(entry[4] for entry in windows if entry[2] == event.start)
-                assert counts == event.result.bank_reads, f"{self.name}: event at {event.start} reads {counts}"
+                entry = next(entry for entry in windows if entry[2] == event.start)
+                assert entry[4] == event.result.bank_reads, f"{self.name}: event at {event.start} reads {entry[4]}"
+                assert entry[5] == event.result.bank_writes, f"{self.name}: event at {event.start} writes {entry[5]}"
                 whole += 1
         return windows, whole
 
@@ -329,15 +347,17 @@ def write_case(name, variants):
     for segment in first.deciding:
         assert segment in differing, f"{name}: segment {segment} does not tell the choices apart"
 
-    # write the reads of each bank between samples, bank 0 in the low 16 bits
+    # write the reads and the writes of each bank between samples, bank 0 in the low 16 bits
     windows, whole = first.read_windows()
     for other in variants[1:]:
-        assert other.read_windows() == (windows, whole), f"{name}: variants differ in SRAM reads"
+        assert other.read_windows() == (windows, whole), f"{name}: variants differ in SRAM accesses"
     read_lines = []
-    for segment, cycle, _, _, counts in windows:
-        assert jf.BANKS <= READ_BANKS_MAX and all(count <= COUNT_MAX for count in counts)
-        fields = "".join(f"{count:04x}" for count in reversed(counts + [0] * (READ_BANKS_MAX - jf.BANKS)))
-        read_lines.append(f"{segment:04x}{cycle:04x}{jf.BANKS:04x}{0:04x}{fields}")
+    write_lines = []
+    for segment, cycle, _, _, reads, writes in windows:
+        for counts, count_lines in ((reads, read_lines), (writes, write_lines)):
+            assert jf.BANKS <= READ_BANKS_MAX and all(count <= COUNT_MAX for count in counts)
+            fields = "".join(f"{count:04x}" for count in reversed(counts + [0] * (READ_BANKS_MAX - jf.BANKS)))
+            count_lines.append(f"{segment:04x}{cycle:04x}{jf.BANKS:04x}{0:04x}{fields}")
 
     assert len(first.records) < STIMULUS_DEPTH and len(lines) < RESULT_DEPTH, f"{name}: too many records"
     assert len(read_lines) < READ_DEPTH, f"{name}: too many read samples"
@@ -346,12 +366,14 @@ def write_case(name, variants):
     (folder / "stimulus.hex").write_text("\n".join([HEADER] + first.stimulus_lines()) + "\n")
     (folder / "results.hex").write_text("\n".join([HEADER] + lines) + "\n")
     (folder / "reads.hex").write_text("\n".join([HEADER] + read_lines) + "\n")
+    (folder / "writes.hex").write_text("\n".join([HEADER] + write_lines) + "\n")
     events = len(first.model.events)
     counters = ", ".join(f"{counter} {value}" for counter, value in zip(jf.COUNTER_NAMES, first.model.counters))
     print(f"{name}: {len(first.records)} stimulus records, {events} events, "
           f"{len(first.results)} result words; {counters}")
     reads = sum(sum(window[4]) for window in windows)
-    print(f"{name}: {len(windows)} read windows, {reads} SRAM reads, {whole} of {events} events read whole")
+    writes = sum(sum(window[5]) for window in windows)
+    print(f"{name}: {len(windows)} SRAM windows, {reads} reads, {writes} writes, {whole} of {events} events whole")
 
 
 # track helpers
@@ -847,8 +869,16 @@ def build_reset_release(choice):
     for low in (1, 6):
         case.core_reset(low)
         case.idle(low + 12)
+
+    # write two registers, which the fabric reset pulse returns to their defaults
+    case.write(jf.ADDR_PT_MIN, 0x1234)
+    case.write(jf.ADDR_ETA_BOUND + 8, 0x777)
+    case.read(jf.ADDR_PT_MIN)
+    case.read(jf.ADDR_ETA_BOUND + 8)
     case.fabric_reset(3)
     case.read(jf.ADDR_ID, prompt=True)
+    case.read(jf.ADDR_PT_MIN)
+    case.read(jf.ADDR_ETA_BOUND + 8)
     case.idle(30)
 
     # leave test mode with both resets low, then release them normally
@@ -902,6 +932,24 @@ def build_reset_release(choice):
     case.idle(10)
     case.play(random_event(case, binner, 200), jf.EVENT_CYCLES)
     case.play(random_event(case, binner, 40), jf.EVENT_CYCLES)
+
+    # Pull rst_core_n low for one cycle while one bank queue is full, for each bank. The next event has no
+    # passing track, so a queued track that outlives the reset shows as a jet of slice 0.
+    clear = 2 + jf.CLEAR_CYCLES + 10
+    for bank in range(jf.BANKS):
+        parity, group = divmod(bank, jf.ETA_GROUPS)
+        schedule = {}
+        for offset in range(12):
+            words = []
+            for lane in (0, 1):
+                phi = 2 * rng.randrange(jf.PHI_BINS // 2) + parity
+                eta = 4 * group + rng.randrange(4)
+                words.append((binner.track(rng, rng.randrange(8), phi, eta, rng.randint(500, 5000)), offset == 0))
+            schedule[offset] = tuple(words)
+        case.play(schedule, 12)
+        case.core_reset(1)
+        case.idle(1 + clear)
+        case.play({0: ((binner.track(rng, 0, 3, 8, 900, good=False), True), None)}, jf.EVENT_CYCLES)
     case.idle(20)
     case.end()
     return case
@@ -977,8 +1025,47 @@ def build_config_transfer(choice):
         case.play(schedule, jf.EVENT_CYCLES - 50, 50)
     case.idle(20)
     commit_cases(case)
+    late_commit_cases(case)
     case.end()
     return case
+
+
+def late_commit_cases(case):
+    """Commit just before an event's hold ends while the set committed during that event is still pending."""
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    base = case.model.committed.copy()
+    held = base.copy()
+    held.seed_min = 30
+    held.jet_min = 120
+    late = held.copy()
+    late.seed_min = 8
+    late.jet_min = 20
+
+    # With the fast fabric clock a commit queued in cycle 457 of an event completes in cycle 458, or 459 at
+    # worst, and the core cannot load its set before cycle 461. The event that lane 1 opens in cycle 459
+    # therefore takes the set committed in cycle 60, which the core has held pending since.
+    queued = jf.EARLY_OPEN - 1
+    case.sync()
+    case.fabric_clock(FAST_FABRIC_PS)
+    case.begin()
+    schedule = {}
+    lane_words(schedule, 0, 0, jet_tracks(rng, Binner(base), 60, jets=3))
+    case.play(schedule, 60)
+    case.write_set(held)
+    case.commit()
+    case.idle(360)
+    case.write_set(late, waits=0)
+    case.idle(queued - 420)
+    case.commit(waits=0, within=(1, 2))
+    case.idle(2)
+    case.play(telling_event(rng, Binner(held), 200, held, [late]), E)
+    check_event_set(case, held)
+    case.play(telling_event(rng, Binner(late), 200, late, [held]), E)
+    check_event_set(case, late)
+    case.idle(20)
+    case.sync()
+    case.fabric_clock(FABRIC_PS)
 
 
 def commit_cases(case):
@@ -1039,6 +1126,7 @@ def commit_cases(case):
     case.write_set(third, waits=0)
     case.read_config()
     case.commit(waits=COMMIT_WAITS)
+    case.commit(waits=COMMIT_WAITS, least=COMMIT_WAITS_LEAST)
     case.wait_status()
     case.read(jf.ADDR_STATUS)
     case.read(jf.ADDR_COMMIT)
@@ -1431,6 +1519,90 @@ def held_clusters(rng):
     return events
 
 
+def list_paths(jets):
+    """Replay the working list of one slice and return its final entries and the merge paths that reach them.
+
+    Jets are (pt, step, eta, phi). In each step a list entry at rank i that m new jets beat moves to rank
+    i + m, a path ("list", i + m, m), and the new jet of pT rank j lands at rank k, a path ("new", k, j).
+    Only the paths of entries that stay in the final list count, since the others never show.
+    """
+    steps = {}
+    for pt, step, eta, phi in jets:
+        steps.setdefault(step, []).append((pt, eta, phi))
+    entries = []
+    for step in sorted(steps):
+        new = sorted(steps[step], key=lambda jet: (-jet[0], jet[1]))
+        for rank, entry in enumerate(entries):
+            moved = rank + sum(1 for jet in new if jet[0] > entry[0])
+            entry[3].add(("list", moved, moved - rank))
+        arrivals = []
+        for rank, (pt, eta, phi) in enumerate(new):
+            placed = rank + sum(1 for entry in entries if entry[0] >= pt)
+            arrivals.append([pt, eta, phi, {("new", placed, rank)}])
+        merged = [(entry, 0, index) for index, entry in enumerate(entries)]
+        merged += [(entry, 1, index) for index, entry in enumerate(arrivals)]
+        merged.sort(key=lambda item: (-item[0][0], item[1], item[2]))
+        entries = [item[0] for item in merged][:jf.LIST_LENGTH]
+    paths = set()
+    for entry in entries:
+        paths |= {path for path in entry[3] if path[1] < jf.LIST_LENGTH}
+    return [tuple(entry[:3]) for entry in entries], paths
+
+
+def list_targets():
+    """Every merge path that moves an entry, and every rank a new jet can land at."""
+    slots = jf.ETA_BINS // 2
+    targets = {("list", rank, moved) for rank in range(jf.LIST_LENGTH) for moved in range(1, min(slots, rank) + 1)}
+    targets |= {("new", rank, order) for order in range(slots) for rank in range(order, jf.LIST_LENGTH)}
+    return targets
+
+
+def list_slice(rng):
+    """Single-cell jets of one slice over two to six steps, at most 16, so that every jet reaches the list.
+
+    A cluster in row r with empty rows beside it finishes alone in step r + 1. Its pT spans the whole cell
+    range, and rows and positions take both parities, so that every field bit can show.
+    """
+    steps = rng.randint(2, 6)
+    total = rng.randint(2 * steps, jf.LIST_LENGTH)
+    sizes = [1] * steps
+    for _ in range(total - steps):
+        sizes[rng.choice([index for index in range(steps) if sizes[index] < jf.ETA_BINS // 2])] += 1
+    keys = []
+    row = rng.randint(1, 3)
+    rising = rng.random() < 0.5
+    for index, size in enumerate(sizes):
+        gaps = sorted(rng.sample(range(jf.ETA_BINS - size + 1), size))
+        lift = rng.random() * (index if rising else steps - index)
+        for order, gap in enumerate(gaps):
+            keys.append((rng.random() + lift, row, gap + order))
+        row += rng.randint(2, 4)
+    values = sorted(rng.sample(range(1, jf.CELL_MAX + 1), len(keys)))
+    for index in range(1, len(values)):
+        if rng.random() < 0.08:
+            values[index] = values[index - 1]
+    return [(values[rank], cluster_row + 1, eta, cluster_row)
+            for rank, (_, cluster_row, eta) in enumerate(sorted(keys))]
+
+
+def list_slices(rng, times=2):
+    """Slices chosen greedily until each merge path shows in at least the given number of them."""
+    need = {path: times for path in list_targets()}
+    chosen = []
+    for _ in range(200):
+        if not any(need.values()):
+            return chosen
+        pool = [list_slice(rng) for _ in range(300)]
+        scored = [(sum(1 for path in list_paths(jets)[1] if need.get(path, 0) > 0), jets) for jets in pool]
+        gain, jets = max(scored, key=lambda item: item[0])
+        if gain > 0:
+            for path in list_paths(jets)[1]:
+                if need.get(path, 0) > 0:
+                    need[path] -= 1
+            chosen.append(jets)
+    raise AssertionError(f"merge paths left uncovered: {sorted(path for path in need if need[path])}")
+
+
 def build_merge(choice):
     case = Case("merge", 1010, choice)
     rng = case.rng
@@ -1466,6 +1638,56 @@ def build_merge(choice):
     for index in range(7):
         cells = spread_banks(merge_cells(rng))
         case.play(cell_event(binner, rng, cells, shuffle=False), E)
+
+    # move list entries and place new jets at every rank of the working list, each path twice
+    slices = list_slices(random.Random(1012))
+    for jets in slices:
+        z = rng.randrange(jf.Z_SLICES)
+        cells = [(z, phi, eta, pt) for pt, _, eta, phi in jets]
+        case.play(cell_event(binner, rng, spread_banks(cells), shuffle=False), E)
+        result = case.model.events[-1].result
+        final = list_paths(jets)[0]
+        assert result.best_z == z and [(pt, eta, phi) for pt, _, eta, phi in result.jets] == final
+    print(f"merge: {len(slices)} events place list entries at every rank")
+    case.idle(20)
+    case.end()
+    return case
+
+
+def build_early_hold(choice):
+    """A listed miss: an event that opens early at exactly L + 18 after a commit in the event before.
+
+    The specification applies a committed set from the first event that opens
+    after the core has loaded it. The frozen RTL bins an event opened at cycle
+    458 of the previous one with the set that was active before, since the
+    opening itself keeps the configuration hold from releasing in that cycle.
+    The same case opened at 459 passes. The run is kept out of the sign-off's
+    bench and stays as a failing run until an ECO changes the RTL.
+    """
+    case = Case("early_hold", 77, choice)
+    rng = case.rng
+    binner = Binner(jf.Config())
+    case.begin()
+    E = jf.EVENT_CYCLES
+    opener = jf.EARLY_OPEN
+
+    # open an event on lane 0 and commit a new set at its cycle 60
+    later = jf.Config()
+    later.seed_min = 400
+    later.jet_min = 2000
+    schedule = {}
+    lane_words(schedule, 0, 0, jet_tracks(rng, binner, 60, jets=3))
+
+    # open the next event early on lane 1 at L + 18, lane 0 joining a cycle later
+    tracks = jet_tracks(rng, binner, 200, jets=8)
+    lane_words(schedule, 1, opener, tracks[:100])
+    lane_words(schedule, 0, opener + 1, tracks[100:])
+    case.play(schedule, 60, partial=True)
+    case.write(jf.ADDR_SEED_MIN, later.seed_min)
+    case.write(jf.ADDR_JET_MIN, later.jet_min)
+    case.commit()
+    case.play(schedule, opener + E - 60, 60)
+    assert case.model.events[-1].config == later
     case.idle(20)
     case.end()
     return case
@@ -1524,6 +1746,7 @@ RUNS = [
     ("saturation", build_saturation),
     ("merge", build_merge),
     ("random_configs", build_random_configs),
+    ("early_hold", build_early_hold),
 ]
 CHOICE_RUNS = {"config_transfer"}
 

@@ -5,6 +5,11 @@ package sram_1r1w_128x64_reads;
   int unsigned count [$];
 endpackage
 
+// Write counts of every instance, in the same order
+package sram_1r1w_128x64_writes;
+  int unsigned count [$];
+endpackage
+
 module sram_1r1w_128x64 (
   input  logic        clk0,
   input  logic        csb0,
@@ -19,6 +24,7 @@ module sram_1r1w_128x64 (
 
   logic [63:0] words [128];
   int instance_index;
+  int write_index;
 
   // write the selected lanes
   always_ff @(posedge clk0) begin
@@ -38,16 +44,24 @@ module sram_1r1w_128x64 (
     end
   end
 
-  // count the reads
-  // An unknown select counts as a read, so that it shows in the testbench's comparison.
+  // count the reads and writes
+  // An unknown select counts as an access, so that it shows in the testbench's comparison.
   initial begin
     instance_index = sram_1r1w_128x64_reads::count.size();
     sram_1r1w_128x64_reads::count.push_back(0);
+    write_index = sram_1r1w_128x64_writes::count.size();
+    sram_1r1w_128x64_writes::count.push_back(0);
   end
 
   always @(posedge clk1) begin
     if (csb1 !== 1'b1) begin
       sram_1r1w_128x64_reads::count[instance_index]++;
+    end
+  end
+
+  always @(posedge clk0) begin
+    if (csb0 !== 1'b1) begin
+      sram_1r1w_128x64_writes::count[write_index]++;
     end
   end
 

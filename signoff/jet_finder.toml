@@ -16,10 +16,10 @@ lef = "views/sram_1r1w_128x64.lef"
 lib = { slow = "views/sram_1r1w_128x64_ss.lib", typical = "views/sram_1r1w_128x64_tt.lib", fast = "views/sram_1r1w_128x64_ff.lib" }
 model = ["rtl/sram_1r1w_128x64.sv"]
 
-# The SRAM model stands for the hard macro and counts its reads for the bench
+# The SRAM model stands for the hard macro and counts its reads and writes for the bench
 [[mutants.keep]]
 module = "sram_1r1w_128x64"
-reason = "the simulation model of the SRAM macro, kept whole so that its read counts, which the bench compares with the reference model, stand in the mutant runs"
+reason = "the simulation model of the SRAM macro, kept whole so that its read and write counts, which the bench compares with the reference model, stand in the mutant runs"
 
 # The SRAM views as their generator writes them again
 [[rebuilt]]

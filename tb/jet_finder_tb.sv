@@ -51,7 +51,9 @@ module jet_finder_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_COMMIT = 12'h008;
 
-  // A write record's count gives the most wait states allowed, and this value allows any number.
+  // A write record's count gives the most wait states allowed, and this value allows any number. Its bits
+  // 127:112 give the fewest. A nonzero bit field 95:80 asks for the write to complete within bits 111:96 to
+  // 95:80 core cycles of the cycle that queues it, which the bench notes in bits 79:48.
   localparam logic [15:0] WAITS_ANY = 16'hFFFF;
 
   // ports
@@ -134,6 +136,7 @@ module jet_finder_tb;
   logic [255:0] stimulus [0:STIMULUS_DEPTH-1];
   logic [255:0] expected [0:RESULT_DEPTH-1];
   logic [255:0] read_windows [0:READ_DEPTH-1];
+  logic [255:0] write_windows [0:READ_DEPTH-1];
 
   // core sequencer state
   int core_cycle = 0;
@@ -151,13 +154,15 @@ module jet_finder_tb;
   bit choice_old = 1'b1;
   bit choice_new = 1'b1;
 
-  // SRAM reads at the last sample
+  // SRAM reads and writes at the last sample
   int read_banks = 0;
   int read_index = 0;
   bit read_base_taken = 1'b0;
   int unsigned read_base [BANKS_MAX];
+  int unsigned write_base [BANKS_MAX];
   string read_since = "the reset release";
   int read_total = 0;
+  int write_total = 0;
 
   // core output history, by core cycle modulo 8
   logic [383:0] pass_data_history [0:7];
@@ -217,6 +222,11 @@ module jet_finder_tb;
   int commit_waits_last = 0;
   int edge_commits = 0;
 
+  // write whose completion cycle is checked
+  bit timed_open = 1'b0;
+  realtime timed_end = 0.0;
+  logic [255:0] timed_record = '0;
+
   // report a mismatch and stop after a few
   task automatic fail(string what);
     errors++;
@@ -255,6 +265,7 @@ module jet_finder_tb;
     end
     for (int i = 0; i < READ_DEPTH; i++) begin
       read_windows[i] = '1;
+      write_windows[i] = '1;
     end
     for (int i = 0; i < 8; i++) begin
       pass_data_history[i] = '0;
@@ -292,11 +303,17 @@ module jet_finder_tb;
     if (!ok) begin
       $fatal(1, "BENCH FAIL cannot open %sreads.hex", folder);
     end
+    file_exists({folder, "writes.hex"}, ok);
+    if (!ok) begin
+      $fatal(1, "BENCH FAIL cannot open %swrites.hex", folder);
+    end
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "results.hex"}, expected);
     $readmemh({folder, "reads.hex"}, read_windows);
+    $readmemh({folder, "writes.hex"}, write_windows);
 
-    // check that every read window names the bank count and that the last one closes the run
+    // check that every window names the bank count, that the write windows end where the read windows do,
+    // and that the last one closes the run
     read_banks = int'(read_windows[0][223:208]);
     if (read_banks < 1 || read_banks > BANKS_MAX) begin
       $fatal(1, "BENCH FAIL %sreads.hex gives %0d banks", folder, read_banks);
@@ -304,6 +321,9 @@ module jet_finder_tb;
     for (int i = 0; i < READ_DEPTH; i++) begin
       if (int'(read_windows[i][223:208]) != read_banks) begin
         $fatal(1, "BENCH FAIL %sreads.hex record %0d is not a read window of %0d banks", folder, i, read_banks);
+      end
+      if (write_windows[i][255:192] !== read_windows[i][255:192]) begin
+        $fatal(1, "BENCH FAIL %swrites.hex record %0d does not end where read window %0d ends", folder, i, i);
       end
       if (read_windows[i][255:240] == 16'hFFFF) begin
         break;
@@ -381,6 +401,13 @@ module jet_finder_tb;
           record_index++;
         end
         OP_BUS: begin
+          if (record[95:80] != 16'd0) begin
+            if (!in_segment) begin
+              fail("timed write outside a segment");
+            end
+            record[79:64] = 16'(segment_cycle);
+            record[63:48] = 16'(segment);
+          end
           bus_queue.push_back(record);
           record_index++;
         end
@@ -581,24 +608,31 @@ module jet_finder_tb;
     end
   endtask
 
-  // check that the SRAM model counts the reads of every bank and take the counts at the reset release
-  // The model counts each instance's reads in the order the instances start, which need not be the bank
+  // check that the SRAM model counts the reads and writes of every bank and take the counts at the reset release
+  // The model counts each instance's accesses in the order the instances start, which need not be the bank
   // order, so the counts of a window are compared as a sorted list.
-  task automatic start_reads();
+  task automatic start_counts();
     if (sram_1r1w_128x64_reads::count.size() != read_banks) begin
       $fatal(1, "BENCH FAIL the SRAM model counts the reads of %0d instances, not %0d banks",
              sram_1r1w_128x64_reads::count.size(), read_banks);
     end
+    if (sram_1r1w_128x64_writes::count.size() != read_banks) begin
+      $fatal(1, "BENCH FAIL the SRAM model counts the writes of %0d instances, not %0d banks",
+             sram_1r1w_128x64_writes::count.size(), read_banks);
+    end
     for (int bank = 0; bank < read_banks; bank++) begin
       read_base[bank] = sram_1r1w_128x64_reads::count[bank];
+      write_base[bank] = sram_1r1w_128x64_writes::count[bank];
     end
     read_base_taken = 1'b1;
   endtask
 
-  // compare the banks' reads since the last sample with a read window
-  task automatic compare_reads(logic [255:0] window, string here);
+  // compare the banks' reads and writes since the last sample with their windows
+  task automatic compare_counts(logic [255:0] window, logic [255:0] write_window, string here);
     int unsigned seen [$];
     int unsigned wanted [$];
+    int unsigned written [$];
+    int unsigned write_wanted [$];
     if (!read_base_taken) begin
       fail("SRAM reads compared before the reset release");
     end
@@ -607,22 +641,50 @@ module jet_finder_tb;
       wanted.push_back(int'(window[16*bank +: 16]));
       read_base[bank] = sram_1r1w_128x64_reads::count[bank];
       read_total += int'(seen[bank]);
+      written.push_back(sram_1r1w_128x64_writes::count[bank] - write_base[bank]);
+      write_wanted.push_back(int'(write_window[16*bank +: 16]));
+      write_base[bank] = sram_1r1w_128x64_writes::count[bank];
+      write_total += int'(written[bank]);
     end
     seen.sort();
     wanted.sort();
+    written.sort();
+    write_wanted.sort();
     if (seen != wanted) begin
       fail($sformatf("the banks read %p times from %s to %s, expected %p", seen, read_since, here, wanted));
+    end
+    if (written != write_wanted) begin
+      fail($sformatf("the banks were written %p times from %s to %s, expected %p", written, read_since, here,
+                     write_wanted));
     end
     read_since = here;
     read_index++;
   endtask
 
-  // sample the reads where the next window ends
-  task automatic check_reads();
+  // sample the reads and writes where the next window ends
+  task automatic check_counts();
     logic [255:0] window;
     window = read_windows[read_index];
     if (cycle_in_segment && window[255:240] == 16'(segment) && window[239:224] == 16'(cycle_segment_index)) begin
-      compare_reads(window, $sformatf("segment %0d cycle %0d", segment, cycle_segment_index));
+      compare_counts(window, write_windows[read_index], $sformatf("segment %0d cycle %0d", segment,
+                    cycle_segment_index));
+    end
+  endtask
+
+  // check the core cycle in which a timed write completed, the one that ends at this edge
+  task automatic check_timed();
+    int after;
+    timed_open = 1'b0;
+    after = cycle_segment_index - int'(timed_record[79:64]);
+    if (core_edge_time - timed_end < 1ps) begin
+      fail($sformatf("timed write of %03h completes at a core clock edge", timed_record[219:208]));
+    end else if (!cycle_in_segment || segment != int'(timed_record[63:48]) || after < int'(timed_record[111:96]) ||
+                 after > int'(timed_record[95:80])) begin
+      fail($sformatf("timed write of %03h completed %0d cycles after it was queued, expected %0d to %0d",
+                     timed_record[219:208], after, timed_record[111:96], timed_record[95:80]));
+    end else begin
+      $display("bench: timed write of %03h completed in segment %0d cycle %0d, %0d cycles after it was queued",
+               timed_record[219:208], segment, cycle_segment_index, after);
     end
   endtask
 
@@ -633,6 +695,9 @@ module jet_finder_tb;
     forever begin
       @(posedge clk_core);
       core_edge_time = $realtime;
+      if (timed_open && core_edge_time >= timed_end) begin
+        check_timed();
+      end
       core_cycle++;
       if (!rst_core_n) begin
         core_since_rise = 0;
@@ -651,11 +716,11 @@ module jet_finder_tb;
       #(core_drive);
       if (core_cycle == 8) begin
         rst_core_n = 1'b1;
-        start_reads();
+        start_counts();
       end
       if (core_cycle > 8 + START_CYCLES) begin
         sequence_cycle();
-        check_reads();
+        check_counts();
         if (core_reset_left > 0) begin
           rst_core_n = 1'b0;
           core_reset_left--;
@@ -899,6 +964,15 @@ module jet_finder_tb;
         $display("bench: write of %03h took %0d wait states at fabric cycle %0d", data_record[219:208], data_waits,
                  fabric_cycle);
       end
+      if (data_valid && data_kind == BUS_WRITE && data_record[95:80] != 16'd0) begin
+        timed_open = 1'b1;
+        timed_end = fabric_edge_time + fabric_period_now * 1ns;
+        timed_record = data_record;
+      end
+      if (data_valid && data_kind == BUS_WRITE && data_waits < int'(data_record[127:112])) begin
+        fail($sformatf("write of %03h took %0d wait states, expected at least %0d", data_record[219:208], data_waits,
+                       data_record[127:112]));
+      end
       data_valid = address_valid;
       data_record = address_record;
       data_poll = address_poll;
@@ -1014,13 +1088,17 @@ module jet_finder_tb;
       fail($sformatf("result word %0d (segment %0d cycle %0d) never came", result_index,
                      expected[result_index][255:240], expected[result_index][239:224]));
     end
+    if (timed_open) begin
+      fail("a timed write never completed");
+    end
     if (read_windows[read_index][255:240] !== 16'hFFFF) begin
       fail($sformatf("read sample %0d (segment %0d cycle %0d) never came", read_index,
                      read_windows[read_index][255:240], read_windows[read_index][239:224]));
     end else begin
-      compare_reads(read_windows[read_index], "the end of the run");
+      compare_counts(read_windows[read_index], write_windows[read_index], "the end of the run");
     end
-    $display("bench: %0d SRAM reads of %0d banks in %0d windows", read_total, read_banks, read_index);
+    $display("bench: %0d SRAM reads and %0d writes of %0d banks in %0d windows", read_total, write_total, read_banks,
+             read_index);
     if (test_name == "workload") begin
       int latency;
       latency = 0;

@@ -38,7 +38,10 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 # run every case folder
+# A run on the list of known misses must fail, and is not counted as a failure.
 failed=0
+misses=0
+known_misses=$(grep -v '^#' tests/known_misses.txt | awk '{print $1}')
 total_start=$(date +%s%N)
 for folder in tests/cases/*/; do
   run=$(basename "$folder")
@@ -49,7 +52,20 @@ for folder in tests/cases/*/; do
   milliseconds=$((($(date +%s%N) - start) / 1000000))
   # The simulator closes with lines of its own that begin with "- ".
   last=$(grep -v '^- ' "$log" | tail -n 1)
+  passed=0
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=1
+  fi
+  if grep -qx "$run" <<< "$known_misses"; then
+    if [ "$passed" -eq 1 ]; then
+      printf "run_bench: %-16s FAIL  %6d ms  listed as a known miss, but it passes\n" "$run" "$milliseconds"
+      failed=$((failed + 1))
+    else
+      printf "run_bench: %-16s known miss, fails as listed in tests/known_misses.txt\n" "$run"
+      grep "BENCH FAIL" "$log" | head -n 3
+      misses=$((misses + 1))
+    fi
+  elif [ "$passed" -eq 1 ]; then
     printf "run_bench: %-16s pass  %6d ms  %s\n" "$run" "$milliseconds" "$(grep '^FIGURE cycles' "$log")"
   else
     printf "run_bench: %-16s FAIL  %6d ms  see %s\n" "$run" "$milliseconds" "$log"
@@ -65,4 +81,4 @@ if [ "$failed" -ne 0 ]; then
   echo "run_bench: $failed runs failed"
   exit 1
 fi
-echo "run_bench: every run passed"
+echo "run_bench: every run passed but $misses known misses"
