@@ -70,3 +70,13 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r05_closure.rst`
+   * - r06
+     - 1fcf7dc
+     - release 1.0, from a clean clone: SIGNOFF PASS under ``--release``
+     - +38.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r06_release.rst`
