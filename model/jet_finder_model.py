@@ -415,8 +415,10 @@ class JetFinder:
 
     Commits that the bench issues during traffic take an uncertain time to reach
     the core, so they carry a landing window, and an event must not open inside
-    it. Words that arrive where the reset release makes the outcome uncertain
-    raise an error, so that cases keep clear of those cycles.
+    it. With the fabric clock locked to the core clock the bench knows the core
+    edge that loads a commit, and the window is empty. Words that arrive where
+    the reset release makes the outcome uncertain raise an error, so that cases
+    keep clear of those cycles.
 
     The model starts after the bank clear of a power-up reset, so that clear's
     reads fall before cycle 0. A read in cycle x is the SRAM's at the rising
@@ -558,15 +560,15 @@ class JetFinder:
         return max(cycles + [clear[1] for clear in self.clears])
 
     def land(self, item, t):
-        first, last, config = item
-        if t > last:
+        _, settled, config = item
+        if t >= settled:
             self.pending = config
             return True
         return False
 
     def open_event(self, t):
-        for first, last, _ in self.landings:
-            if first <= t <= last:
+        for first, settled, _ in self.landings:
+            if first <= t < settled:
                 raise AssertionError(f"event opens in cycle {t} while a configuration lands")
         self.event = Event(t, self.pending.copy())
         self.events.append(self.event)
@@ -616,9 +618,11 @@ class JetFinder:
 
     # fabric side
     def write(self, addr, data, landing="now", first=None):
-        """Write a register; a commit lands now, in a window, or old or new (a cancelled transfer).
+        """Write a register; a commit lands now, in a window, exactly, or old or new (a cancelled transfer).
 
-        A window opens at the commit, or at cycle first where the bench bounds the commit's completion.
+        A window opens at the commit, or at cycle first where the bench bounds the commit's completion. An
+        exact commit is loaded at the core edge that begins cycle first, so an event that opens in that cycle
+        or later gets the set.
         """
         if (addr & 0xFFC) != ADDR_COMMIT:
             self.fabric.write(addr, data)
@@ -628,7 +632,10 @@ class JetFinder:
             self.pending = self.fabric.copy()
         elif landing == "window":
             first = self.cycle if first is None else first
-            self.landings.append((first, self.cycle + self.LANDING_CYCLES, self.fabric.copy()))
+            self.landings.append((first, self.cycle + self.LANDING_CYCLES + 1, self.fabric.copy()))
+        elif landing == "exact":
+            assert first is not None and first > self.cycle
+            self.landings.append((first, first, self.fabric.copy()))
         elif landing == "new":
             self.pending = self.fabric.copy()
         elif landing == "old":

@@ -24,6 +24,7 @@ OP_FABRIC_CLOCK = 0x08
 OP_TALLY = 0x09
 OP_TEST_MODE = 0x0A
 OP_FABRIC_HOLD = 0x0B
+OP_FABRIC_LOCK = 0x0C
 OP_BUS = 0x10
 
 # bus operation kinds
@@ -47,6 +48,13 @@ COMMIT_WAITS = 16
 # Fewest wait states of a commit right behind another. Its transfer stays open until the fabric has seen the
 # acknowledge rise and fall, each through a two-stage synchronizer.
 COMMIT_WAITS_LEAST = 4
+
+# A fabric clock locked to the core clock runs at twice the core period and rises after the edges that begin
+# the even cycles of a segment. A write queued in cycle q takes its address phase from the first odd cycle i
+# after q, so its data phase ends at the fabric edge in cycle i + 3. The request rises at the fabric edge in
+# cycle i + 5, and the core loads the set at the third core edge after that, the one that begins cycle i + 8.
+LOCKED_DATA_END = 3
+LOCKED_LOAD = 8
 
 FABRIC_PS = 2000
 FAST_FABRIC_PS = 600
@@ -74,6 +82,7 @@ class Case:
         self.deciding = []
         self.commit_rng = random.Random(seed + 0xC0)
         self.samples = []
+        self.locked = False
 
     # record encoding
     def emit(self, opcode, count=0, low=0):
@@ -213,6 +222,28 @@ class Case:
         """Send the written set to the core with a write of any value to COMMIT."""
         self.write(jf.ADDR_COMMIT, self.commit_rng.getrandbits(32), landing, waits, least, within)
 
+    def commit_locked(self):
+        """Commit with the fabric clock locked, alone on the bus; return the cycle whose edge loads the set.
+
+        The bench checks the cycle in which the commit completes, so a commit that is held up by another bus
+        operation or an open transfer fails the run rather than moving the load edge.
+        """
+        assert self.locked and self.in_segment()
+        queued = self.model.cycle - self.segment_start
+        issued = queued + 1 + queued % 2
+        done = issued + LOCKED_DATA_END - queued
+        load = self.segment_start + issued + LOCKED_LOAD
+        data = self.commit_rng.getrandbits(32)
+        self.model.write(jf.ADDR_COMMIT, data, "exact", load)
+        self.bus(BUS_WRITE, 0, jf.ADDR_COMMIT, data, within=(done, done))
+        return load
+
+    def locked_commit_cycle(self, load):
+        """The last cycle in which to queue a locked commit that the core loads at the edge beginning cycle load."""
+        issued = load - self.segment_start - LOCKED_LOAD
+        assert self.locked and issued % 2 == 1, f"{self.name}: no locked commit loads in cycle {load}"
+        return self.segment_start + issued - 1
+
     def write_set(self, config, waits=None):
         """Write every register that differs from the fabric's, without a commit."""
         current = self.model.fabric.registers()
@@ -262,6 +293,13 @@ class Case:
         assert not self.in_segment()
         self.sync()
         self.emit(OP_FABRIC_CLOCK, period_ps)
+
+    def fabric_lock(self, on):
+        """Lock the fabric clock to the core clock, or free it; a locked segment begins as the fabric clock rises."""
+        assert not self.in_segment()
+        self.sync()
+        self.emit(OP_FABRIC_LOCK, int(on))
+        self.locked = on
 
     def tally(self, on):
         """Count every valid lane word from here on as a drop, for aged counter reads."""
@@ -479,8 +517,9 @@ def schedule_tracks(schedule):
             if pair[lane] is not None]
 
 
-def telling_event(rng, binner, count, expected, others, jets=8, etas=None):
-    """A random event of both lanes whose result words differ under each of the other sets."""
+def telling_event(rng, binner, count, expected, others, jets=8, etas=None, place=None):
+    """A random event whose result words differ under each of the other sets; place puts the tracks on the
+    lanes, both from cycle 0 by default."""
     for _ in range(40):
         if etas is None:
             tracks = jet_tracks(rng, binner, count, jets)
@@ -490,7 +529,7 @@ def telling_event(rng, binner, count, expected, others, jets=8, etas=None):
             for _ in range(count):
                 z, phi = rng.choice(centres)
                 tracks.append(binner.track(rng, z, phi, rng.choice(etas), random_pt(rng)))
-        schedule = lane_schedule(*split_lanes(tracks))
+        schedule = lane_schedule(*split_lanes(tracks)) if place is None else place(tracks)
         words = jf.run_event(schedule_tracks(schedule), expected).words
         if all(jf.run_event(schedule_tracks(schedule), other).words != words for other in others):
             return schedule
@@ -1655,14 +1694,17 @@ def build_merge(choice):
 
 
 def build_early_hold(choice):
-    """A listed miss: an event that opens early at exactly L + 18 after a commit in the event before.
+    """Events opened early by a lane, after a commit made in the event before.
 
-    The specification applies a committed set from the first event that opens
-    after the core has loaded it. The frozen RTL bins an event opened at cycle
-    458 of the previous one with the set that was active before, since the
-    opening itself keeps the configuration hold from releasing in that cycle.
-    The same case opened at 459 passes. The run is kept out of the sign-off's
-    bench and stays as a failing run until an ECO changes the RTL.
+    The core loads a committed set at one core edge, and every event that opens
+    in the cycle that this edge begins, or later, gets it. That holds for an
+    event that a lane opens early from cycle L + 18 of the one before. The first
+    section commits at cycle 60 with the free fabric clock and opens the next
+    event at 458. The others lock the fabric clock to the core clock, so that
+    the load edge is known. They put it one cycle before, on and one cycle
+    after an early opening at cycle 458, and on early openings at cycles 459
+    and 477. In each of them the old and the new set give other result words
+    for every event.
     """
     case = Case("early_hold", 77, choice)
     rng = case.rng
@@ -1689,8 +1731,55 @@ def build_early_hold(choice):
     case.play(schedule, opener + E - 60, 60)
     assert case.model.events[-1].config == later
     case.idle(20)
+
+    # move the load edge about early openings with the fabric clock locked
+    case.sync()
+    case.fabric_lock(True)
+    case.begin()
+    for opening, load in ((opener, opener - 1), (opener, opener), (opener, opener + 1), (opener + 1, opener + 1),
+                          (E - 1, E - 1)):
+        early_commit_section(case, opening, load)
+    case.idle(20)
     case.end()
     return case
+
+
+def early_commit_section(case, opening, load):
+    """Open an event on lane 0 and commit a new set in it that the core loads at its cycle load, then open the
+    next event early at its cycle opening on lane 1, lane 0 joining a cycle later, and run one event more."""
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    old = case.model.pending.copy()
+    new = random_config(rng)
+    held = old if load > opening else new
+
+    # start so that the load edge falls in a cycle where a locked commit can put it
+    if (case.model.cycle - case.segment_start + load - LOCKED_LOAD) % 2 == 0:
+        case.idle(1)
+    first = case.model.cycle
+    queued = case.locked_commit_cycle(first + load) - first
+
+    # build the lane-0 event and the early one, each telling the sets apart
+    schedule = {}
+    alone = telling_event(rng, Binner(old), 60, old, [new], jets=3, place=lambda tracks: lane_schedule(tracks, []))
+    early = telling_event(rng, Binner(held), 200, held, [old if held is new else new],
+                          place=lambda tracks: lane_schedule(tracks[100:], tracks[:100], 1, 0))
+    for offset, event in ((0, alone), (opening, early)):
+        for cycle, lane, word in schedule_tracks(event):
+            put(schedule, offset + cycle, lane, (word, event[cycle][lane][1]))
+
+    # write the set early and commit it alone on the bus
+    case.play(schedule, 60, partial=True)
+    case.write_set(new, waits=0)
+    case.play(schedule, queued - 60, 60, partial=True)
+    assert case.commit_locked() == first + load
+    case.play(schedule, opening + E - queued, queued)
+    assert case.model.events[-2].start == first and case.model.events[-1].start == first + opening
+    assert case.model.events[-2].config == old and case.model.events[-1].config == held
+
+    # check that the set holds from the next event on
+    case.play(telling_event(rng, Binner(new), 160, new, [old]), E)
+    check_event_set(case, new)
 
 
 def build_random_configs(choice):

@@ -35,6 +35,7 @@ module jet_finder_tb;
   localparam logic [7:0] OP_TALLY = 8'h09;
   localparam logic [7:0] OP_TEST_MODE = 8'h0A;
   localparam logic [7:0] OP_FABRIC_HOLD = 8'h0B;
+  localparam logic [7:0] OP_FABRIC_LOCK = 8'h0C;
   localparam logic [7:0] OP_BUS = 8'h10;
 
   // bus operation kinds
@@ -128,6 +129,7 @@ module jet_finder_tb;
   realtime core_low = 0.471ns;
   realtime core_drive = 0.235ns;
   realtime core_check = 0.470ns;
+  realtime lock_phase = 0.677ns;
   int errors = 0;
   bit started = 1'b0;
   bit finished = 1'b0;
@@ -209,6 +211,8 @@ module jet_finder_tb;
   int polls = 0;
   bit fabric_pin_low_edge = 1'b1;
   bit fabric_hold = 1'b0;
+  bit fabric_lock = 1'b0;
+  bit fabric_locked = 1'b0;
 
   // STATUS watch state
   int watch_left = 0;
@@ -290,6 +294,10 @@ module jet_finder_tb;
     core_drive = (period_ps / 4) * 1ps;
     core_check = (period_ps / 2) * 1ps;
 
+    // A locked fabric clock toggles 72% of a core period after each rising core edge. That keeps its edges
+    // over 200 ps from either core clock edge, and after the bench has driven the core inputs.
+    lock_phase = (period_ps * 18 / 25) * 1ps;
+
     folder = {"tests/cases/", test_name, "/"};
     file_exists({folder, "stimulus.hex"}, ok);
     if (!ok) begin
@@ -345,16 +353,36 @@ module jet_finder_tb;
   end
 
   initial begin
+    realtime rise_time;
+    rise_time = 0.0;
     wait (started);
     #0.3ns;
 
-    // Change the period only at a rising edge, so that the fabric domain never misses an edge.
+    // Change the period only at a rising edge, so that the fabric domain never misses an edge. A locked clock
+    // runs at twice the core period and rises at lock_phase after every second core edge, the first time no
+    // sooner than one period after its last free rising edge.
     forever begin
-      #(fabric_period_now / 2.0);
-      fabric_period_now = fabric_period_ns;
-      clk_fab = 1'b1;
-      #(fabric_period_now / 2.0);
-      clk_fab = 1'b0;
+      if (fabric_lock) begin
+        do begin
+          @(posedge clk_core);
+        end while ($realtime + lock_phase < rise_time + fabric_period_now * 1ns - 1ps);
+        #(lock_phase);
+        fabric_period_now = 2.0 * period_ns;
+        fabric_locked = 1'b1;
+        rise_time = $realtime;
+        clk_fab = 1'b1;
+        @(posedge clk_core);
+        #(lock_phase);
+        clk_fab = 1'b0;
+      end else begin
+        fabric_locked = 1'b0;
+        #(fabric_period_now / 2.0);
+        fabric_period_now = fabric_period_ns;
+        rise_time = $realtime;
+        clk_fab = 1'b1;
+        #(fabric_period_now / 2.0);
+        clk_fab = 1'b0;
+      end
     end
   end
 
@@ -391,10 +419,16 @@ module jet_finder_tb;
       count = record[247:232];
       case (opcode)
         OP_SEGMENT: begin
-          segment++;
-          segment_cycle = 0;
-          in_segment = 1'b1;
-          record_index++;
+          // With the fabric clock locked, begin the segment in a core cycle after whose edge the fabric clock
+          // rises, so that the cases know the fabric edges by segment cycle.
+          if (fabric_lock && (!fabric_locked || clk_fab)) begin
+            consumed = 1'b1;
+          end else begin
+            segment++;
+            segment_cycle = 0;
+            in_segment = 1'b1;
+            record_index++;
+          end
         end
         OP_CORE_RESET: begin
           core_reset_left = count;
@@ -417,6 +451,15 @@ module jet_finder_tb;
           end
           fabric_period_ns = real'(count) / 1000.0;
           $display("bench: fabric clock period %0.3f ns from core cycle %0d", fabric_period_ns, core_cycle);
+          record_index++;
+        end
+        OP_FABRIC_LOCK: begin
+          if (in_segment || !bus_idle()) begin
+            fail("the fabric clock changes lock inside a segment or with a bus operation open");
+          end
+          fabric_lock = count[0];
+          $display("bench: fabric clock %s from core cycle %0d", count[0] ? "locked to the core clock" : "free",
+                   core_cycle);
           record_index++;
         end
         OP_TALLY: begin

@@ -4,21 +4,27 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_BUILD names another build folder
+# BENCH_BUILD names another build folder, and BENCH_RTL another RTL folder
+# than the release's, which make patches from the frozen RTL.
 build=${BENCH_BUILD:-build/tb/verilator}
+rtl=${BENCH_RTL:-}
+if [ -z "$rtl" ]; then
+  make -s eco-rtl || exit 1
+  rtl=build/jet_finder/eco/rtl
+fi
 period_ns=0.941
 mkdir -p "$build"
 
 # build the bench
-sources=(rtl/jet_finder_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/jet_finder_pkg.sv ] || sources+=("$file")
+sources=("$rtl/jet_finder_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/jet_finder_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tb/jet_finder_tb.sv)
 
 # model the kit's clock-gate cells that the RTL instantiates
 : > "$build/kit_cells.sv"
-for cell in $(grep -ho 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u); do
+for cell in $(grep -ho 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$rtl"/*.sv | sort -u); do
   cat >> "$build/kit_cells.sv" <<EOF
 module $cell (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable;
@@ -28,7 +34,7 @@ endmodule
 EOF
 done
 sources+=("$build/kit_cells.sv")
-echo "run_bench: building the bench from ${#sources[@]} files"
+echo "run_bench: building the bench from ${#sources[@]} files, the RTL from $rtl"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module jet_finder_tb -j 2 -Mdir "$build" -o jet_finder_tb "${sources[@]}" \
     > "$build/build.log" 2>&1; then
