@@ -20,6 +20,20 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
+# Release 1.1
+# The RTL of release 1.0 stays as it was frozen, so that make rebuilds its
+# layout. The changes since are patches in eco/, which make applies in order to
+# a copy; a file of the copy is written again only when its content changes.
+# The copy is synthesized, and an edit file of the changed logic is applied to
+# the released layout as the stage 13_eco.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
+ECO_RTL_LIST := $(ECO_DIR)/rtl.f
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+RELEASED_DEF := $(BUILD)/layout/12_finish.def
+
 all: final handoff picture
 
 include $(sort $(wildcard tools/*.mk))
@@ -29,6 +43,46 @@ $(RTL_LIST): FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtl: $(words $(RTL_FILES)) files in $@"; fi
+
+# Patch the RTL
+eco-rtl: $(ECO_RTL_FILES) $(ECO_RTL_LIST)
+
+$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCHES) FORCE
+	@rm -rf $(ECO_DIR)/patched
+	@mkdir -p $(ECO_DIR)/patched $(ECO_RTL_DIR)
+	@cp -r rtl $(ECO_DIR)/patched/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch --quiet -d $(ECO_DIR)/patched < $$patch; \
+	done
+	@for file in $(ECO_DIR)/patched/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_RTL_DIR)/$${file##*/} || { cp $$file $(ECO_RTL_DIR)/; echo "eco: $(ECO_RTL_DIR)/$${file##*/} written"; }; \
+	done
+
+$(ECO_RTL_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Write the edit file of the changed logic
+# The comparison of the two syntheses names the cells whose inputs changed.
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/changed_cells.txt \
+  $(BUILD)/layout/12_finish.odb $(SRAM_LIB)
+	python3 $< --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(RELEASED_DEF) \
+	  --changed $(ECO_DIR)/changed_cells.txt $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	  --edits $@ --report $(ECO_DIR)/patch.rpt
+
+# Draw the cells that the change added, removed or moved
+PATCH_PICTURE := $(BUILD)/$(TOP)_patch.png
+
+$(PATCH_PICTURE): scripts/patch_picture.py $(BUILD)/layout/12_finish.odb $(FINAL_DIR)/$(TOP).def
+	python3 $< $(RELEASED_DEF) $(FINAL_DIR)/$(TOP).def $@ $(addprefix --lef ,$(CHECKS_LEFS))
+
+picture: $(PATCH_PICTURE)
+
+.PHONY: eco-rtl eco-patch
 
 # SRAM views
 views:
@@ -56,6 +110,7 @@ CI_JOBS := 8
 
 ci:
 	@mkdir -p $(CI_DIR)
+	$(MAKE) eco-rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
 	$(MAKE) equivalence-placed

@@ -55,6 +55,11 @@ foreach flavour $cell_flavours {
 }
 set supply_nets {VDD VSS}
 
+# An engineering change clears the fill this far on each side of a cell that
+# may move, and one row above and below, so that legalization finds sites close
+# to the place that the patch gives the cell.
+set eco_fill_window_um 2.0
+
 # power analysis
 # Each net's bumps stand on a square grid over its supply-pin straps and feed
 # them at points along the strap under the pad.
