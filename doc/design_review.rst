@@ -239,3 +239,19 @@ unchanged. R18 was found while the new cases were written.
        slower than the bound. The specification states the bound.
      - No test reaches the bound. Every bench run keeps ``clk_fab`` at 2 ns,
        except a part of ``core_reset`` at 600 ps, inside it.
+   * - R19
+     - medium
+     - A commit made while an event runs, whose set the core has loaded by
+       cycle 457 of it, and a lane that opens the next event early in cycle
+       458. The hold on the active configuration lasted to cycle 459, and the
+       opening itself holds it, so the new event was binned with the old set.
+       Found by a bench probe after release 1.0; the run ``early_hold``
+       failed with 6 mismatches.
+     - Release 1.1: the hold ends in cycle 458 (L + 18), where the event has
+       sent its last result word, so an early opening in cycle 458 gets the
+       set like any other opening. Made as an ECO on the routed layout of
+       release 1.0 (patch ``eco/01_early_hold.patch``).
+     - Bench run ``early_hold``: the original case, a commit whose core load
+       falls one cycle before, on and one cycle after an early opening at
+       458, and early openings at 459 and 477, with the fabric clock locked
+       to the core clock so that the load edge is known exactly.

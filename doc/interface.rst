@@ -187,6 +187,10 @@ reset, or before the first snapshot
 after it
 core reset in mid-event                the event is dropped and gives no
                                        result words; counters clear
+core load of a committed set in the    the event gets the new set; an event
+cycle that an event opens              that opens a cycle earlier keeps the
+                                       old one, early openings from cycle
+                                       458 included
 fabric reset in mid-traffic            registers return to defaults; the core
                                        keeps its set; the core's events go on
 first cycle after the core reset ends  input words are ignored (bank clear);
@@ -196,13 +200,6 @@ first cycle after the core reset ends  input words are ignored (bank clear);
 first cycle after the fabric reset     the transfer is held with wait states
 ends                                   and then completed normally
 =====================================  ========================================
-
-One case departs from the table in the frozen RTL. A set committed while an
-event runs is not applied to an event that a lane opens early at exactly
-cycle 458 of it (L + 18); that event keeps the set active before the commit,
-and the committed set applies from the next event. An early opening from
-cycle 459 on gets the committed set. The bench keeps this case as a known
-miss (``tests/known_misses.txt``) until an ECO changes the RTL.
 
 Integration notes
 =================

@@ -402,6 +402,17 @@ A commit waits (HREADYOUT low) while an earlier commit's transfer is open, a
 few fabric cycles. A fabric reset can only cancel an open request, so the core
 keeps either the whole old set or the whole new one.
 
+The core load is a ``clk_core`` edge. An event that opens in the cycle that
+begins with that edge, or later, gets the new set, and one that opens earlier
+keeps the old one. This holds for every opening, also for a start that opens
+the next event early from cycle 458. The fabric raises the request at the
+first ``clk_fab`` rising edge after the edge that ends the COMMIT write's data
+phase, and the core loads the set at the third ``clk_core`` rising edge after
+the request rises, two to synchronize it and one to load. In a simulation
+without delays, where no ``clk_fab`` edge falls on a ``clk_core`` edge, the
+load edge is therefore known exactly. In silicon the synchronizer can take
+one ``clk_core`` cycle more.
+
 While the core is in reset the fabric opens no transfer. It cancels an open
 request as soon as it sees the core's in-reset status, and starts none until
 that status falls. Register writes and commits then complete without waiting
@@ -615,6 +626,12 @@ standard cells, 751 um2 more once the flops are swapped for scan flops, and
 5,791 um2 of SRAM (an estimate from the SRAM views). The outline stays fixed
 for every later change. A change of the design after sign-off is made as an
 ECO on the frozen database, so that make still rebuilds it.
+
+Release 1.1 is such an ECO. The RTL of release 1.0 stays in ``rtl/``, and the
+changes are patches in ``eco/`` that make applies to a copy. The copy is
+synthesized, and the cells whose inputs differ from release 1.0's synthesis
+get their new logic on the routed layout of release 1.0, with every other cell
+and wire kept (finding R19 in *Design review*).
 
 A second review of the plan changed the event window and the configuration
 transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
