@@ -119,6 +119,7 @@ proc eco_endpoint {cell pin net_name} {
   if {$old_net ne "NULL"} {
     lappend eco_freed_nets [$old_net getName]
   }
+  lappend ::eco_endpoints "$cell/$pin"
   puts "ECO: $cell/$pin moved to $net_name."
 }
 
@@ -266,6 +267,7 @@ set eco_count 0
 set eco_new_cells {}
 set eco_freed_nets {}
 set eco_removed_cells {}
+set eco_endpoints {}
 lassign [layout_state] cells_before nets_before
 set locked {}
 foreach inst [$block getInsts] {
@@ -381,6 +383,20 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
 timing_summary eco
+
+# Report the setup and hold paths into each moved input
+if {[llength $eco_endpoints] > 0} {
+  set report [open $report_dir/eco_endpoints.rpt w]
+  foreach endpoint $eco_endpoints {
+    foreach {scene delay} {ss max ff min} {
+      lassign [slack_figures $scene $delay [list -to [get_pins $endpoint]]] worst
+      set line [format "%-45s %-3s %-4s %8.1f ps" $endpoint $scene $delay $worst]
+      puts $report $line
+      puts "ECO: $line"
+    }
+  }
+  close $report
+}
 set clock_report_file $report_dir/eco_clocks.rpt
 source [file join $flow_dir .. scripts clock_report.tcl]
 record_usage eco
