@@ -1704,7 +1704,8 @@ def build_early_hold(choice):
     the load edge is known. They put it one cycle before, on and one cycle
     after an early opening at cycle 458, and on early openings at cycles 459
     and 477. In each of them the old and the new set give other result words
-    for every event.
+    for every event. The last section leaves a loaded set waiting for the end
+    of an event and commits another just before that event closes early.
     """
     case = Case("early_hold", 77, choice)
     rng = case.rng
@@ -1739,6 +1740,7 @@ def build_early_hold(choice):
     for opening, load in ((opener, opener - 1), (opener, opener), (opener, opener + 1), (opener + 1, opener + 1),
                           (E - 1, E - 1)):
         early_commit_section(case, opening, load)
+    waiting_set_section(case)
     case.idle(20)
     case.end()
     return case
@@ -1772,7 +1774,8 @@ def early_commit_section(case, opening, load):
     case.play(schedule, 60, partial=True)
     case.write_set(new, waits=0)
     case.play(schedule, queued - 60, 60, partial=True)
-    assert case.commit_locked() == first + load
+    landed = case.commit_locked()
+    assert landed == first + load
     case.play(schedule, opening + E - queued, queued)
     assert case.model.events[-2].start == first and case.model.events[-1].start == first + opening
     assert case.model.events[-2].config == old and case.model.events[-1].config == held
@@ -1780,6 +1783,70 @@ def early_commit_section(case, opening, load):
     # check that the set holds from the next event on
     case.play(telling_event(rng, Binner(new), 160, new, [old]), E)
     check_event_set(case, new)
+
+
+def waiting_set_section(case):
+    """Commit a first set early in an event on lane 0, so that the core loads it while the event runs, and a
+    second one that the core loads in the cycle after the event closes early for a start on lane 1. The early
+    event gets the first set and the one after it the second.
+
+    The second commit loads the transfer register a few cycles before the early opening that makes the first
+    set active, so a core that took its pending copy from the transfer register before its own load edge would
+    give the early event the second set.
+    """
+    rng = case.rng
+    E = jf.EVENT_CYCLES
+    opening = jf.EARLY_OPEN
+    load = opening + 1
+    old = case.model.pending.copy()
+    first_set = random_config(rng)
+    second_set = random_config(rng)
+
+    # place the second load edge where a locked commit can put it
+    if (case.model.cycle - case.segment_start + load - LOCKED_LOAD) % 2 == 0:
+        case.idle(1)
+
+    # Put the first load edge an even number of cycles before the second, because a locked commit loads only
+    # in every other cycle.
+    first = case.model.cycle
+    early_load = first + load - 260
+    assert first < early_load < first + opening
+    early_queued = case.locked_commit_cycle(early_load) - first
+    late_queued = case.locked_commit_cycle(first + load) - first
+    transfer_load = first + late_queued + 1 + LOCKED_DATA_END
+    assert transfer_load < first + opening, f"{case.name}: the second set reaches the transfer register too late"
+
+    # build three events, each telling its own set from the other two
+    schedule = {}
+    alone = telling_event(rng, Binner(old), 60, old, [first_set, second_set], jets=3,
+                          place=lambda tracks: lane_schedule(tracks, []))
+    early = telling_event(rng, Binner(first_set), 200, first_set, [old, second_set],
+                          place=lambda tracks: lane_schedule(tracks[100:], tracks[:100], 1, 0))
+    for offset, event in ((0, alone), (opening, early)):
+        for cycle, lane, word in schedule_tracks(event):
+            put(schedule, offset + cycle, lane, (word, event[cycle][lane][1]))
+    after = telling_event(rng, Binner(second_set), 160, second_set, [old, first_set])
+
+    # write and commit the first set early in the lane-0 event
+    case.play(schedule, 10, partial=True)
+    case.write_set(first_set, waits=0)
+    case.play(schedule, early_queued - 10, 10, partial=True)
+    edge = case.commit_locked()
+    assert edge == early_load
+
+    # write and commit the second set so that the core loads it a cycle after the early opening
+    case.play(schedule, 60, early_queued, partial=True)
+    case.write_set(second_set, waits=0)
+    case.play(schedule, late_queued - early_queued - 60, early_queued + 60, partial=True)
+    edge = case.commit_locked()
+    assert edge == first + load
+    case.play(schedule, opening + E - late_queued, late_queued)
+    assert case.model.events[-2].start == first and case.model.events[-1].start == first + opening
+    assert case.model.events[-2].config == old and case.model.events[-1].config == first_set
+
+    # check that the second set holds from the next event on
+    case.play(after, E)
+    check_event_set(case, second_set)
 
 
 def build_random_configs(choice):
