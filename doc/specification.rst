@@ -480,8 +480,8 @@ the SRAM's wire, and the register leaves below it keep their latency.
 
 The trees are judged by sign-off: a clock slew of at most 60 ps at the
 registers, and a skew at the port registers of at most 5% of the period
-(47 ps for ``clk_core``). The release run r06 measured these, as r05 did, at
-the mean register arrival:
+(47 ps for ``clk_core``). The release runs r06 and r07 measured these, as r05
+did, at the mean register arrival:
 
 ============  ======  =======  ===============  ===================
 clock         corner  latency  register spread  SRAM less registers

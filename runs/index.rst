@@ -80,3 +80,14 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r06_release.rst`
+   * - r07
+     - ab159ec
+     - release 1.1, an ECO on r06's layout, from a clean clone: SIGNOFF PASS
+       under ``--release``
+     - +38.2
+     - 0
+     - +6.1
+     - 0 (global route of r06)
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r07_release.rst`

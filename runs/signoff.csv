@@ -3,7 +3,7 @@ jet_finder,bench_cycles,6803
 jet_finder,bench_event_interval_cycles,478
 jet_finder,bench_pass_latency_cycles,2
 jet_finder,bench_result_latency_cycles,440
-jet_finder,cell_area_um2,7994.84
+jet_finder,cell_area_um2,7995.39
 jet_finder,core_area_um2,24282.3
 jet_finder,die_area_um2,25675.3
 jet_finder,excepted_endpoints,2096
@@ -11,8 +11,8 @@ jet_finder,exceptions,12
 jet_finder,hold_slack_ns,0.006058
 jet_finder,max_delays_ns,0.941
 jet_finder,period_ns,0.941
-jet_finder,power_mw,43.6554
-jet_finder,setup_slack_ns,0.038183
-jet_finder,synth_cells,41192
+jet_finder,power_mw,43.656
+jet_finder,setup_slack_ns,0.0382
+jet_finder,synth_cells,41189
 jet_finder,timed_endpoints,43528
-jet_finder,wire_length_um,389098
+jet_finder,wire_length_um,389181
