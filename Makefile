@@ -20,20 +20,6 @@ FLOW_SDC := constraints/$(TOP)_flow.sdc
 
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
-# Release 1.1
-# The RTL of release 1.0 stays as it was frozen, so that make rebuilds its
-# layout. The changes since are patches in eco/, which make applies in order to
-# a copy; a file of the copy is written again only when its content changes.
-# The copy is synthesized, and an edit file of the changed logic is applied to
-# the released layout as the stage 13_eco.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
-ECO_RTL_LIST := $(ECO_DIR)/rtl.f
-ECO_PATCH := $(ECO_DIR)/patch.tcl
-RELEASED_DEF := $(BUILD)/layout/12_finish.def
-
 all: final handoff picture
 
 include $(sort $(wildcard tools/*.mk))
@@ -44,45 +30,28 @@ $(RTL_LIST): FORCE
 	@printf '%s\n' $(RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rtl: $(words $(RTL_FILES)) files in $@"; fi
 
-# Patch the RTL
-eco-rtl: $(ECO_RTL_FILES) $(ECO_RTL_LIST)
+# Earlier releases
+# Each one is built from its own commit, with that commit's make rules, in a
+# folder of its own. Release 1.1's final layout is the start of the frozen check.
+RELEASE_1_0_COMMIT := 1fcf7dc
+RELEASE_1_1_COMMIT := ab159ec
+RELEASES_DIR := build/releases
+RELEASE_1_1_DEF := $(RELEASES_DIR)/1.1/build/$(TOP)/final/$(TOP).def
 
-$(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCHES) FORCE
-	@rm -rf $(ECO_DIR)/patched
-	@mkdir -p $(ECO_DIR)/patched $(ECO_RTL_DIR)
-	@cp -r rtl $(ECO_DIR)/patched/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch --quiet -d $(ECO_DIR)/patched < $$patch; \
-	done
-	@for file in $(ECO_DIR)/patched/rtl/*.sv; do \
-	  cmp -s $$file $(ECO_RTL_DIR)/$${file##*/} || { cp $$file $(ECO_RTL_DIR)/; echo "eco: $(ECO_RTL_DIR)/$${file##*/} written"; }; \
-	done
+$(RELEASES_DIR)/%/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_$(subst .,_,$*)_COMMIT) | tar -x -C $(@D)
 
-$(ECO_RTL_LIST): FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_RTL_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(RELEASES_DIR)/%/build/$(TOP)/final/$(TOP).def: $(RELEASES_DIR)/%/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/$* final
 
-# Write the edit file of the changed logic
-# The comparison of the two syntheses names the cells whose inputs changed.
-eco-patch: $(ECO_PATCH)
+.PRECIOUS: $(RELEASES_DIR)/%/Makefile
 
-$(ECO_PATCH): scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/changed_cells.txt \
-  $(BUILD)/layout/12_finish.odb $(SRAM_LIB)
-	python3 $< --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(RELEASED_DEF) \
-	  --changed $(ECO_DIR)/changed_cells.txt $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
-	  --edits $@ --report $(ECO_DIR)/patch.rpt
+release-1.0: $(RELEASES_DIR)/1.0/build/$(TOP)/final/$(TOP).def
+release-1.1: $(RELEASE_1_1_DEF)
 
-# Draw the cells that the change added, removed or moved
-PATCH_PICTURE := $(BUILD)/$(TOP)_patch.png
-
-$(PATCH_PICTURE): scripts/patch_picture.py $(BUILD)/layout/12_finish.odb $(FINAL_DIR)/$(TOP).def
-	python3 $< $(RELEASED_DEF) $(FINAL_DIR)/$(TOP).def $@ $(addprefix --lef ,$(CHECKS_LEFS))
-
-picture: $(PATCH_PICTURE)
-
-.PHONY: eco-rtl eco-patch
+.PHONY: release-1.0 release-1.1
 
 # SRAM views
 views:
@@ -110,7 +79,6 @@ CI_JOBS := 8
 
 ci:
 	@mkdir -p $(CI_DIR)
-	$(MAKE) eco-rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
 	$(MAKE) equivalence-placed
@@ -128,7 +96,7 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff picture $(BUILD)/views.stamp
+signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_1_DEF)
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed

@@ -1,6 +1,6 @@
 {
   "top": "jet_finder",
-  "files": ["build/jet_finder/eco/rtl/jet_finder_pkg.sv", "build/jet_finder/eco/rtl/ahb_registers.sv","build/jet_finder/eco/rtl/bank_memory.sv","build/jet_finder/eco/rtl/bank_router.sv","build/jet_finder/eco/rtl/bank_update.sv","build/jet_finder/eco/rtl/clock_gate.sv","build/jet_finder/eco/rtl/cluster_scan.sv","build/jet_finder/eco/rtl/config_sync.sv","build/jet_finder/eco/rtl/counter_sync.sv","build/jet_finder/eco/rtl/event_sequencer.sv","build/jet_finder/eco/rtl/jet_finder.sv","build/jet_finder/eco/rtl/jet_sorter.sv","build/jet_finder/eco/rtl/met_accumulator.sv","build/jet_finder/eco/rtl/met_cordic.sv","build/jet_finder/eco/rtl/pass_pipe.sv","build/jet_finder/eco/rtl/reset_sync.sv","build/jet_finder/eco/rtl/result_formatter.sv","build/jet_finder/eco/rtl/sram_1r1w_128x64.sv","build/jet_finder/eco/rtl/sync_cell.sv","build/jet_finder/eco/rtl/track_binner.sv"],
+  "files": ["rtl/jet_finder_pkg.sv", "rtl/ahb_registers.sv","rtl/bank_memory.sv","rtl/bank_router.sv","rtl/bank_update.sv","rtl/clock_gate.sv","rtl/cluster_scan.sv","rtl/config_sync.sv","rtl/counter_sync.sv","rtl/event_sequencer.sv","rtl/jet_finder.sv","rtl/jet_sorter.sv","rtl/met_accumulator.sv","rtl/met_cordic.sv","rtl/pass_pipe.sv","rtl/reset_sync.sv","rtl/result_formatter.sv","rtl/sram_1r1w_128x64.sv","rtl/sync_cell.sv","rtl/track_binner.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},

@@ -47,6 +47,11 @@ module bank_router
     end
   end
 
+  // Check that no offer arrives in the cut-off cycle
+  // Every track that arrives by cycle A is offered before the cut-off, so no
+  // queue takes or drops an offer in the cycle that empties it.
+  offer_before_cutoff_check: assert property (@(posedge clk) disable iff (reset) cutoff_q |-> offer_valid == 2'b00);
+
   // gather the offers
   always_comb begin
     for (int l = 0; l < 2; l++) begin

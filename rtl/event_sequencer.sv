@@ -91,8 +91,14 @@ module event_sequencer
   assign accept[1] = member[1] && !full && !(accept[0] && last_track);
   assign dropped = valid & ~accept;
 
-  // hold the configuration from the opening word to the last result word
-  assign event_hold = opening || (event_open_q && !reopen_q);
+  // Hold the configuration from the opening word to the last result word. The
+  // hold ends in cycle L + 18 itself, so that a set that waited for the end of
+  // the event is active for a start that opens the next event in that cycle.
+  assign event_hold = opening || (event_open_q && !reopen_q && event_cycle_q != 9'(REOPEN_FIRST));
+
+  // Check that the reopening is allowed whenever the count passes cycle 458
+  // The hold above then needs no term for the cycles after 458.
+  reopen_after_hold_check: assert property (@(posedge clk) disable iff (reset) event_cycle_q == 9'(REOPEN_FIRST + 1) |-> reopen_q);
   assign window_end = window_q && event_cycle_q == 9'(WINDOW_LAST);
 
   // run the event time base

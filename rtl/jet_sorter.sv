@@ -249,6 +249,31 @@ module jet_sorter
     end
   end
 
+  // Check that each rank takes one candidate at most
+  // The merge ORs the candidates of a rank together, which is right only while
+  // the list and the new jets are both in descending order. The assertion
+  // checks it in every step that the list takes.
+  function automatic logic rank_taken_once(
+    input logic [LIST_LENGTH-1:0][JETS+1:0] list_edges,
+    input logic [JETS-1:0][LIST_LENGTH+1:0] new_edges
+  );
+    for (int k = 0; k < LIST_LENGTH; k++) begin
+      int takers = 0;
+      for (int m = 0; m <= JETS && m <= k; m++) begin
+        takers += int'(list_edges[k-m][m] && !list_edges[k-m][m+1]);
+      end
+      for (int j = 0; j < JETS && j <= k; j++) begin
+        takers += int'(new_edges[j][k-j] && !new_edges[j][k-j+1]);
+      end
+      if (takers > 1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  rank_taken_once_check: assert property (@(posedge clk) disable iff (reset) step_b_q |-> rank_taken_once(list_edge, new_edge));
+
   // Update the working list and HT
   logic [23:0] ht_q;
   logic [2:0] list_slice_q;

@@ -5,23 +5,22 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/jet_finder/eco/synth/jet_finder.v"
+synth = "build/jet_finder/synth/jet_finder.v"
 def = "build/jet_finder/final/jet_finder.def"
 gds = "build/jet_finder/final/jet_finder.gds"
 
-# Release 1.1 is a functional ECO on the routed layout of release 1.0
+# Release 1.2 is a new layout in the outline of release 1.1, whose final layout
+# make builds from its own commit
 [frozen]
-start = "build/jet_finder/layout/12_finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_44623_", "_44624_", "_53362_", "_73696_"]
-reason = "the four gates of the old load condition of the active configuration (the enable of u_config.u_active_gate and the next state of u_config.pending_new_q), which nothing reads once the patch drives both inputs; the patch adds no register, so the clock tree is kept whole"
+start = "build/releases/1.1/build/jet_finder/final/jet_finder.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Bank SRAM, views from scripts/sram_views.py
 [[macro]]
 name = "sram_1r1w_128x64"
 lef = "views/sram_1r1w_128x64.lef"
 lib = { slow = "views/sram_1r1w_128x64_ss.lib", typical = "views/sram_1r1w_128x64_tt.lib", fast = "views/sram_1r1w_128x64_ff.lib" }
-model = ["build/jet_finder/eco/rtl/sram_1r1w_128x64.sv"]
+model = ["rtl/sram_1r1w_128x64.sv"]
 
 # The SRAM model stands for the hard macro and counts its reads and writes for the bench
 [[mutants.keep]]

@@ -5,13 +5,8 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 # BENCH_BUILD names another build folder, and BENCH_RTL another RTL folder
-# than the release's, which make patches from the frozen RTL.
 build=${BENCH_BUILD:-build/tb/verilator}
-rtl=${BENCH_RTL:-}
-if [ -z "$rtl" ]; then
-  make -s eco-rtl || exit 1
-  rtl=build/jet_finder/eco/rtl
-fi
+rtl=${BENCH_RTL:-rtl}
 period_ns=0.941
 mkdir -p "$build"
 
