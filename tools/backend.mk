@@ -10,10 +10,9 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 PICTURE ?= $(BUILD)/$(TOP)_layout.png
 KLAYOUT ?= klayout
 
-# The stage whose layout is handed off. Release 1.1 is the engineering change
-# stage, which applies the edit file to the finished layout of release 1.0;
-# FINAL_STAGE = 12_finish hands off release 1.0.
-FINAL_STAGE ?= 13_eco
+# The stage whose layout is handed off. FINAL_STAGE = 13_eco hands off the
+# engineering change stage, which applies the edit file to the finished layout.
+FINAL_STAGE ?= 12_finish
 ECO_EDITS ?= $(LAYOUT_FLOW)/eco_edits.tcl
 ECO_SPEF ?=
 
@@ -53,14 +52,13 @@ $(LAYOUT_DIR)/12_finish.odb: $(LAYOUT_FLOW)/finish.tcl $(LAYOUT_DIR)/11_route.od
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
 # An engineering change on the finished layout, from an edit file of eco_size,
-# eco_buffer and eco_repair calls and the functional patch that ECO_PATCH names;
-# ECO_SPEF may give sign-off's parasitics as pairs of scene and file.
+# eco_buffer and eco_repair calls; ECO_SPEF may give sign-off's parasitics as
+# pairs of scene and file.
 $(LAYOUT_DIR)/13_eco.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/13_eco.def
 $(LAYOUT_DIR)/13_eco.odb: private export ECO_EDITS := $(ECO_EDITS)
-$(LAYOUT_DIR)/13_eco.odb: private export ECO_PATCH := $(ECO_PATCH)
 $(LAYOUT_DIR)/13_eco.odb: private export ECO_SPEF := $(ECO_SPEF)
 $(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/settings/backend_eco.tcl \
-  $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS) $(ECO_PATCH)
+  $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS)
 	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to the edit file"; exit 2; }
 	$(call layout_stage,$<,$(word 2,$^),$@)
 

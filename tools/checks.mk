@@ -11,7 +11,7 @@ CHECKS_FINAL_DIR ?= $(BUILD)/final
 CHECKS_DEF ?= $(CHECKS_FINAL_DIR)/$(TOP).def
 CHECKS_NETLIST ?= $(CHECKS_FINAL_DIR)/$(TOP).v
 CHECKS_PLACED_DEF ?= $(BUILD)/layout/9_place.def
-CHECKS_SYNTH_NETLIST ?= $(ECO_DIR)/synth/$(TOP).v
+CHECKS_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 CHECKS_PLACED_NETLIST := $(CHECKS_DIR)/placed/$(TOP).v
 CHECKS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

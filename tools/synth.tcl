@@ -22,9 +22,11 @@ foreach library $::env(SYNTH_LIBS) {
 read_liberty -dont_use {*_ASAP7_75t_R} $library_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty $::env(SYNTH_SRAM_LIB)
 
-# Keep out the kit's weak cells, latches, scan flops, clock gates and every flop without a scan twin.
-# Plain flops then map to DFFHQN, which place and route swaps for SDFH.
+# Keep out the kit's weak cells, latches, scan flops, every flop without a scan twin and all clock
+# gates but the LVT ICGx1. Plain flops then map to DFFHQN, which place and route swaps for SDFH.
+set clock_gate_cell ICGx1_ASAP7_75t_L
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*}
+unset_dont_use $clock_gate_cell
 
 # Read the RTL in the order of the file list
 set sources {}
@@ -50,9 +52,17 @@ set_design_rules -same_polarity
 # Read the constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Gate the clock of every register group of four bits or more that shares an enable
+# An idle ICGx1 draws about a third of one flop's clock power at TT, so a gate pays from two bits
+# that are off half the time; four leaves room for the enable's wire and the extra tree sink. At
+# most 24 bits stand behind one gate, the tree's leaf cluster, so that its output needs no tree.
+# The test enable is tied low here, and the scan swap puts scan_en on it.
+set_clock_gating -cells $clock_gate_cell -min_bits 4 -max_bits 24
+
 # Synthesize
 puts "synthesis: building $top"
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # Report
 report_results

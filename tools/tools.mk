@@ -20,7 +20,7 @@ synth: $(SYNTH_NETLIST)
 define synthesize
 	@mkdir -p $(2)
 	@echo "synth: $(TOP) from $(1) at the slow corner with $(THREADS) threads"
-	rm -rf $(2)/stages
+	rm -rf $(2)/stages $(2)/hints
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_FILE_LIST=$(1) \
 	  SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
 	  $(GATESYN) --run-record $(2)/run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
@@ -28,44 +28,6 @@ endef
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(SRAM_LIB)
 	$(call synthesize,$(RTL_LIST),$(SYNTH_DIR))
-
-# Synthesis of release 1.1, from the patched copy of the RTL
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_RTL_LIST) $(ECO_RTL_FILES) $(CONSTRAINTS) $(SRAM_LIB)
-	$(call synthesize,$(ECO_RTL_LIST),$(ECO_SYNTH_DIR))
-
-# Compare the two syntheses register by register
-# The points that differ name the cells whose inputs the patches change. Exit
-# code 1 (not equivalent) is the expected end, and eco_points.py fails on any
-# other, on an undecided point and on a cut list.
-ECO_COMPARE_DIR := $(ECO_DIR)/compare
-
-$(ECO_DIR)/changed_cells.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/eco_points.py
-	rm -rf $(ECO_COMPARE_DIR)
-	mkdir -p $(ECO_COMPARE_DIR)/netlists
-	cp $(SYNTH_NETLIST) $(ECO_COMPARE_DIR)/netlists/released.v
-	cp $(ECO_SYNTH_NETLIST) $(ECO_COMPARE_DIR)/netlists/patched.v
-	{ echo "input_paths: ['netlists/released.v', 'netlists/patched.v']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(CELL_LIBS) $(SRAM_LIB),'$(abspath $(lib))'))]"; \
-	  echo "registers: paired"; \
-	  echo "clock: ['clk_core', 'clk_fab']"; \
-	  echo "control_rule: off"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(ECO_COMPARE_DIR)/job.yaml
-	cd "$$(realpath $(ECO_COMPARE_DIR))" && { $(EQCHECK) --config job.yaml > run.log 2>&1 && status=0 || status=$$?; echo $$status > exit_code; }
-	python3 tools/eco_points.py $(ECO_COMPARE_DIR)/report.json $(ECO_COMPARE_DIR)/exit_code > $@.new
-	mv $@.new $@
-	@cat $@
-
-.PHONY: eco-synth
 
 # Equivalence of the netlist with the RTL. The checker refuses paths through links and inputs in its
 # own folder, so it runs in the real folder with its inputs one level below.
@@ -86,7 +48,7 @@ equivalence-placed: $(CHECKS_PLACED_DEF)
 
 # Prove the netlist
 # match_registers.py first refuses, in seconds, a netlist whose registers are not those that this
-# synthesis kept, and the stage hints come from the same synthesis.
+# synthesis kept. The hints (the stages and the clock gates' enables) come from the same synthesis.
 # A pass lets off the following. The checker's pass line names the first four, and the log of
 # drop_output.py the last two.
 # - Registers are free, under mode replace, because synthesis removes registers that nothing reads.
@@ -109,7 +71,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	  -o $(EQCHECK_DIR)/reference/$(TOP).v -f $(RTL_LIST)
 	python3 tools/drop_output.py --top $(TOP) --port scan_out $(addprefix --physical ,$(EQCHECK_PHYSICAL_CELLS)) \
 	  $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
 	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
@@ -123,7 +85,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	  echo "clock: ['clk_core', 'clk_fab']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['stages']"; \
+	  echo "hints: ['hints']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
@@ -131,15 +93,15 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml
 	touch $@
 
-# Simulation of the bench, on the RTL of release 1.1
+# Simulation of the bench
 # The clock gate that the RTL instantiates takes its model from the kit's cell models, renamed to the flavour.
 BENCH_TEST ?= workload
 BENCH_SEED ?= 1
 BENCH_LIST := $(BUILD)/bench_sim.f
 
-bench-sim: $(CHECKS_CELL_MODELS) $(ECO_RTL_FILES)
+bench-sim: $(CHECKS_CELL_MODELS) $(RTL_FILES)
 	@mkdir -p $(BUILD)
-	printf '%s\n' $(CHECKS_CELL_MODELS) $(ECO_RTL_FILES) tb/$(TOP)_tb.sv > $(BENCH_LIST)
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/$(TOP)_tb.sv > $(BENCH_LIST)
 	$(POPPY) sim -f $(BENCH_LIST) --top $(TOP)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.941 \
 	  | tee $(BUILD)/bench_sim_$(BENCH_TEST).log
 	tail -n 1 $(BUILD)/bench_sim_$(BENCH_TEST).log | grep -qx 'BENCH PASS'
