@@ -59,18 +59,60 @@ if {[llength $left] > 0} {
   utl::error FLW 62 "[llength $left] flops were not swapped, such as [lindex $left 0]."
 }
 
-# Check the clock gates' test enable
+# Put scan_en on every clock gate's test enable
+# Synthesis ties the test enable of the gates that it infers low. In shift the
+# gate must pass every edge, so that the registers behind it shift.
+set gates 0
+set moved_gates 0
+set tie_nets [dict create]
 foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
   set enable [$inst findITerm SE]
-  if {[string match ICG* [[$inst getMaster] getName]] && $enable ne "NULL" && [$enable getNet] ne $enable_net} {
-    utl::warn FLW 63 "Clock gate [$inst getName] does not take $scan_enable_port on SE."
+  if {$enable eq "NULL"} {
+    utl::error FLW 63 "Clock gate [$inst getName] has no test enable."
+  }
+  set net [$enable getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $net
+    $enable disconnect
+  }
+  $enable connect $enable_net
+  incr moved_gates
+}
+
+# Remove the tie cells that drove nothing else
+set removed_ties 0
+dict for {name net} $tie_nets {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      incr removed_ties
+    }
+    odb::dbNet_destroy $net
   }
 }
+puts "Scan swap: $scan_enable_port put on the test enable of $moved_gates of $gates clock gates, $removed_ties tie cells removed."
 
 # Report the swap
 set report [open $report_dir/scan_swap.rpt w]
 puts $report "swapped flops  $swapped"
 puts $report "kept flops     [llength $kept]"
+puts $report "clock gates    $gates, of which $moved_gates took $scan_enable_port on SE here"
 foreach name [lsort $kept] {
   puts $report "  $name"
 }
