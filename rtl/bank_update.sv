@@ -7,6 +7,7 @@ module bank_update (
   input  logic [6:0]  issue_address,
   input  logic [1:0]  issue_lane,
   input  logic [15:0] issue_pt,
+  input  logic        clear_pending,
   input  logic        scan_valid,
   input  logic [6:0]  scan_address,
   output logic [63:0] read_data,
@@ -50,6 +51,7 @@ module bank_update (
   logic [15:0] sum_d2_q;
 
   // read and write data
+  logic read_done_q;
   logic [63:0] read_data_q;
   logic [63:0] write_data_q;
 
@@ -81,21 +83,43 @@ module bank_update (
     end
   end
 
-  // advance the track fields
+  // advance the track fields with their valids
   always_ff @(posedge clk) begin
-    address1_q <= issue_address;
-    address2_q <= address1_q;
-    address3_q <= address2_q;
-    address4_q <= address3_q;
-    address5_q <= address4_q;
-    lane1_q <= issue_lane;
-    lane2_q <= lane1_q;
-    lane3_q <= lane2_q;
-    lane4_q <= lane3_q;
-    lane5_q <= lane4_q;
-    pt1_q <= issue_pt;
-    pt2_q <= pt1_q;
-    pt3_q <= pt2_q;
+    if (issue_valid) begin
+      address1_q <= issue_address;
+      lane1_q <= issue_lane;
+      pt1_q <= issue_pt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid1_q) begin
+      address2_q <= address1_q;
+      lane2_q <= lane1_q;
+      pt2_q <= pt1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid2_q) begin
+      address3_q <= address2_q;
+      lane3_q <= lane2_q;
+      pt3_q <= pt2_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid3_q) begin
+      address4_q <= address3_q;
+      lane4_q <= lane3_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid4_q) begin
+      address5_q <= address4_q;
+      lane5_q <= lane4_q;
+    end
   end
 
   // compare the forwarding matches a cycle early
@@ -110,9 +134,21 @@ module bank_update (
     match3_q <= valid5_q && key2 == key5;
   end
 
-  // register the read data
+  // Register the read data in the cycle after every read
+  // The scan and the clear share this register with the updates, so any read
+  // of the port loads it.
   always_ff @(posedge clk) begin
-    read_data_q <= memory_read_data;
+    if (reset) begin
+      read_done_q <= 1'b0;
+    end else begin
+      read_done_q <= memory_read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done_q) begin
+      read_data_q <= memory_read_data;
+    end
   end
 
   assign read_data = read_data_q;
@@ -126,16 +162,36 @@ module bank_update (
   assign total = {1'b0, operand} + {1'b0, pt3_q};
   assign sum = total[16] ? 16'hFFFF : total[15:0];
 
+  // Keep each sum with its track
+  // A forwarding match is set only while the stage that holds the sum is
+  // valid, so an empty stage can hold a stale sum.
   always_ff @(posedge clk) begin
-    sum_q <= sum;
-    sum_d1_q <= sum_q;
-    sum_d2_q <= sum_d1_q;
+    if (valid3_q) begin
+      sum_q <= sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid4_q) begin
+      sum_d1_q <= sum_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid5_q) begin
+      sum_d2_q <= sum_d1_q;
+    end
   end
 
   // Load zero when stage 3 is empty. A scan never follows an update by one
-  // cycle, so it writes zero through this register without a data mux.
+  // cycle, so it writes zero through this register without a data mux. The
+  // register loads that zero before the clear and in the cycle after each sum,
+  // and holds it otherwise. The pending clear stands in for the reset, whose
+  // path from the pin is a timing exception that would keep the clock gate out.
   always_ff @(posedge clk) begin
-    write_data_q <= valid3_q ? {4{sum}} : 64'd0;
+    if (clear_pending || valid3_q || valid4_q) begin
+      write_data_q <= valid3_q ? {4{sum}} : 64'd0;
+    end
   end
 
   // drive the read port

@@ -90,7 +90,14 @@ module cluster_scan
   end
 
   always_ff @(posedge clk) begin
-    stage_slot_q <= {stage_slot_q[DEPTH-1:1], request_slot_q};
+    if (request_on_q) begin
+      stage_slot_q[1] <= request_slot_q;
+    end
+    for (int k = 2; k <= DEPTH; k++) begin
+      if (stage_valid_q[k-1]) begin
+        stage_slot_q[k] <= stage_slot_q[k-1];
+      end
+    end
   end
 
   // Assemble the row
@@ -101,14 +108,19 @@ module cluster_scan
   assign row_load = stage_valid_q[2] && !stage_slot_q[2][8];
   assign row_parity = stage_slot_q[2][0];
 
+  // Load the rows while the scan runs
+  // The register is not cleared in reset. What it holds before the first scan
+  // reaches only stages whose valids are low, so the merge never uses it.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < ETA_GROUPS; g++) begin
-      if (!row_load) begin
-        row_q[64*g +: 64] <= '0;
-      end else if (row_parity) begin
-        row_q[64*g +: 64] <= read_data[ETA_GROUPS + g];
-      end else begin
-        row_q[64*g +: 64] <= read_data[g];
+    if (stage_valid_q[2]) begin
+      for (int g = 0; g < ETA_GROUPS; g++) begin
+        if (!row_load) begin
+          row_q[64*g +: 64] <= '0;
+        end else if (row_parity) begin
+          row_q[64*g +: 64] <= read_data[ETA_GROUPS + g];
+        end else begin
+          row_q[64*g +: 64] <= read_data[g];
+        end
       end
     end
   end
@@ -134,8 +146,10 @@ module cluster_scan
   end
 
   always_ff @(posedge clk) begin
-    peak_q <= peak;
-    cell_q <= row_cell;
+    if (stage_valid_q[3]) begin
+      peak_q <= peak;
+      cell_q <= row_cell;
+    end
   end
 
   // Sum the three-cell clusters
@@ -162,8 +176,10 @@ module cluster_scan
   end
 
   always_ff @(posedge clk) begin
-    cluster_valid_q <= peak_q;
-    cluster_pt_q <= cluster_sum;
+    if (stage_valid_q[4]) begin
+      cluster_valid_q <= peak_q;
+      cluster_pt_q <= cluster_sum;
+    end
   end
 
   // Decode the merge step
@@ -305,13 +321,15 @@ module cluster_scan
   end
 
   always_ff @(posedge clk) begin
-    step_first_q <= merge_phi == 5'd1;
-    step_last_q <= wrap_step;
-    step_slice_q <= 3'((merge_slot - 9'd1) >> 5);
-    jet_pt_q <= pair_pt;
-    jet_phi_q <= pair_phi;
-    for (int i = 0; i < JETS; i++) begin
-      jet_eta_q[i] <= ETA_WIDTH'(2 * i + int'(pair_odd[i]));
+    if (merge_valid) begin
+      step_first_q <= merge_phi == 5'd1;
+      step_last_q <= wrap_step;
+      step_slice_q <= 3'((merge_slot - 9'd1) >> 5);
+      jet_pt_q <= pair_pt;
+      jet_phi_q <= pair_phi;
+      for (int i = 0; i < JETS; i++) begin
+        jet_eta_q[i] <= ETA_WIDTH'(2 * i + int'(pair_odd[i]));
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module event_sequencer
   output logic       event_open,
   output logic [8:0] event_cycle,
   output logic       event_hold,
+  output logic       clear_pending,
   output logic       clearing,
   output logic [6:0] clear_address,
   output logic       event_increment,
@@ -181,6 +182,7 @@ module event_sequencer
 
   assign event_open = event_open_q;
   assign event_cycle = event_cycle_q;
+  assign clear_pending = clear_pending_q;
   assign clearing = clearing_q;
   assign clear_address = clear_address_q;
   assign event_increment = event_increment_q;

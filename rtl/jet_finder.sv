@@ -140,6 +140,7 @@ module jet_finder
   // Event time base
   logic event_open;
   logic [8:0] event_cycle;
+  logic clear_pending;
   logic clearing;
   logic [6:0] clear_address;
   logic event_increment;
@@ -156,6 +157,7 @@ module jet_finder
     .event_open(event_open),
     .event_cycle(event_cycle),
     .event_hold(event_hold),
+    .clear_pending(clear_pending),
     .clearing(clearing),
     .clear_address(clear_address),
     .event_increment(event_increment),
@@ -217,6 +219,7 @@ module jet_finder
       .issue_address(issue_address[b]),
       .issue_lane(issue_lane[b]),
       .issue_pt(issue_pt[b]),
+      .clear_pending(clear_pending),
       .scan_valid(scan_valid),
       .scan_address(scan_word),
       .read_data(bank_read_data[b]),

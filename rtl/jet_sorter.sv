@@ -65,19 +65,21 @@ module jet_sorter
   end
 
   always_ff @(posedge clk) begin
-    first_a_q <= step_first;
-    last_a_q <= step_last;
-    slice_a_q <= step_slice;
-    pt_a_q <= jet_pt;
-    eta_a_q <= jet_eta;
-    phi_a_q <= jet_phi;
-    counted_a_q <= counted;
-    for (int h = 0; h < HALVES; h++) begin
-      pair_sum_a_q[h] <= (counted[2*h] ? 21'(jet_pt[2*h]) : 21'd0) + (counted[2*h+1] ? 21'(jet_pt[2*h+1]) : 21'd0);
-    end
-    for (int i = 0; i < JETS; i++) begin
-      for (int j = i + 1; j < JETS; j++) begin
-        wins_a_q[pair_index(i, j)] <= jet_pt[i] >= jet_pt[j];
+    if (step_valid) begin
+      first_a_q <= step_first;
+      last_a_q <= step_last;
+      slice_a_q <= step_slice;
+      pt_a_q <= jet_pt;
+      eta_a_q <= jet_eta;
+      phi_a_q <= jet_phi;
+      counted_a_q <= counted;
+      for (int h = 0; h < HALVES; h++) begin
+        pair_sum_a_q[h] <= (counted[2*h] ? 21'(jet_pt[2*h]) : 21'd0) + (counted[2*h+1] ? 21'(jet_pt[2*h+1]) : 21'd0);
+      end
+      for (int i = 0; i < JETS; i++) begin
+        for (int j = i + 1; j < JETS; j++) begin
+          wins_a_q[pair_index(i, j)] <= jet_pt[i] >= jet_pt[j];
+        end
       end
     end
   end
@@ -164,13 +166,15 @@ module jet_sorter
   end
 
   always_ff @(posedge clk) begin
-    first_b_q <= first_a_q;
-    slice_b_q <= slice_a_q;
-    step_sum_b_q <= step_sum;
-    new_valid_q <= sorted_valid;
-    new_pt_q <= sorted_pt;
-    new_eta_q <= sorted_eta;
-    new_phi_q <= sorted_phi;
+    if (step_a_q) begin
+      first_b_q <= first_a_q;
+      slice_b_q <= slice_a_q;
+      step_sum_b_q <= step_sum;
+      new_valid_q <= sorted_valid;
+      new_pt_q <= sorted_pt;
+      new_eta_q <= sorted_eta;
+      new_phi_q <= sorted_phi;
+    end
   end
 
   // Gate the working list clock

@@ -89,12 +89,14 @@ module met_accumulator
 
     // pick magnitudes and signs by quadrant
     always_ff @(posedge clk) begin
-      z_a_q <= track_z[l];
-      pt_a_q <= track_pt[l];
-      cos_a_q <= quadrant[0] ? mirror : direct;
-      sin_a_q <= quadrant[0] ? direct : mirror;
-      negative_a_q[0] <= quadrant[1] ^ quadrant[0];
-      negative_a_q[1] <= quadrant[1];
+      if (track_valid[l]) begin
+        z_a_q <= track_z[l];
+        pt_a_q <= track_pt[l];
+        cos_a_q <= quadrant[0] ? mirror : direct;
+        sin_a_q <= quadrant[0] ? direct : mirror;
+        negative_a_q[0] <= quadrant[1] ^ quadrant[0];
+        negative_a_q[1] <= quadrant[1];
+      end
     end
 
     // multiply, first half
@@ -107,12 +109,14 @@ module met_accumulator
     end
 
     always_ff @(posedge clk) begin
-      z_b_q <= z_a_q;
-      negative_b_q <= negative_a_q;
-      cos_high_q <= pt_a_q * cos_a_q[11:6];
-      cos_low_q <= pt_a_q * cos_a_q[5:0];
-      sin_high_q <= pt_a_q * sin_a_q[11:6];
-      sin_low_q <= pt_a_q * sin_a_q[5:0];
+      if (valid_a_q) begin
+        z_b_q <= z_a_q;
+        negative_b_q <= negative_a_q;
+        cos_high_q <= pt_a_q * cos_a_q[11:6];
+        cos_low_q <= pt_a_q * cos_a_q[5:0];
+        sin_high_q <= pt_a_q * sin_a_q[11:6];
+        sin_low_q <= pt_a_q * sin_a_q[5:0];
+      end
     end
 
     // multiply, second half, then truncate
@@ -129,9 +133,11 @@ module met_accumulator
 
     // apply the signs
     always_ff @(posedge clk) begin
-      z_c_q[l] <= z_b_q;
-      term_x_q[l] <= negative_b_q[0] ? -25'(cos_term) : 25'(cos_term);
-      term_y_q[l] <= negative_b_q[1] ? -25'(sin_term) : 25'(sin_term);
+      if (valid_b_q) begin
+        z_c_q[l] <= z_b_q;
+        term_x_q[l] <= negative_b_q[0] ? -25'(cos_term) : 25'(cos_term);
+        term_y_q[l] <= negative_b_q[1] ? -25'(sin_term) : 25'(sin_term);
+      end
     end
 
   end

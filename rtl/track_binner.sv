@@ -114,11 +114,13 @@ module track_binner
   end
 
   always_ff @(posedge clk) begin
-    bank_select_q <= bank_select;
-    address_q <= {z_bin, word_phi_q[11:8]};
-    lane_q <= eta_bin[1:0];
-    pt_q <= word_pt_q;
-    phi_q <= word_phi_q;
+    if (word_valid_q) begin
+      bank_select_q <= bank_select;
+      address_q <= {z_bin, word_phi_q[11:8]};
+      lane_q <= eta_bin[1:0];
+      pt_q <= word_pt_q;
+      phi_q <= word_phi_q;
+    end
   end
 
   assign offer_valid = offer_valid_q;
