@@ -53,6 +53,12 @@ release-1.1: $(RELEASE_1_1_DEF)
 
 .PHONY: release-1.0 release-1.1
 
+# Compare every output of the RTL with release 1.1's, cycle by cycle, over the bench runs
+compare-releases:
+	bash scripts/compare_releases.sh --reference $(RELEASE_1_1_COMMIT) --build build/compare_releases --jobs $(THREADS)
+
+.PHONY: compare-releases
+
 # SRAM views
 views:
 	python3 scripts/sram_views.py --out $(SRAM_VIEWS)
