@@ -123,7 +123,7 @@ set slice_pass_rows 4
 set slice_max_distance 2.0
 
 # global placement
-set place_density 0.62
+set place_density 0.60
 
 # placement and repair
 set repair_slew_margin 10
