@@ -13,6 +13,10 @@ whose RTL is taken from COMMIT (default ab159ec, release 1.1) with its eco/*.pat
 applied, and runs every bench run of design.json on the pair. The bench is
 driven by the candidate. Every output port of the two is compared at every
 rising edge of its clock. Folders are relative to the repository's root.
+
+The runs are built with Verilator, in two states. When COMPARE_SIMULATOR holds
+a simulator's command line that compiles and runs a file list at once, each
+run is compiled and run by it instead, in four states from X.
 EOF
 }
 
@@ -51,7 +55,16 @@ done
 
 start=$(date +%s)
 
-for tool in git tar patch python3 verilator timeout; do
+# pick the simulator
+read -r -a simulator <<< "${COMPARE_SIMULATOR:-}"
+if [ ${#simulator[@]} -gt 0 ]; then
+  states=4
+  tools=(git tar patch python3 timeout "${simulator[0]}")
+else
+  states=2
+  tools=(git tar patch python3 verilator timeout)
+fi
+for tool in "${tools[@]}"; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -d "$candidate" ] || fail "the candidate folder $candidate does not exist"
@@ -124,23 +137,29 @@ rm -rf "$sources"
 python3 scripts/compare_releases.py --reference "$reference_tree/rtl" --candidate "$candidate" \
   --bench "${bench_files[0]}" --top "$top" --out "$sources" || fail "cannot write the lockstep sources"
 
-# build the simulation
+# build the two-state simulation
 binary=$build/obj/$bench_top
 build_seconds=300
 rm -f "$binary"
-echo "compare_releases: building $bench_top with both designs, log $build/build.log"
-if ! timeout "$build_seconds" verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$bench_top" -j "$job_limit" -Mdir "$build/obj" -o "$bench_top" \
-    -f "$sources/sources.f" "${bench_files[@]}" > "$build/build.log" 2>&1; then
-  tail -n 30 "$build/build.log"
-  fail "the build failed or took over $build_seconds s"
+if [ "$states" = 2 ]; then
+  echo "compare_releases: building $bench_top with both designs, log $build/build.log"
+  if ! timeout "$build_seconds" verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "$bench_top" -j "$job_limit" -Mdir "$build/obj" -o "$bench_top" \
+      -f "$sources/sources.f" "${bench_files[@]}" > "$build/build.log" 2>&1; then
+    tail -n 30 "$build/build.log"
+    fail "the build failed or took over $build_seconds s"
+  fi
+  [ -x "$binary" ] || fail "the build wrote no $binary"
+  echo "compare_releases: built in $(($(date +%s) - start)) s"
+else
+  echo "compare_releases: four states from X, every run compiled and run by: ${simulator[*]}"
 fi
-[ -x "$binary" ] || fail "the build wrote no $binary"
-echo "compare_releases: built in $(($(date +%s) - start)) s"
 
 # run the bench runs, a few at a time
+# A four-state run compiles the sources first, so it gets longer.
 logs=$build/runs
 run_seconds=60
+[ "$states" = 2 ] || run_seconds=180
 rm -rf "$logs"
 mkdir -p "$logs"
 run_name() {
@@ -158,7 +177,12 @@ run_one() {
   local status
   begin=$(date +%s%N)
   # an entry can hold several plusargs
-  timeout "$run_seconds" "$binary" $entry +verilator+quiet "+period_ns=$period_ns" > "$log" 2>&1
+  if [ "$states" = 2 ]; then
+    timeout "$run_seconds" "$binary" $entry +verilator+quiet "+period_ns=$period_ns" > "$log" 2>&1
+  else
+    timeout "$run_seconds" "${simulator[@]}" --top "$bench_top" --timescale "$timescale" -f "$sources/sources.f" \
+      "${bench_files[@]}" $entry "+period_ns=$period_ns" > "$log" 2>&1
+  fi
   status=$?
   echo "$status" > "$log.status"
   echo "$((($(date +%s%N) - begin) / 1000000))" > "$log.milliseconds"
@@ -174,8 +198,26 @@ for entry in "${runs[@]}"; do
 done
 wait
 
+# group the outputs into classes by the word before their first underscore
+wrapper=$sources/${top}_lockstep.sv
+mapfile -t classes < <(sed -n 's/.*"lockstep: \([A-Za-z0-9_]*\) at [A-Za-z0-9_]*: compared from cycle .*/\1/p' "$wrapper" |
+  sed 's/_.*//' | awk '!seen[$0]++')
+[ ${#classes[@]} -gt 0 ] || fail "cannot read the compared ports from $wrapper"
+
+print_row() {
+  printf '%-20s  %-10s  %9s  %8s  %11s' "$1" "$2" "$3" "$4" "$5"
+  shift 5
+  while [ $# -gt 1 ]; do
+    printf '  %7s' "$1"
+    shift
+  done
+  printf '  %6s\n' "$1"
+}
+
 # judge every run
-printf '\n%-20s  %-10s  %9s  %8s  %11s  %13s  %6s\n' run bench clk_core clk_fab differences "compared from" ms
+echo
+echo "compare_releases: under each port class (${classes[*]}), the edge from which all its ports were compared"
+print_row run bench clk_core clk_fab differences "${classes[@]}" ms
 failed=()
 core_total=0
 fabric_total=0
@@ -196,17 +238,25 @@ for entry in "${runs[@]}"; do
   printed=$(grep -c '^lockstep: difference ' "$log")
   if [ -n "$summary" ]; then
     read -r core fabric differences <<< "$summary"
-    firsts=$(sed -n 's/^lockstep: \S* at \(clk_core\|clk_fab\): compared from cycle \(-\?[0-9]*\),.*/\1 \2/p' "$log" |
-      awk '$2 < 0 { never = 1 } { if (!($1 in top) || $2 > top[$1]) top[$1] = $2 }
-        END { if (never) printf "never"; else printf "%s/%s", top["clk_core"], top["clk_fab"] }')
+    # A port whose reference value was never known is compared from cycle -1.
+    read -r -a firsts <<< "$(sed -n 's/^lockstep: \(\S*\) at \(clk_core\|clk_fab\): compared from cycle \(-\?[0-9]*\),.*/\1 \3/p' "$log" |
+      awk -v classes="${classes[*]}" '
+        { sub(/_.*/, "", $1); if (!($1 in top) || $2 < 0 || (top[$1] >= 0 && $2 > top[$1])) top[$1] = $2 }
+        END {
+          count = split(classes, names, " ")
+          for (i = 1; i <= count; i++)
+            printf "%s ", !(names[i] in top) ? "missing" : top[names[i]] < 0 ? "never" : top[names[i]]
+        }')"
   else
     core=-
     fabric=-
     differences=">=$printed"
-    firsts=-
+    firsts=()
+    for class in "${classes[@]}"; do
+      firsts+=(-)
+    done
   fi
-  printf '%-20s  %-10s  %9s  %8s  %11s  %13s  %6s\n' "$name" "BENCH $bench" "$core" "$fabric" "$differences" \
-    "$firsts" "$milliseconds"
+  print_row "$name" "BENCH $bench" "$core" "$fabric" "$differences" "${firsts[@]}" "$milliseconds"
 
   # say why a run failed
   reason=""
@@ -215,14 +265,20 @@ for entry in "${runs[@]}"; do
   elif [ "$bench" = FAIL ]; then
     reason="bench: $(grep -m 1 'BENCH FAIL' "$log" || echo "$last")"
   fi
+  late=""
+  for index in "${!classes[@]}"; do
+    [ "${firsts[$index]}" = 1 ] || late="$late${late:+,}${classes[$index]} ${firsts[$index]}"
+  done
   if [ -z "$summary" ]; then
     reason="${reason:+$reason; }no comparison summary, the run stopped before its end"
   elif [ "$differences" != 0 ]; then
     reason="${reason:+$reason; }differences: $differences"
-  elif [ "$firsts" = never ]; then
+  elif [[ " ${firsts[*]} " == *" missing "* ]]; then
+    reason="${reason:+$reason; }the log has no first compared cycle of a port class"
+  elif [[ " ${firsts[*]} " == *" never "* ]]; then
     reason="${reason:+$reason; }a port's reference value was never known, so it was never compared"
-  elif [ "$firsts" != "1/1" ]; then
-    first_seen="$first_seen $name:$firsts"
+  elif [ -n "$late" ]; then
+    first_seen="$first_seen $name($late)"
   fi
   if [ -n "$reason" ]; then
     failed+=("$name")
@@ -236,8 +292,11 @@ done
 echo
 
 # Every port is compared from the first edge at which the reference's value has
-# no X or Z bit. The simulator has two states and starts every variable at zero.
-if [ -n "$first_seen" ]; then
+# no X or Z bit. The two-state simulator starts every variable at zero.
+if [ "$states" = 4 ]; then
+  echo "compare_releases: in four states every port is compared from the first edge at which the reference's value" \
+    "has no X or Z bit. From there on a candidate bit that is X or Z where the reference's is known is a difference."
+elif [ -n "$first_seen" ]; then
   echo "compare_releases: runs where a port was compared from a later edge than the first:$first_seen"
 else
   echo "compare_releases: every port was compared from the first edge of its clock. Power-up X is left out" \
@@ -245,7 +304,7 @@ else
 fi
 echo "compare_releases: logs in $logs, $(($(date +%s) - start)) s in all"
 if [ ${#failed[@]} -gt 0 ]; then
-  fail "${#failed[@]} of ${#runs[@]} runs: ${failed[*]}"
+  fail "${#failed[@]} of ${#runs[@]} runs in $states states: ${failed[*]}"
 fi
-echo "compare_releases: PASS, ${#runs[@]} runs, $core_total clk_core and $fabric_total clk_fab cycles compared," \
-  "no difference"
+echo "compare_releases: PASS, ${#runs[@]} runs in $states states, $core_total clk_core and $fabric_total clk_fab cycles" \
+  "compared, no difference"
