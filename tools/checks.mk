@@ -148,3 +148,50 @@ checks-placed: check-synth-reset check-placed-reset check-placed-scan check-plac
 
 .PHONY: checks checks-placed check-placed-netlist check-placed-pin-table check-synth-reset check-final-slice check-lef \
   check-models $(MODEL_CHECKS)
+
+# Power of the final layout by unit and class
+# The analysis is sign-off's: the typical corner, the extracted layout and the
+# workload dump of the final netlist. The total must lie within 2% of the
+# figure given as POWER_REFERENCE_MW, sign-off's power_mw of the same layout.
+POWER_DIR ?= $(BUILD)/power
+POWER_REFERENCE_MW ?=
+
+$(POWER_DIR)/power_by_unit.rpt: scripts/power_by_unit.tcl $(CHECKS_DEF) $(IR_FEED_VCD) constraints/jet_finder_func.sdc \
+  $(SRAM_VIEWS)/sram_1r1w_128x64_tt.lib
+	@test -n "$(POWER_REFERENCE_MW)" || { echo "power: set POWER_REFERENCE_MW to the sign-off's power_mw"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) POWER_LAYOUT=$(CHECKS_DEF) POWER_LEFS="$(CHECKS_LEFS)" \
+	  POWER_VCD=$(IR_FEED_VCD) POWER_VCD_SCOPE=$(IR_VCD_SCOPE) POWER_REFERENCE_MW=$(POWER_REFERENCE_MW) \
+	  POWER_OUT_DIR=$(POWER_DIR) timeout $(CHECKS_TIME_LIMIT) $(OPENROAD) -exit -no_init -no_splash -threads 4 $< \
+	  | tee $(POWER_DIR)/power_by_unit.log
+
+power-by-unit: $(POWER_DIR)/power_by_unit.rpt
+
+# Register load rates of an RTL folder on the workload
+# RATES_RTL names the RTL, rtl/ by default; a release's RTL can be measured from
+# its folder under build/releases.
+RATES_RTL ?= rtl
+RATES_DIR ?= $(BUILD)/rates/$(subst /,_,$(RATES_RTL))
+RTL_SIMULATOR = $(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
+
+$(RATES_DIR)/workload_rtl.vcd: scripts/rtl_workload_vcd.sh tests/power/workload_vcd.sv $(wildcard $(RATES_RTL)/*.sv) \
+  $(CHECKS_CELL_MODELS) tb/jet_finder_tb.sv tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
+	RTL_SIMULATOR="$(RTL_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT) $< $(RATES_RTL) $@
+
+$(RATES_DIR)/load_rates.txt: scripts/load_rates.py $(RATES_DIR)/workload_rtl.vcd
+	python3 $< $(RATES_RTL) $(RATES_DIR)/workload_rtl.vcd --out $(RATES_DIR) | tee $(RATES_DIR)/load_rates.log
+
+load-rates: $(RATES_DIR)/load_rates.txt
+
+.PHONY: power-by-unit load-rates
+
+# Compare every output with release 1.1 in four states
+# The RTL starts from X, so an output that stays unknown after release 1.1's
+# is known shows as a difference.
+COMPARE_4STATE_DIR ?= build/compare_releases_4state
+
+compare-releases-4state:
+	COMPARE_SIMULATOR="$(GATE_SIMULATOR)" bash scripts/compare_releases.sh --reference $(RELEASE_1_1_COMMIT) \
+	  --build $(COMPARE_4STATE_DIR) --jobs $(THREADS)
+
+.PHONY: compare-releases-4state
