@@ -109,3 +109,25 @@ signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_1_DEF)
 	test ! -e $(SIGNOFF_DIR).failed
 
 .PHONY: signoff
+
+# Clock gates of the final layout
+# The report lists each gate with its unit, its registers and their distance,
+# and the picture marks where the gates stand.
+CLOCK_GATE_REPORT ?= $(CHECKS_DIR)/final/clock_gates.rpt
+CLOCK_GATE_PICTURE ?= $(BUILD)/$(TOP)_clock_gates.png
+
+$(CLOCK_GATE_REPORT): scripts/clock_gate_report.tcl $(CHECKS_DEF)
+	@mkdir -p $(@D)
+	CHECKS_LEFS="$(CHECKS_LEFS)" INPUT_DEF=$(CHECKS_DEF) GATE_REPORT=$@ \
+	  timeout $(CHECKS_TIME_LIMIT) $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS) $< \
+	  | tee $(@D)/clock_gates.log
+
+$(CLOCK_GATE_PICTURE): scripts/clock_gate_picture.py $(CLOCK_GATE_REPORT) $(CHECKS_DEF)
+	python3 $< $(CLOCK_GATE_REPORT) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS))
+
+clock-gates: $(CLOCK_GATE_PICTURE)
+	@sed -n '/^Units/,$$p' $(CLOCK_GATE_REPORT)
+
+picture: $(CLOCK_GATE_PICTURE)
+
+.PHONY: clock-gates
