@@ -194,4 +194,10 @@ module met_accumulator
   assign met_x = sum_x;
   assign met_y = sum_y;
 
+  // Check that a lane valid seen in reset is followed by another reset edge
+  // The lane valid register then clears before the reset ends, so no track
+  // offered as a reset begins reaches a slice sum. A functional reset lasts two
+  // edges or more, and only a one-edge reset in test mode could break this.
+  reset_clears_lanes_check: assert property (@(posedge clk) reset && track_valid != 2'b00 |=> reset);
+
 endmodule
