@@ -250,8 +250,106 @@ unchanged. R18 was found while the new cases were written.
      - Release 1.1: the hold ends in cycle 458 (L + 18), where the event has
        sent its last result word, so an early opening in cycle 458 gets the
        set like any other opening. Made as an ECO on the routed layout of
-       release 1.0 (patch ``eco/01_early_hold.patch``).
+       release 1.0 (patch ``eco/01_early_hold.patch`` of commit ab159ec,
+       folded into ``rtl/`` for release 1.2).
      - Bench run ``early_hold``: the original case, a commit whose core load
        falls one cycle before, on and one cycle after an early opening at
        458, and early openings at 459 and 477, with the fabric clock locked
        to the core clock so that the load edge is known exactly.
+   * - R20
+     - medium
+     - Release 1.2 gates register clocks by enables. A hold-zero enable on
+       ``result_formatter``'s output register, without a reset term, leaves
+       ``result_data`` unknown from power-up until the first result word,
+       where release 1.1 drives zero from the first core edge. The bench and
+       the two-state comparison start every register at zero and pass; a
+       four-state comparison showed the difference in clk_core cycle 2.
+     - The output register keeps loading every cycle and stays without a
+       gate (about 0.09 mW). Every enable added for gating comes from a
+       register with a reset or a valid that is low after reset.
+     - ``make compare-releases`` and ``make compare-releases-4state``: every
+       output against release 1.1, cycle by cycle, over the twelve bench
+       runs, in two and four states.
+
+Release 1.2 register enables
+============================
+
+Release 1.2 cuts the block's own power by gating register clocks. Synthesis
+turns each enable below into ICG cells, one for each group of 4 to 24 bits.
+The rule for every change is that each port keeps its release 1.1 value in
+every cycle, valid or not: a register may hold a stale value only where
+everything that reads it is qualified by a valid that is low then. The idle
+share is the share of the workload's cycles with the enable off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 36 10
+
+   * - unit
+     - registers (bits)
+     - enable
+     - why the held value is never read
+     - idle
+   * - ``bank_update``
+     - ``address1_q`` to ``address5_q`` (280), ``lane1_q`` to ``lane5_q``
+       (80), ``pt1_q`` to ``pt3_q`` (384)
+     - the valid of the stage before (``issue_valid``, ``valid1_q`` to
+       ``valid4_q``)
+     - Each reader is qualified by the stage's valid: the read and write
+       ports, the lane mask and the adder behind ``valid3_q``. The match
+       compares keep the older stage's valid, and a stale key only feeds a
+       result of an empty stage.
+     - 94.5%
+   * - ``bank_update``
+     - ``sum_q``, ``sum_d1_q``, ``sum_d2_q`` (384)
+     - ``valid3_q``, ``valid4_q``, ``valid5_q``
+     - A forwarding match is set only under the valid of the stage that
+       holds the sum, so a selected sum was loaded with its track.
+     - 94.5%
+   * - ``bank_update``
+     - ``write_data_q`` (512)
+     - ``clear_pending`` or ``valid3_q`` or ``valid4_q``
+     - It loads the sum, zero in the next cycle, and holds zero after that.
+       The pending clear, high from the reset on, loads the zero before the
+       bank clear, so every write of the clear and the scan writes zero as
+       before.
+     - 90.6%
+   * - ``bank_update``
+     - ``read_data_q`` (512), with ``read_done_q`` (8) added
+     - the read port's enable one cycle later
+     - It loads after every update, scan and clear read. The SRAM output
+       holds between reads, so the value equals release 1.1's in every
+       cycle.
+     - 68.2%
+   * - ``cluster_scan``
+     - ``stage_slot_q`` (45), ``row_q`` (256), ``peak_q`` and ``cell_q``
+       (272), ``cluster_valid_q`` and ``cluster_pt_q`` (304), the jet and
+       step registers (237)
+     - ``request_on_q``, ``stage_valid_q[2]`` to ``[4]``, ``merge_valid``
+     - The merge and the sorter read them only under their valids. The row
+       loads zero at the wrap slot and holds it between scans.
+     - 50.9%
+   * - ``jet_sorter``
+     - stage A (366), stage B (258)
+     - ``step_valid``, ``step_a_q``
+     - The list and HT update only under ``step_b_q``, and the last-step flag
+       is qualified by it.
+     - 51.1%
+   * - ``met_accumulator``
+     - lane stages a, b and c (358)
+     - ``track_valid``, ``valid_a_q``, ``valid_b_q``
+     - A slice sum loads only on a hit, which needs ``valid_c_q``.
+     - 78%
+   * - ``track_binner``
+     - offer registers (41 a lane)
+     - ``word_valid_q``
+     - The offer valid is set only with ``word_valid_q``, and the router and
+       MET read the offer only under it.
+     - 75.5%
+
+Not gated, with the reason: the pass bus (770 bits), whose data follow its
+inputs in every cycle, valid or not, and change in nearly every cycle of the
+workload; the result register, for finding R20; the binners' input word
+registers, whose only enable is the ``track_valid`` pin, 425 ps into the
+cycle; and the event sequencer and reset synchronizers, which work in every
+cycle or hold too few bits.

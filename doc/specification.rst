@@ -459,12 +459,13 @@ Clock trees
 
 Each clock enters at its own pin, ``clk_core`` on the west edge and
 ``clk_fab`` on the east edge, and drives a buffered tree that the tree builder
-balances over that clock's registers, with a BUFx16f root and BUFx12f
-buffers, leaf clusters of up to 24 sinks within 30 um, and clock wires on M4
-to M7. The builder's skew target is 20 ps. The 23 clock gates (the
-``clock_gate`` wrapper around an ICG cell, with ``scan_en`` on its test
-enable) stand inside the trees, and their gated branches are balanced against
-the free ones, so that a gated register sees the same latency as any other.
+balances over that clock's registers and clock gates, with a BUFx16f root,
+buffers that it sizes level by level from BUFx4f to BUFx12f, leaf clusters of
+up to 24 sinks within 30 um, and clock wires on M4 to M7. The builder's skew
+target is 20 ps. The clock gates (see "Clock gating") are sinks of the tree,
+and each gate's output drives its registers directly, so a gated register sees
+the latency of its gate plus the gate's own delay. The builder balances these
+branches against the free ones.
 
 The SRAMs are not sinks of the tree. Their clock pins are set aside before the
 tree is built and join the ``clk_core`` tree once it stands, so that they can
@@ -496,6 +497,46 @@ The latency is sign-off's mean clock arrival, and the spread and the SRAM
 offset come from the flow's clock report of the routed layout. Sign-off gave
 a clock skew of 15.7 ps, a port register skew of 8.2 ps and a clock slew of
 22.1 ps.
+
+Clock gating
+------------
+
+Most register groups load in a small part of the event: the update pipelines
+only while tracks arrive (cycles 0 to 160), the scan and sorter pipelines
+only in the scan (161 to about 420), the MET lanes only behind a track and
+the CORDIC only in its iterations. From release 1.2 the clocks of these groups
+are gated. Every gate is an ICGx1 cell, and ``scan_en`` drives its test enable.
+There are two kinds:
+
+* the 23 ``clock_gate`` wrappers of the RTL, in front of the configuration
+  copies, the counters and their copies, the sorter's list and best list, the
+  MET slice sums and the CORDIC;
+* gates that synthesis infers from the register enables of the RTL, one for
+  each group of 4 to 24 bits that share an enable. The enables are listed in
+  *Design review*, section "Release 1.2 register enables", with the reason
+  why each held value is never read.
+
+At TT and 1.0625 GHz a flip-flop draws about 1.35 uW from its clock pin alone,
+and an idle ICGx1 about 0.45 uW. A gate therefore pays for itself once it
+stops more than one flip-flop's clock for half the cycles or so. Synthesis
+asks for four bits at least, which leaves room for the enable's wire and the
+extra sink in the tree, and for 24 at most, the leaf cluster of the tree, so
+that no gate needs a tree of its own. With the enables of release 1.2 about
+88% of the registers stand behind a gate.
+
+An enable is timed at SS against the clock at its gate, which arrives one
+gate delay earlier than the clock at the registers behind it. Every enable is
+therefore taken from registers (valid bits and decoded phases) through a
+gate or two, and placement puts each gate among its registers. The cell's
+setup and hold arcs on its enable make every gate an end point of its own, so
+the sign-off's setup and hold slack covers each of them in both modes.
+
+The pass bus is not gated. Its outputs follow its inputs in every cycle,
+valid or not, and the workload changes them in nearly every cycle, so a gate
+on it would save nothing and could only change a port. The result register,
+the binners' input registers (whose only enable would be the ``track_valid``
+pin, 425 ps into the cycle), the event sequencer and the reset synchronizers
+load without a gate too.
 
 Core reset alone
 ----------------
@@ -533,8 +574,10 @@ Chains 0 to 13 hold the ``clk_core`` flops and chains 14 and 15 the
 ``clk_fab`` flops, and each clock's flops are shared out equally among its
 chains in bands across the die. With about 9,400 ``clk_core`` and 900
 ``clk_fab`` flops, no chain is longer than about 680 flops, so the shift of
-one pattern takes about 680 cycles. Clock gates take ``scan_en`` on their
-test enable. ``test_mode`` makes each reset synchronizer pass its pin
+one pattern takes about 680 cycles. Every clock gate takes ``scan_en`` on
+its test enable, so that in shift it passes every edge to the registers
+behind it. Synthesis ties the test enable of the gates it infers low, and the
+scan swap of the flow moves it to ``scan_en``. ``test_mode`` makes each reset synchronizer pass its pin
 straight through, so that the tester controls the resets. With ``test_mode``
 high and ``scan_en`` low the block works as in functional operation, except
 that the logic of each domain follows its reset pin at once, and the first
@@ -627,11 +670,20 @@ standard cells, 751 um2 more once the flops are swapped for scan flops, and
 for every later change. A change of the design after sign-off is made as an
 ECO on the frozen database, so that make still rebuilds it.
 
-Release 1.1 is such an ECO. The RTL of release 1.0 stays in ``rtl/``, and the
-changes are patches in ``eco/`` that make applies to a copy. The copy is
+Release 1.1 is such an ECO. The RTL of release 1.0 stayed in ``rtl/``, and the
+changes were patches in ``eco/`` that make applied to a copy. The copy was
 synthesized, and the cells whose inputs differ from release 1.0's synthesis
-get their new logic on the routed layout of release 1.0, with every other cell
-and wire kept (finding R19 in *Design review*).
+got their new logic on the routed layout of release 1.0, with every other cell
+and wire kept (finding R19 in *Design review*). Both releases are built from
+their own commits (``make release-1.0`` and ``make release-1.1``).
+
+Release 1.2 gates register clocks to cut the block's own power. ``rtl/`` holds
+release 1.1's RTL with the register enables of "Clock gating", and the block is
+laid out again in the same outline, with the same ports, pins and pin order.
+The floorplan, the SRAM places, the grid and the slice slots are kept. The
+sign-off's frozen check compares the new layout with release 1.1's on those
+items, and ``make compare-releases`` shows that every port keeps release
+1.1's value in every cycle of the bench runs.
 
 A second review of the plan changed the event window and the configuration
 transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
