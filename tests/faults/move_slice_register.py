@@ -4,7 +4,8 @@
 import re
 import sys
 
-REGISTER = r"g_bank\[0\].u_update.read_data_q\[10\]$_DFF_P_"
+# The cell name carries the flop kind after the RTL name ($_DFF_P_, or $_DFFE_PP_ behind a clock gate)
+REGISTER = r"g_bank\[0\].u_update.read_data_q\[10\]$"
 SHIFT_DBU = 14580
 
 
@@ -12,7 +13,7 @@ def main():
     path = sys.argv[1]
     with open(path) as layout:
         text = layout.read()
-    pattern = re.compile(r"(- " + re.escape(REGISTER) + r" \S+ \+ (?:FIXED|PLACED|FIRM) \( )(\d+) (\d+)( \))")
+    pattern = re.compile(r"(- " + re.escape(REGISTER) + r"\S* \S+ \+ (?:FIXED|PLACED|FIRM) \( )(\d+) (\d+)( \))")
     match = pattern.search(text)
     if not match:
         print(f"move_slice_register: {REGISTER} is not placed in {path}")
