@@ -257,13 +257,13 @@ hold false paths between
 ====================================  ============================================
 
 The reset pins' bound, as the latest arrival at the pin from the top's
-launching edge with the clock latency left out, is 839.6 ps (release) and
-875.9 ps (assertion) for ``rst_core_n`` and 798.7 and 784.0 ps for
-``rst_fab_n`` at SS, and 881.0, 901.7, 861.8 and 859.9 ps at FF.
+launching edge with the clock latency left out, is 822.5 ps (release) and
+817.6 ps (assertion) for ``rst_core_n`` and 824.5 and 908.6 ps for
+``rst_fab_n`` at SS, and 869.1, 868.0, 875.8 and 923.8 ps at FF.
 ``make check-models`` compares each view with flat timing of the final
 netlist and its parasitics, port by port, within the larger of 2% of the
 period and 5 ps. All four views were within it in the release run; the
-largest difference is the ``clk_core`` insertion delay at SS (-18.7 ps), whose
+largest difference is the ``clk_core`` insertion delay at SS (-11.3 ps), whose
 clock-tree arcs carry no derate. The views' delay arcs are written without
 the 5% derate, so the top must apply it to the block's instance.
 
@@ -301,14 +301,17 @@ Clocks
 ============  =====  ==================  ==========================
 clock pin     side   insertion, SS, FF   port register skew, SS, FF
 ============  =====  ==================  ==========================
-``clk_core``  west   257 ps, 155 ps      8.2 ps, 3.8 ps
-``clk_fab``   east   190 ps, 113 ps      1.8 ps, 5.1 ps
+``clk_core``  west   270 ps, 163 ps      9.9 ps, 6.7 ps
+``clk_fab``   east   190 ps, 115 ps      2.5 ps, 3.5 ps
 ============  =====  ==================  ==========================
 
 The insertion delay is the mean clock arrival at the block's registers, which
-is also the edge that the constraints' port budgets count from. The SRAMs are
-clocked about 40 ps (SS) and 25 ps (FF) ahead of the registers, inside the
-block. *jet_finder design specification*, section "Clock trees", describes
+is also the edge that the constraints' port budgets count from. Release 1.2
+gates most register clocks, which adds a gate delay to those registers and
+made the ``clk_core`` insertion 13 ps (SS) and 8 ps (FF) longer than release
+1.1's; a top balanced to release 1.1's views must take the new ones. The
+SRAMs are clocked about 33 ps (SS) and 17 ps (FF) ahead of the registers,
+inside the block. *jet_finder design specification*, section "Clock trees", describes
 the trees.
 
 Routing over the block
@@ -329,22 +332,30 @@ route between the block's straps, which the abstract obstructs:
 Power
 -----
 
+On the bench's workload at TT the block draws 34.2 mW, of which 20.0 mW is
+the fixed estimate of 2.5 mW for each SRAM (sign-off's figure, an estimate).
+Its own cells draw 14.2 mW: 5.6 mW in registers, 4.3 mW in the clock network
+with its gates, 4.3 mW in other logic and 0.1 mW of leakage. Release 1.1
+drew 43.7 mW. Most register clocks are gated, so the power follows the
+traffic: the update pipelines work only while tracks arrive and the scan
+pipelines only during the scan.
+
 VDD and VSS are the M9 straps above, each a pin of its net. Feed the block through bumps over its core. Place a 16 um pad of each net
 no farther than 64.8 um from the next in both directions, centred on an M9
 strap of that net. The straps of each net repeat every 21.6 um, so the pad
 pitch must be a multiple of 21.6 um. Sign-off feeds each net every 43.2 um,
 with the VDD pads centred at x = 11.36 + 43.2i um and y = 11.745 + 43.2j um
 and the VSS pads at x = 29.76 + 43.2i um and y = 33.345 + 43.2j um in die
-coordinates, at three points under each pad. A pitch of 86.4 um, or a feed at
-the strap ends alone, takes a rail over the 3% limit.
+coordinates, at three points under each pad. Wider feeds leave too little
+margin, as the table shows.
 
 =============================  ==============  ==============
 feed                           VDD             VSS
 =============================  ==============  ==============
-pads every 43.2 um (sign-off)  6.9 mV, 0.99%   8.6 mV, 1.23%
-pads every 64.8 um             13.8 mV, 1.97%  11.7 mV, 1.67%
-pads every 86.4 um             18.3 mV, 2.61%  24.6 mV, 3.51%
-strap ends only                21.5 mV, 3.07%  20.1 mV, 2.87%
+pads every 43.2 um (sign-off)  5.9 mV, 0.84%   5.3 mV, 0.76%
+pads every 64.8 um             12.0 mV, 1.71%  9.4 mV, 1.35%
+pads every 86.4 um             15.1 mV, 2.16%  20.8 mV, 2.97%
+strap ends only                16.8 mV, 2.40%  16.1 mV, 2.30%
 =============================  ==============  ==============
 
 The table gives the worst static drop of each rail on the final layout at
@@ -352,12 +363,13 @@ the typical corner (0.7 V), from the flow's own analysis (``make ir-feed``)
 with the switching activity of the bench's workload on the final netlist and
 2.5 mW for each SRAM, so it is an estimate. Each pad grid starts at the
 sign-off's south-west pad of its net and steps by its pitch in both
-directions. The strap-end feed has one point at each
-end of every M9 strap, on the core's south and north edges. The worst drop
-lies at clock buffers half-way up the die. At the sign-off feed this analysis
-reads about 6% below the sign-off's own (1.23% against 1.31%), so the margins
-are smaller than the table shows, and only the alignment given here was
-analysed at 64.8 um.
+directions. The strap-end feed has one point at each end of every M9 strap,
+on the core's south and north edges. The worst drop lies at clock buffers and
+SRAM clock buffers half-way up the die. At the sign-off feed this analysis
+reads about a quarter below the sign-off's own (0.84% against 1.13% on VDD),
+since it takes the wires from placement estimates, so the margins are smaller
+than the table shows: the 86.4 um and strap-end feeds would come close to the
+3% limit or over it, and release 1.1's wider feeds did go over it.
 
 SRAM black box
 --------------
@@ -385,7 +397,11 @@ Scan
 =========  =========  ======  =====================================
 chain      clock      flops   ``scan_out`` against the bit shifted in
 =========  =========  ======  =====================================
-0 to 13    clk_core   673     inverted
+0, 2, 4,   clk_core   673     inverted
+7, 9, 11
+1, 3, 5,   clk_core   674     same
+6, 8, 10,
+12, 13
 14         clk_fab    442     same
 15         clk_fab    443     inverted
 =========  =========  ======  =====================================
@@ -394,7 +410,8 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. For shift, hold
 ``test_mode`` and ``scan_en`` high and run both clocks at up to 100 MHz; the
 scan ports' budgets are 3 ns in and out of the 10 ns period. The SDFH scan
 flops have only an inverted output, so each flop holds the inverse of the one
-before it. The clock gates pass the clock while ``scan_en`` is high. With
+before it. Every clock gate, those that synthesis inferred included, passes
+the clock while ``scan_en`` is high. With
 ``test_mode`` high each reset synchronizer passes its pin straight through,
 so the tester holds the resets with the pins.
 

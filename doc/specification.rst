@@ -473,7 +473,7 @@ be clocked ahead of the registers rather than balanced with them. Each SRAM gets
 a BUFx12f of its own beside the driver of the tree net two levels above its
 nearest register leaf, a leaf that is reached through buffers alone, so that
 the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
-about 25 ps ahead of the registers at FF and 40 ps at SS. Its hold time at FF
+about 17 ps ahead of the registers at FF and 33 ps at SS. Its hold time at FF
 is met with few hold buffers on its inputs, and the read path, which has about
 500 ps to spare, gives up nothing that matters. Because the buffer stands
 beside the upper driver, the upper net carries only its input pin and none of
@@ -481,22 +481,24 @@ the SRAM's wire, and the register leaves below it keep their latency.
 
 The trees are judged by sign-off: a clock slew of at most 60 ps at the
 registers, and a skew at the port registers of at most 5% of the period
-(47 ps for ``clk_core``). The release runs r06 and r07 measured these, as r05
-did, at the mean register arrival:
+(47 ps for ``clk_core``). The release run r08 of release 1.2 measured these
+at the mean register arrival:
 
 ============  ======  =======  ===============  ===================
 clock         corner  latency  register spread  SRAM less registers
 ============  ======  =======  ===============  ===================
-``clk_core``  SS      257 ps   19.5 ps          -39.4 ps
-``clk_core``  FF      155 ps   13.3 ps          -24.5 ps
-``clk_fab``   SS      190 ps   9.4 ps
-``clk_fab``   FF      113 ps   8.2 ps
+``clk_core``  SS      270 ps   24.1 ps          -32.9 ps
+``clk_core``  FF      163 ps   17.2 ps          -16.8 ps
+``clk_fab``   SS      190 ps   6.9 ps
+``clk_fab``   FF      115 ps   6.9 ps
 ============  ======  =======  ===============  ===================
 
 The latency is sign-off's mean clock arrival, and the spread and the SRAM
 offset come from the flow's clock report of the routed layout. Sign-off gave
-a clock skew of 15.7 ps, a port register skew of 8.2 ps and a clock slew of
-22.1 ps.
+a clock skew of 20.5 ps, a port register skew of 12.1 ps and a clock slew of
+27.0 ps. Release 1.1 (run r07), with 23 gates and BUFx12f buffers throughout,
+had 257 and 155 ps of ``clk_core`` latency and 15.7 ps of skew; the gates
+add their own delay to the registers behind them.
 
 Clock gating
 ------------

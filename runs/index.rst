@@ -91,3 +91,69 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r07_release.rst`
+   * - r08a
+     - 5d3e628
+     - release 1.1's RTL with the synthesis's own clock gates (94), to the
+       finished layout; sign-off power alone: 41.52 mW
+     - +29.6 (flow)
+     - 0
+     - +2.9 (flow)
+     - 0
+     - not run
+     - not measured
+     - `r08_release.rst`
+   * - r08b
+     - c792926
+     - the gated RTL (329 inferred gates), placement density 0.62: stopped
+       at global route
+     - +31.4 (flow, tree)
+     - 0
+     - +10.0 (flow, tree)
+     - 1 track on M2
+     - not run
+     - 54.1% placed
+     - `r08_release.rst`
+   * - r08c
+     - c811e8b
+     - density 0.60, BUFx12f tree: whole sign-off, every check but the
+       record met; power 35.01 mW
+     - +35.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,286 um2 of cells, 58.3% utilization
+     - `r08_release.rst`
+   * - r08d
+     - 21c5f9b
+     - clock buffers BUFx4f to BUFx12f: whole sign-off with ``--record``,
+       SIGNOFF PASS; power 34.22 mW
+     - +43.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 8,255 um2 of cells, 58.1% utilization
+     - `r08_release.rst`
+   * - r08e
+     - ddd9600
+     - release 1.2 from a clean clone: SIGNOFF FAIL, only the planted
+       slice fault, whose build found no register
+     - +43.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 8,255 um2 of cells, 58.1% utilization
+     - `r08_release.rst`
+   * - r08
+     - d623749
+     - release 1.2 from a clean clone: SIGNOFF PASS under ``--release``,
+       power 34.22 mW
+     - +43.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - die 25,675 um2, 58.1% utilization
+     - `r08_release.rst`
