@@ -28,6 +28,13 @@ before, so the record check compared against this layout's own figures, and a
    SIGNOFF PASS jet_finder: 32 passed; not applicable: antenna, levels
    checks: every check passed on build/jet_finder/final/jet_finder.def and build/jet_finder/final/jet_finder.v
 
+The ``--record`` run that followed on the release build gave ``SIGNOFF PASS
+jet_finder: 30 passed; not applicable: antenna, levels, faults, record``, and
+``make checks`` passed again; ``runs/signoff.csv`` came out unchanged. A clean
+clone of the records' commit 3e11267 passed the CI run with an empty home
+folder in 372 s, and built release 1.0 with ``make release-1.0`` in 128 s,
+its final DEF byte for byte r06's (md5 bf8381f6).
+
 The first release run, from a clean clone of ddd9600 (r08e), ended SIGNOFF
 FAIL on one item: the planted fault ``slice_register_moved`` found no register
 to move, because behind a clock gate the read data register's cell is named
