@@ -9,6 +9,11 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
+
+  # Spare flops stay out of the chains, with their clocks tied
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  }
   set clock [clock_port [$inst findITerm CLK]]
   if {$clock eq ""} {
     utl::error FLW 80 "Scan flop [$inst getName] has no clock from a port."

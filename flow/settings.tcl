@@ -32,6 +32,10 @@ lappend liberty_files $sram_liberty
 lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG*}
 
+# Spare cells carry this prefix, so that the scan, the repairs and the checks
+# can leave them out, and an ECO script can find them.
+set spare_prefix spare_
+
 # layers and wire models
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -121,6 +125,42 @@ set slice_forward_lanes {sum_q 1 sum_d1_q 2 sum_d2_q 3}
 set slice_pass_margin 2
 set slice_pass_rows 4
 set slice_max_distance 2.0
+
+# spare cells
+# Each cluster holds the kinds that the block's logic uses most, and a scan
+# flop of the block's own kind. NAND2 and NOR2 come four to a cluster, since a
+# wide compare or enable is built of them. Every input is tied, so that no
+# spare switches.
+set spare_mix {
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2 NOR2x1_ASAP7_75t_L 4
+  and2 AND2x2_ASAP7_75t_L 1
+  or2 OR2x2_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor2 XOR2x2_ASAP7_75t_L 1
+  xnor2 XNOR2x2_ASAP7_75t_L 1
+  flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tied_high {SI}
+
+# The spare flops are sinks of the clk_core tree. A tied clock, or a gate held
+# off, would leave them unclocked, which the timer reports as a constraint gap.
+set spare_clock clk_core
+
+# The grid puts a cluster about every 24 x 18 um; points on an SRAM move up to
+# the limit to free rows, or are dropped.
+set spare_columns 8
+set spare_rows 7
+set spare_cluster_rows 2
+set spare_snap_limit 6.0
+set spare_min_clusters 40
 
 # global placement
 set place_density 0.60

@@ -256,7 +256,7 @@ proc chain_loads {net} {
 set on_chain [dict create]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_flops
   }
 }

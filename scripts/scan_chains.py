@@ -210,7 +210,7 @@ class Design:
 
 
 # Trace every chain from its scan input
-def trace(design, chain_count):
+def trace(design, chain_count, spare_prefix):
     chains = []
     faults = []
     on_chain = set()
@@ -256,10 +256,14 @@ def trace(design, chain_count):
             faults.append(f"chain {index}: flops run on {', '.join(sorted(clocks)) or 'no clock'}")
         chains.append((index, sorted(clocks), flops, inversions % 2))
     scan_flops = [name for name, (cell, _) in design.instances.items() if SCAN_FLOP_CELLS.match(cell)]
-    loose = [name for name in scan_flops if name not in on_chain]
+    spares = [name for name in scan_flops if name.startswith(spare_prefix)]
+    for name in spares:
+        if name in on_chain:
+            faults.append(f"spare flop {name} is on a chain")
+    loose = [name for name in scan_flops if name not in on_chain and not name.startswith(spare_prefix)]
     if loose:
         faults.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
-    return chains, faults, len(scan_flops)
+    return chains, faults, len(scan_flops) - len(spares), len(spares)
 
 
 # Read the fabric chains from the constraints
@@ -279,6 +283,7 @@ def main():
     parser.add_argument("--scan-sdc", required=True, help="constraints that name the fabric chains")
     parser.add_argument("--fabric-clock", default="clk_fab")
     parser.add_argument("--core-clock", default="clk_core")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare flops, which stay off the chains")
     parser.add_argument("--report", required=True)
     parser.add_argument("--plusargs", required=True, help="file for the bench's chain plusargs")
     arguments = parser.parse_args()
@@ -292,7 +297,8 @@ def main():
         print("scan_chains: FAIL")
         return 2
     print(f"scan_chains: {len(design.instances)} instances, tracing {arguments.chains} chains", flush=True)
-    chains, faults, scan_flops = trace(design, arguments.chains)
+    chains, faults, scan_flops, spare_flops = trace(design, arguments.chains, arguments.spare_prefix)
+    print(f"scan_chains: {spare_flops} spare flops left off the chains", flush=True)
 
     # Check each chain's clock
     for index, clocks, flops, _ in chains:
