@@ -32,11 +32,13 @@ $(RTL_LIST): FORCE
 
 # Earlier releases
 # Each one is built from its own commit, with that commit's make rules, in a
-# folder of its own. Release 1.1's final layout is the start of the frozen check.
+# folder of its own. Release 1.2's final layout is the start of the frozen check.
 RELEASE_1_0_COMMIT := 1fcf7dc
 RELEASE_1_1_COMMIT := ab159ec
+RELEASE_1_2_COMMIT := d623749
 RELEASES_DIR := build/releases
 RELEASE_1_1_DEF := $(RELEASES_DIR)/1.1/build/$(TOP)/final/$(TOP).def
+RELEASE_1_2_DEF := $(RELEASES_DIR)/1.2/build/$(TOP)/final/$(TOP).def
 
 $(RELEASES_DIR)/%/Makefile:
 	rm -rf $(@D)
@@ -50,12 +52,13 @@ $(RELEASES_DIR)/%/build/$(TOP)/final/$(TOP).def: $(RELEASES_DIR)/%/Makefile
 
 release-1.0: $(RELEASES_DIR)/1.0/build/$(TOP)/final/$(TOP).def
 release-1.1: $(RELEASE_1_1_DEF)
+release-1.2: $(RELEASE_1_2_DEF)
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 
-# Compare every output of the RTL with release 1.1's, cycle by cycle, over the bench runs
+# Compare every output of the RTL with release 1.2's, cycle by cycle, over the bench runs
 compare-releases:
-	bash scripts/compare_releases.sh --reference $(RELEASE_1_1_COMMIT) --build build/compare_releases --jobs $(THREADS)
+	bash scripts/compare_releases.sh --reference $(RELEASE_1_2_COMMIT) --build build/compare_releases --jobs $(THREADS)
 
 .PHONY: compare-releases
 
@@ -102,13 +105,51 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_1_DEF)
+signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_2_DEF)
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
 .PHONY: signoff
+
+# Spare cells of the final layout
+# The check holds every spare to the table that the spare stage wrote: same
+# master, place and orientation, fixed, inputs tied and outputs open.
+SPARE_REPORT ?= $(CHECKS_DIR)/final/spare_cells.rpt
+SPARE_PICTURE ?= $(BUILD)/$(TOP)_spare_cells.png
+
+check-spares: $(SPARE_TABLE) $(CHECKS_DEF)
+	python3 scripts/spare_cells.py check --unused $(SPARE_TABLE) $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+$(SPARE_REPORT): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF)
+	@mkdir -p $(@D)
+	python3 $< table $(SPARE_TABLE) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS))
+
+$(SPARE_PICTURE): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF)
+	python3 $< picture $(SPARE_TABLE) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS))
+
+spare-cells: $(SPARE_REPORT) $(SPARE_PICTURE)
+	@sed -n '/^clusters/,$$p' $(SPARE_REPORT)
+
+picture: $(SPARE_PICTURE)
+
+.PHONY: check-spares spare-cells
+
+# Metal-only ECO trial
+# The checks that judge a layout change run under the trial's own
+# configuration. The bench, coverage, mutants and the comparison with the RTL
+# test the released function, not the trial's, and stay out, as do power and
+# drop, which the spares do not move.
+METAL_SIGNOFF_DIR := build/signoff/$(TOP)_metal_trial
+METAL_SIGNOFF_LOGIC := frozen,equiv,structure,crossings
+METAL_SIGNOFF_TIMING := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+METAL_SIGNOFF_LAYOUT := placement,macros,grid,routing,antenna,drc,lvs
+
+metal-eco-trial: metal-eco-layout
+	signoff run signoff/$(TOP)_metal_trial.toml --only $(METAL_SIGNOFF_LOGIC),$(METAL_SIGNOFF_TIMING),$(METAL_SIGNOFF_LAYOUT) --out $(METAL_SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+
+.PHONY: metal-eco-trial
 
 # Clock gates of the final layout
 # The report lists each gate with its unit, its registers and their distance,

@@ -9,10 +9,10 @@ synth = "build/jet_finder/synth/jet_finder.v"
 def = "build/jet_finder/final/jet_finder.def"
 gds = "build/jet_finder/final/jet_finder.gds"
 
-# Release 1.2 is a new layout in the outline of release 1.1, whose final layout
-# make builds from its own commit
+# Release 1.3 is a new layout, with spare cells, in the outline of release 1.2,
+# whose final layout make builds from its own commit
 [frozen]
-start = "build/releases/1.1/build/jet_finder/final/jet_finder.def"
+start = "build/releases/1.2/build/jet_finder/final/jet_finder.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Bank SRAM, views from scripts/sram_views.py
@@ -79,6 +79,22 @@ build = "python3 tests/faults/edit_model_arc.py build/jet_finder/handoff/jet_fin
 command = "make check-model-func-ss"
 says = "compare_models: outside: track0_valid     setup rise"
 needs = ["build/jet_finder/handoff/jet_finder_func_ss.lib", "build/jet_finder/handoff/jet_finder.v", "build/jet_finder/handoff/jet_finder.spef"]
+release = true
+
+[[fault]]
+name = "spare_cell_moved"
+build = "python3 tests/faults/move_spare_cell.py build/jet_finder/final/jet_finder.def"
+command = "make check-spares"
+says = "spare_cells: FAIL: 1 moved"
+needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/layout/spare_cells.tsv"]
+release = true
+
+[[fault]]
+name = "metal_eco_unoffered_kind"
+build = "true"
+command = "make metal-eco-edits METAL_PATCH=tests/cases/metal_eco/falling_edge_flag.patch METAL_DIR=build/jet_finder/metal_fail"
+says = "and no spare offers that kind"
+needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/synth/jet_finder.v"]
 release = true
 
 [[mode]]
