@@ -140,7 +140,7 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call model_check,$(mod
 
 check-models: $(MODEL_CHECKS)
 
-checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-lef check-models
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-spares check-lef check-models
 	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
 
 checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
@@ -191,7 +191,7 @@ load-rates: $(RATES_DIR)/load_rates.txt
 COMPARE_4STATE_DIR ?= build/compare_releases_4state
 
 compare-releases-4state:
-	COMPARE_SIMULATOR="$(GATE_SIMULATOR)" bash scripts/compare_releases.sh --reference $(RELEASE_1_1_COMMIT) \
+	COMPARE_SIMULATOR="$(GATE_SIMULATOR)" bash scripts/compare_releases.sh --reference $(RELEASE_1_2_COMMIT) \
 	  --build $(COMPARE_4STATE_DIR) --jobs $(THREADS)
 
 .PHONY: compare-releases-4state

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Netlist copy without one output port and the physical cells
+# Netlist copy without one output port, the physical cells and the spares
 
 import argparse
 import re
@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", required=True)
     parser.add_argument("--physical", action="append", default=[], help="a cell without pins, once a cell")
+    parser.add_argument("--spare-prefix", default=None, help="name prefix of spare cells, which are left out")
+    parser.add_argument("--spare-output", action="append", default=[], help="an output pin of the spare cells")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -46,6 +48,23 @@ def main():
         text, count = instance.subn("", text)
         removed += count
         print(f"drop_output: left out {count} instances of {cell}")
+
+    # Leave out the spare cells
+    # A spare whose output net reaches any other cell is refused rather than dropped.
+    if args.spare_prefix:
+        instance = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(" + re.escape(args.spare_prefix) + r"[\w$]*)\s*\((.*?)\);[ \t]*\n?",
+                              re.M | re.S)
+        spares = list(instance.finditer(text))
+        outputs = set()
+        for match in spares:
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", match.group(2)):
+                if pin in args.spare_output and net:
+                    outputs.add(net)
+        text = instance.sub("", text)
+        for net in sorted(outputs):
+            if re.search(r"\(\s*" + re.escape(net) + r"\s*\)", text):
+                sys.exit(f"drop_output: the spare output net {net} reaches another cell")
+        print(f"drop_output: left out {len(spares)} spare cells, whose {len(outputs)} output nets reach no other cell")
 
     with open(args.output, "w") as handle:
         handle.write(text)

@@ -26,7 +26,7 @@ endef
 
 # Split the settings by section
 # A stage reruns only when its own section, or a common one, changes.
-LAYOUT_SECTIONS := inputs|setup|floorplan|pins|macros|power grid|scan|slice placement|global placement|placement and repair
+LAYOUT_SECTIONS := inputs|setup|floorplan|pins|macros|power grid|scan|slice placement|spare cells|global placement|placement and repair
 layout_section_common := inputs|setup
 layout_section_floorplan := floorplan|scan|macros
 layout_section_pins := pins
@@ -34,6 +34,7 @@ layout_section_macros := macros|slice placement
 layout_section_pdn := power grid
 layout_section_scan := scan
 layout_section_slice := slice placement
+layout_section_spares := spare cells
 layout_section_global_place := global placement
 layout_section_place := placement and repair
 
@@ -65,7 +66,15 @@ $(LAYOUT_DIR)/5_scan_swap.odb: $(LAYOUT_FLOW)/scan_swap.tcl $(LAYOUT_DIR)/4_pdn.
 $(LAYOUT_DIR)/6_slice.odb: $(LAYOUT_FLOW)/slice_place.tcl $(LAYOUT_DIR)/5_scan_swap.odb $(LAYOUT_DIR)/settings/slice.tcl
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
-$(LAYOUT_DIR)/7_global_place.odb: $(LAYOUT_FLOW)/global_place.tcl $(LAYOUT_DIR)/6_slice.odb $(LAYOUT_DIR)/settings/global_place.tcl
+# The spare table beside the database is the reference of the spare check.
+SPARE_TABLE := $(LAYOUT_DIR)/spare_cells.tsv
+
+$(SPARE_TABLE): $(LAYOUT_DIR)/6_spares.odb
+
+$(LAYOUT_DIR)/6_spares.odb: $(LAYOUT_FLOW)/spare_cells.tcl $(LAYOUT_DIR)/6_slice.odb $(LAYOUT_DIR)/settings/spares.tcl
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+$(LAYOUT_DIR)/7_global_place.odb: $(LAYOUT_FLOW)/global_place.tcl $(LAYOUT_DIR)/6_spares.odb $(LAYOUT_DIR)/settings/global_place.tcl
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
 $(LAYOUT_DIR)/8_scan_stitch.odb: $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_DIR)/7_global_place.odb $(LAYOUT_DIR)/settings/scan.tcl
@@ -75,7 +84,7 @@ $(LAYOUT_DIR)/9_place.odb: $(LAYOUT_FLOW)/place.tcl $(LAYOUT_DIR)/8_scan_stitch.
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
 # Every stage also reads the common settings, scripts and constraints
-$(addprefix $(LAYOUT_DIR)/,2_pins.odb 3_macros.odb 4_pdn.odb 5_scan_swap.odb 6_slice.odb 7_global_place.odb \
+$(addprefix $(LAYOUT_DIR)/,2_pins.odb 3_macros.odb 4_pdn.odb 5_scan_swap.odb 6_slice.odb 6_spares.odb 7_global_place.odb \
   8_scan_stitch.odb 9_place.odb): $(LAYOUT_COMMON)
 
 # Placed layout as DEF and picture
@@ -99,10 +108,11 @@ macros: $(LAYOUT_DIR)/3_macros.odb
 pdn: $(LAYOUT_DIR)/4_pdn.odb
 scan_swap: $(LAYOUT_DIR)/5_scan_swap.odb
 slice: $(LAYOUT_DIR)/6_slice.odb
+spares: $(LAYOUT_DIR)/6_spares.odb
 global_place: $(LAYOUT_DIR)/7_global_place.odb
 scan_stitch: $(LAYOUT_DIR)/8_scan_stitch.odb
 place: $(LAYOUT_DIR)/9_place.odb
 placed_def: $(LAYOUT_DIR)/9_place.def
 placed_picture: $(LAYOUT_DIR)/9_place.png
 
-.PHONY: floorplan pins macros pdn scan_swap slice global_place scan_stitch place placed_def placed_picture check_floorplan
+.PHONY: floorplan pins macros pdn scan_swap slice spares global_place scan_stitch place placed_def placed_picture check_floorplan

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--record", required=True, help="register record of the synthesis")
     parser.add_argument("--lib", action="append", required=True, help="cell library, once a file")
+    parser.add_argument("--spare-prefix", default=None, help="name prefix of spare registers, which are left out")
     args = parser.parse_args()
 
     # Read the register cells of the libraries
@@ -76,6 +77,10 @@ def main():
     # Compare the register instances
     expected = record_registers(args.record)
     found = netlist_registers(args.netlist, cells)
+    if args.spare_prefix:
+        spares = {name for name in found if name.startswith(args.spare_prefix)}
+        found -= spares
+        print(f"match_registers: {len(spares)} spare registers left out")
     if not expected:
         sys.exit(f"match_registers: {args.record} lists no kept register")
     extra = found - expected

@@ -35,6 +35,8 @@ EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR ?= $(BUILD)/eqcheck
 EQCHECK_WALL_S ?= 3600
 EQCHECK_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
+EQCHECK_SPARE_PREFIX := spare_
+EQCHECK_SPARE_OUTPUTS := Y QN H L
 
 equivalence: $(EQCHECK_DIR)/passed
 
@@ -50,7 +52,7 @@ equivalence-placed: $(CHECKS_PLACED_DEF)
 # match_registers.py first refuses, in seconds, a netlist whose registers are not those that this
 # synthesis kept. The hints (the stages and the clock gates' enables) come from the same synthesis.
 # A pass lets off the following. The checker's pass line names the first four, and the log of
-# drop_output.py the last two.
+# drop_output.py the last three.
 # - Registers are free, under mode replace, because synthesis removes registers that nothing reads.
 #   Each power-up of the netlist has to act as some power-up of the RTL.
 # - scan_en is held at 0, so only the functional mode is proved. test_mode and scan_in stay free.
@@ -60,16 +62,19 @@ equivalence-placed: $(CHECKS_PLACED_DEF)
 # - scan_out is taken off both designs. The scan shift simulation (check-placed-scan) tests the chains.
 # - The tap cells, which have no pins, are left out of the netlist copy. no_guess then stops the
 #   check at any other cell that the libraries lack, which the checker would otherwise drop.
+# - The spare cells are left out too, and their registers out of the match. drop_output.py refuses
+#   a spare whose output reaches another cell, and check-spares holds them tied and unloaded.
 $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py tools/match_registers.py
 	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
 	python3 tools/match_registers.py $(EQCHECK_NETLIST) --record $(SYNTH_DIR)/$(TOP).registers.tsv \
-	  $(addprefix --lib ,$(CELL_LIBS))
+	  $(addprefix --lib ,$(CELL_LIBS)) --spare-prefix $(EQCHECK_SPARE_PREFIX)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) --blackbox sram_1r1w_128x64 \
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/reference/findings.txt \
 	  -o $(EQCHECK_DIR)/reference/$(TOP).v -f $(RTL_LIST)
 	python3 tools/drop_output.py --top $(TOP) --port scan_out $(addprefix --physical ,$(EQCHECK_PHYSICAL_CELLS)) \
+	  --spare-prefix $(EQCHECK_SPARE_PREFIX) $(addprefix --spare-output ,$(EQCHECK_SPARE_OUTPUTS)) \
 	  $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/$(TOP).v
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/hints
 	{ echo "input_paths:"; \
