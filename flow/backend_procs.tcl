@@ -129,3 +129,20 @@ proc check_tree_constraints {stage} {
   }
   puts "Constraints: check_setup is clean, but for $waived inputs that drive nothing."
 }
+
+# Read the constraints again on the present wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. Picked before the wires had parasitics, it
+# arrived 5 ps later than the mean at FF, and the flow saw the port hold paths
+# 7 ps better than sign-off. Reading again drops the test inputs' clk_fab delay
+# for one line (STA-9738), which the next line restores; any other message stops.
+proc read_constraints_on_wires {stage} {
+  global flow_sdc
+  tee -variable sdc_messages [list read_sdc $flow_sdc]
+  set sdc_faults [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $sdc_messages]
+  set sdc_faults [lsearch -all -inline -not $sdc_faults {*STA-9738*}]
+  if {[llength $sdc_faults] > 0} {
+    utl::error FLW 105 "The constraints gave [llength $sdc_faults] messages on the $stage wires:\n[join $sdc_faults \n]"
+  }
+  puts "Constraints: read again on the $stage wires."
+}

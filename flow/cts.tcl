@@ -174,17 +174,11 @@ foreach clock [all_clocks] {
 
 # Read the constraints against the tree
 # The port budgets count from the mean clock arrival at the registers, found
-# only once the tree stands. Reading again drops the test inputs' clk_fab delay
-# for one line (STA-9738), which the next line restores; any other message stops.
+# only once the tree stands and its wires have parasitics.
 set ::clock_tree_built 1
-tee -variable sdc_messages [list read_sdc $flow_sdc]
-set sdc_faults [regexp -all -line -inline {^.*(?:WARNING|ERROR|Warning|Error).*$} $sdc_messages]
-set sdc_faults [lsearch -all -inline -not $sdc_faults {*STA-9738*}]
-if {[llength $sdc_faults] > 0} {
-  utl::error FLW 113 "The constraints gave [llength $sdc_faults] messages after the tree:\n[join $sdc_faults \n]"
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_on_wires tree
 timing_summary cts_tree
 
 # Repair setup and hold at both corners

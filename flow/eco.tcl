@@ -17,6 +17,7 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   write_spef $spef
   read_spef $spef
 }
+read_constraints_on_wires eco_before
 timing_summary eco_before
 
 # Note each cell's master and place, and each net's pins
@@ -382,6 +383,7 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
+read_constraints_on_wires eco
 timing_summary eco
 
 # Report the setup and hold paths into each moved input

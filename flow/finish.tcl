@@ -31,6 +31,7 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
+read_constraints_on_wires finish
 timing_summary finish
 tee -quiet -file $report_dir/finish_paths.rpt {report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 1}
 set clock_report_file $report_dir/finish_clocks.rpt

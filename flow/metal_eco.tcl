@@ -77,6 +77,7 @@ set spef [file rootname $::env(OUTPUT_DB)]_before.spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
+read_constraints_on_wires metal_eco_before
 timing_summary metal_eco_before
 
 # Apply the edits
@@ -162,6 +163,7 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
+read_constraints_on_wires metal_eco
 timing_summary metal_eco
 
 # Report the paths through the spares and into each moved input

@@ -28,6 +28,7 @@ if {$overflow > 0} {
 
 # Repair the timing on the global routes
 estimate_parasitics -global_routing
+read_constraints_on_wires "global route"
 timing_summary global_route
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -63,6 +64,7 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
+read_constraints_on_wires route
 timing_summary route
 set clock_report_file $report_dir/route_clocks.rpt
 source [file join $flow_dir .. scripts clock_report.tcl]
