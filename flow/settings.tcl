@@ -156,6 +156,8 @@ set spare_clock clk_core
 
 # The grid puts a cluster about every 24 x 18 um; points on an SRAM move up to
 # the limit to free rows, or are dropped.
+set spare_clock_pins {clk_core clk_fab}
+set spare_clock_pin_keepout 12.0
 set spare_columns 8
 set spare_rows 7
 set spare_cluster_rows 2

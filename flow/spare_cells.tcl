@@ -54,6 +54,16 @@ foreach blockage [$block getBlockages] {
   lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep the rows beside each clock pin for the tree's root buffer
+# A cluster beside the clk_core pin pushed the root buffer 18 um away in
+# legalization, which added 40 ps to the tree's insertion.
+set keep [dbu $spare_clock_pin_keepout]
+foreach clock $spare_clock_pins {
+  set box [[$block findBTerm $clock] getBBox]
+  lappend blocked [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+    [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+}
+
 # Free stretches of each row
 # A stretch keeps a site of space on each side from what stands, so that the
 # spares never abut a slice register or a tap.
