@@ -90,6 +90,7 @@ proc centre {inst} {
 set problems {}
 set kinds [dict create]
 set gates {}
+set spare_registers 0
 set unit_registers [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -102,6 +103,11 @@ foreach inst [$block getInsts] {
       lappend gates $inst
     }
     register {
+      # Spare flops are no registers of the logic, and stay out of the figures
+      if {[string match spare_* [$inst getName]]} {
+        incr spare_registers
+        continue
+      }
       set unit [unit_of [$inst getName]]
       if {$unit eq ""} {
         lappend problems "register [plain_name [$inst getName]] belongs to no unit"
@@ -259,6 +265,7 @@ lappend lines [format "%-50s %d" "  inferred by synthesis" [llength $inferred]]
 lappend lines [format "%-50s %d" "  in the RTL" [llength $wrapped]]
 lappend lines [format "%-50s %d" "gates that clock other gates" $parents]
 lappend lines [format "%-50s %d" "registers" $register_count]
+lappend lines [format "%-50s %d" "spare flops, left out" $spare_registers]
 lappend lines [format "%-50s %d" "registers behind a gate" $gated]
 lappend lines [format "%-50s %.1f%%" "share of registers behind a gate" [expr {100.0 * $gated / $register_count}]]
 foreach {label group} [list "registers an inferred gate" $inferred "registers an RTL gate" $wrapped] {

@@ -242,8 +242,12 @@ note "[dict size $sequential_cells] sequential cells ([dict size $gate_cells] cl
 
 # Name the units
 # A register keeps its hierarchical name, whose first part is the unit; a
-# generate scope (g_bank[3]) takes the instance below it too.
+# generate scope (g_bank[3]) takes the instance below it too. The spare cells
+# form a unit of their own.
 proc unit_of_name {name} {
+  if {[string match spare_* $name]} {
+    return spares
+  }
   set parts [split $name .]
   if {[llength $parts] < 2} {
     return ""
