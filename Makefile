@@ -119,7 +119,7 @@ signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_2_DEF)
 SPARE_REPORT ?= $(CHECKS_DIR)/final/spare_cells.rpt
 SPARE_PICTURE ?= $(BUILD)/$(TOP)_spare_cells.png
 
-check-spares: $(SPARE_TABLE) $(CHECKS_DEF)
+check-spares:
 	python3 scripts/spare_cells.py check --unused $(SPARE_TABLE) $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
 
 $(SPARE_REPORT): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF)
