@@ -57,8 +57,10 @@ $(METAL_DIR)/changed_cells.txt: $(SYNTH_NETLIST) $(METAL_SYNTH_NETLIST) tools/ec
 	@cat $@
 
 # The gates of the change, as one module
+# The release layout is only needed, not remade, so that a check of the
+# change alone can run on a copy of the build.
 $(METAL_DIR)/cone.v: scripts/metal_eco.py $(METAL_DIR)/changed_cells.txt $(SYNTH_NETLIST) $(METAL_SYNTH_NETLIST) \
-  $(METAL_START_DEF) $(SPARE_TABLE)
+  | $(METAL_START_DEF) $(SPARE_TABLE)
 	python3 scripts/metal_eco.py cone --old $(SYNTH_NETLIST) --new $(METAL_SYNTH_NETLIST) --layout $(METAL_START_DEF) \
 	  --changed $(METAL_DIR)/changed_cells.txt --spares $(SPARE_TABLE) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  --out-rtl $@ --out-json $(METAL_DIR)/cone.json --out-kinds $(METAL_DIR)/kinds_all.txt \
@@ -94,7 +96,8 @@ $(METAL_GDS): $(LAYOUT_FLOW)/merge_gds.py $(METAL_DB)
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(FINAL_LEFS)" -rd cell_gds="$(FINAL_CELL_GDS)" \
 	  -rd allow_empty=sram_1r1w_128x64 2>&1 | tee $(METAL_LAYOUT_DIR)/gds.log
 
+metal-eco-cone: $(METAL_DIR)/cone.v
 metal-eco-edits: $(METAL_DIR)/edits.tcl
 metal-eco-layout: $(METAL_GDS)
 
-.PHONY: metal-eco-edits metal-eco-layout
+.PHONY: metal-eco-cone metal-eco-edits metal-eco-layout
