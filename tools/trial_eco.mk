@@ -57,10 +57,10 @@ $(METAL_DIR)/changed_cells.txt: $(SYNTH_NETLIST) $(METAL_SYNTH_NETLIST) tools/ec
 	@cat $@
 
 # The gates of the change, as one module
-# The release layout is only needed, not remade, so that a check of the
-# change alone can run on a copy of the build.
+# METAL_CONE_ALONE=1 reads the release layout as it stands, without making it,
+# so that the cone can be written on a copy of the build.
 $(METAL_DIR)/cone.v: scripts/metal_eco.py $(METAL_DIR)/changed_cells.txt $(SYNTH_NETLIST) $(METAL_SYNTH_NETLIST) \
-  | $(METAL_START_DEF) $(SPARE_TABLE)
+  $(if $(METAL_CONE_ALONE),,$(METAL_START_DEF) $(SPARE_TABLE))
 	python3 scripts/metal_eco.py cone --old $(SYNTH_NETLIST) --new $(METAL_SYNTH_NETLIST) --layout $(METAL_START_DEF) \
 	  --changed $(METAL_DIR)/changed_cells.txt --spares $(SPARE_TABLE) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  --out-rtl $@ --out-json $(METAL_DIR)/cone.json --out-kinds $(METAL_DIR)/kinds_all.txt \
