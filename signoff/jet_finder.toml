@@ -91,8 +91,8 @@ release = true
 
 [[fault]]
 name = "metal_eco_unoffered_kind"
-build = "true"
-command = "make metal-eco-cone METAL_CONE_ALONE=1 METAL_PATCH=tests/cases/metal_eco/falling_edge_flag.patch METAL_DIR=build/jet_finder/metal_fail"
+build = "cp tests/cases/metal_eco/falling_edge_flag.patch eco/metal_trial.patch"
+command = "make metal-eco-cone METAL_CONE_ALONE=1 METAL_DIR=build/jet_finder/metal_check"
 says = "and no spare offers that kind"
 needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/synth/jet_finder.v"]
 release = true
