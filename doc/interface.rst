@@ -257,13 +257,13 @@ hold false paths between
 ====================================  ============================================
 
 The reset pins' bound, as the latest arrival at the pin from the top's
-launching edge with the clock latency left out, is 822.5 ps (release) and
-817.6 ps (assertion) for ``rst_core_n`` and 824.5 and 908.6 ps for
-``rst_fab_n`` at SS, and 869.1, 868.0, 875.8 and 923.8 ps at FF.
+launching edge with the clock latency left out, is 807.8 ps (release) and
+816.3 ps (assertion) for ``rst_core_n`` and 824.3 and 907.3 ps for
+``rst_fab_n`` at SS, and 863.0, 866.7, 877.8 and 923.0 ps at FF.
 ``make check-models`` compares each view with flat timing of the final
 netlist and its parasitics, port by port, within the larger of 2% of the
 period and 5 ps. All four views were within it in the release run; the
-largest difference is the ``clk_core`` insertion delay at SS (-11.3 ps), whose
+largest difference is the ``clk_core`` insertion delay at SS (-10.5 ps), whose
 clock-tree arcs carry no derate. The views' delay arcs are written without
 the 5% derate, so the top must apply it to the block's instance.
 
@@ -301,17 +301,17 @@ Clocks
 ============  =====  ==================  ==========================
 clock pin     side   insertion, SS, FF   port register skew, SS, FF
 ============  =====  ==================  ==========================
-``clk_core``  west   270 ps, 163 ps      9.9 ps, 6.7 ps
-``clk_fab``   east   190 ps, 115 ps      2.5 ps, 3.5 ps
+``clk_core``  west   261 ps, 155 ps      7.0 ps, 4.0 ps
+``clk_fab``   east   177 ps, 107 ps      2.5 ps, 1.9 ps
 ============  =====  ==================  ==========================
 
 The insertion delay is the mean clock arrival at the block's registers, which
-is also the edge that the constraints' port budgets count from. Release 1.2
-gates most register clocks, which adds a gate delay to those registers and
-made the ``clk_core`` insertion 13 ps (SS) and 8 ps (FF) longer than release
-1.1's; a top balanced to release 1.1's views must take the new ones. The
-SRAMs are clocked about 33 ps (SS) and 17 ps (FF) ahead of the registers,
-inside the block. *jet_finder design specification*, section "Clock trees", describes
+is also the edge that the constraints' port budgets count from. Release 1.3's
+new layout made the ``clk_core`` insertion 9 ps (SS) and 8 ps (FF) shorter
+than release 1.2's, and ``clk_fab``'s 13 and 8 ps shorter; a top balanced to
+release 1.2's views must take the new ones. The 86 spare flops are sinks of
+the ``clk_core`` tree. The SRAMs are clocked about 30 ps (SS) and 18 ps (FF)
+ahead of the registers, inside the block. *jet_finder design specification*, section "Clock trees", describes
 the trees.
 
 Routing over the block
@@ -332,11 +332,11 @@ route between the block's straps, which the abstract obstructs:
 Power
 -----
 
-On the bench's workload at TT the block draws 34.2 mW, of which 20.0 mW is
+On the bench's workload at TT the block draws 34.3 mW, of which 20.0 mW is
 the fixed estimate of 2.5 mW for each SRAM (sign-off's figure, an estimate).
-Its own cells draw 14.2 mW: 5.6 mW in registers, 4.3 mW in the clock network
-with its gates, 4.3 mW in other logic and 0.1 mW of leakage. Release 1.1
-drew 43.7 mW. Most register clocks are gated, so the power follows the
+Its own cells draw 14.3 mW: 5.7 mW in registers, 4.4 mW in the clock network
+with its gates, 4.1 mW in other logic and 0.1 mW of leakage. Release 1.2
+drew 34.2 mW and release 1.1 43.7 mW. Most register clocks are gated, so the power follows the
 traffic: the update pipelines work only while tracks arrive and the scan
 pipelines only during the scan.
 
@@ -352,10 +352,10 @@ margin, as the table shows.
 =============================  ==============  ==============
 feed                           VDD             VSS
 =============================  ==============  ==============
-pads every 43.2 um (sign-off)  5.9 mV, 0.84%   5.3 mV, 0.76%
-pads every 64.8 um             12.0 mV, 1.71%  9.4 mV, 1.35%
-pads every 86.4 um             15.1 mV, 2.16%  20.8 mV, 2.97%
-strap ends only                16.8 mV, 2.40%  16.1 mV, 2.30%
+pads every 43.2 um (sign-off)  5.8 mV, 0.82%   5.3 mV, 0.76%
+pads every 64.8 um             11.9 mV, 1.70%  9.2 mV, 1.32%
+pads every 86.4 um             14.5 mV, 2.07%  21.0 mV, 3.00%
+strap ends only                16.7 mV, 2.39%  15.8 mV, 2.26%
 =============================  ==============  ==============
 
 The table gives the worst static drop of each rail on the final layout at
@@ -366,10 +366,10 @@ sign-off's south-west pad of its net and steps by its pitch in both
 directions. The strap-end feed has one point at each end of every M9 strap,
 on the core's south and north edges. The worst drop lies at clock buffers and
 SRAM clock buffers half-way up the die. At the sign-off feed this analysis
-reads about a quarter below the sign-off's own (0.84% against 1.13% on VDD),
+reads about a quarter below the sign-off's own (0.82% against 1.13% on VDD),
 since it takes the wires from placement estimates, so the margins are smaller
-than the table shows: the 86.4 um and strap-end feeds would come close to the
-3% limit or over it, and release 1.1's wider feeds did go over it.
+than the table shows: the 86.4 um feed reaches the 3% limit on VSS and the
+strap-end feed comes close to it, and release 1.1's wider feeds went over it.
 
 SRAM black box
 --------------
@@ -414,6 +414,66 @@ before it. Every clock gate, those that synthesis inferred included, passes
 the clock while ``scan_en`` is high. With
 ``test_mode`` high each reset synchronizer passes its pin straight through,
 so the tester holds the resets with the pins.
+
+Metal-only ECOs
+---------------
+
+The block carries 43 clusters of spare cells in its base layers, so that a
+late fix can be made in the metal layers alone (*jet_finder design
+specification*, "Spare cells"). The table of spares, with each cell's name,
+kind, place and cluster, is ``build/jet_finder/layout/spare_cells.tsv``, and
+``make spare-cells`` writes the report and the picture of the clusters over
+the units. A fix can use these cells:
+
+===============================================  ============  ==========
+kind                                             a cluster     the block
+===============================================  ============  ==========
+INVx2, BUFx2                                     2 each        86 each
+NAND2x1, NOR2x1                                  4 each        172 each
+AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1,        1 each        43 each
+OAI22x1, XOR2x2, XNOR2x2
+SDFHx1, rising edge of clk_core, no reset pin    2             86
+TIEHIx1, TIELOx1 (constants for the fix)         1 each        43 each
+===============================================  ============  ==========
+
+A spare flop is already a sink of the clk_core tree, so a fix that takes one
+needs no clock wire. It keeps SE tied low and stays out of the scan chains.
+No spare offers a clock gate, a flop on the falling edge or on clk_fab, a
+latch or a delay cell, and a change that needs one can't be made in metal.
+The cells that drove a changed input before the fix keep their places and
+may then drive nothing.
+
+``make metal-eco-trial`` shows the whole procedure on a trial change, and
+``METAL_PATCH`` names another RTL patch:
+
+1. The patch is applied to a copy of ``rtl/``, and the copy is synthesized as
+   the release was.
+2. The two syntheses are compared register by register. The cells whose
+   inputs differ, and the registers that only the patched RTL has, are the
+   points of the change. Their input cones are taken from the patched
+   netlist, and every net of a cone whose logic the layout already carries is
+   taken from the layout.
+3. The remaining gates are synthesized onto the spare kinds, once with every
+   kind and once with the inverting kinds and the buffer. Each cell, and each
+   new register, takes the nearest free spare of its kind, and the mapping
+   whose spares lie closest to what they connect is kept. The step fails when
+   the change needs a kind or a count that the spares do not offer
+   (``tests/cases/metal_eco/falling_edge_flag.patch`` needs a falling-edge
+   flop).
+4. The metal-only stage takes the spares off their ties, connects them,
+   moves the changed inputs and routes every net whose pins changed. It fails
+   if any cell was added, removed, resized or moved, or if the router leaves a
+   violation; antennas may be mended with jumpers only.
+5. Sign-off judges the result under ``signoff/jet_finder_metal_trial.toml``,
+   with ``[frozen]`` keeping the base layers, ports, pins, pin order and
+   outline of the release layout, equivalence with the patched synthesis,
+   timing in both modes, routing, DRC and LVS. The bench, coverage and
+   mutants test the released function, and don't run.
+
+The trial change makes the event counter (EVENT_COUNT) hold at its top in
+place of wrapping: a flag, set by the increment that reaches the top, holds
+the counter's clock gate off. It took 39 gates and one flop from 8 clusters,
+and no cell was added, removed, resized or moved (run r09b).
 
 Start-up and configuration
 --------------------------

@@ -473,7 +473,7 @@ be clocked ahead of the registers rather than balanced with them. Each SRAM gets
 a BUFx12f of its own beside the driver of the tree net two levels above its
 nearest register leaf, a leaf that is reached through buffers alone, so that
 the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
-about 17 ps ahead of the registers at FF and 33 ps at SS. Its hold time at FF
+about 18 ps ahead of the registers at FF and 30 ps at SS. Its hold time at FF
 is met with few hold buffers on its inputs, and the read path, which has about
 500 ps to spare, gives up nothing that matters. Because the buffer stands
 beside the upper driver, the upper net carries only its input pin and none of
@@ -481,24 +481,25 @@ the SRAM's wire, and the register leaves below it keep their latency.
 
 The trees are judged by sign-off: a clock slew of at most 60 ps at the
 registers, and a skew at the port registers of at most 5% of the period
-(47 ps for ``clk_core``). The release run r08 of release 1.2 measured these
+(47 ps for ``clk_core``). The release run r09 of release 1.3 measured these
 at the mean register arrival:
 
 ============  ======  =======  ===============  ===================
 clock         corner  latency  register spread  SRAM less registers
 ============  ======  =======  ===============  ===================
-``clk_core``  SS      270 ps   24.1 ps          -32.9 ps
-``clk_core``  FF      163 ps   17.2 ps          -16.8 ps
-``clk_fab``   SS      190 ps   6.9 ps
-``clk_fab``   FF      115 ps   6.9 ps
+``clk_core``  SS      261 ps   21.2 ps          -29.6 ps
+``clk_core``  FF      155 ps   12.4 ps          -17.6 ps
+``clk_fab``   SS      177 ps   8.7 ps
+``clk_fab``   FF      107 ps   3.8 ps
 ============  ======  =======  ===============  ===================
 
 The latency is sign-off's mean clock arrival, and the spread and the SRAM
 offset come from the flow's clock report of the routed layout. Sign-off gave
-a clock skew of 20.5 ps, a port register skew of 12.1 ps and a clock slew of
-27.0 ps. Release 1.1 (run r07), with 23 gates and BUFx12f buffers throughout,
-had 257 and 155 ps of ``clk_core`` latency and 15.7 ps of skew; the gates
-add their own delay to the registers behind them.
+a clock skew of 15.8 ps, a port register skew of 8.5 ps and a clock slew of
+25.8 ps. Release 1.2 (run r08) had 270 and 163 ps of ``clk_core`` latency and
+20.5 ps of skew, and release 1.1 (run r07), with 23 gates and BUFx12f buffers
+throughout, 257 and 155 ps and 15.7 ps. The root buffers stand beside their
+clock pins, whose rows the spare cells leave free ("Spare cells").
 
 Clock gating
 ------------
@@ -660,6 +661,78 @@ rows, where each macro draws 3.6 mA a rail, sparse elsewhere), M7 straps that
 join M6 to the M8 and M9 mesh, and the block's supply pins on M9. Signals
 route on M2 to M7. Static IR is analysed with 2.5 mW for each SRAM.
 
+Spare cells
+===========
+
+The base layers of a started wafer can't change, so a late fix must be made in
+the metal layers alone. The block carries spare cells for such a fix, placed
+and fixed before global placement. Each of the 43 clusters holds the 24 cells
+below, chosen from the kinds that the block's logic uses most and that release
+1.1's fix needed (NOR2, NAND2, AND2, inverter and AND-OR gates). NAND2 and NOR2
+come four to a cluster, since a wide compare or enable is built of them.
+
+=============  ===========================  ======  ==================================
+role           cell                         count   inputs
+=============  ===========================  ======  ==================================
+inverter       INVx2_ASAP7_75t_L            2       tie low
+buffer         BUFx2_ASAP7_75t_L            2       tie low
+NAND2, NOR2    NAND2x1, NOR2x1              4, 4    tie low
+AND2, OR2      AND2x2, OR2x2                1, 1    tie low
+AOI, OAI       AOI21x1, OAI21x1, AOI22x1,   1 each  tie low
+               OAI22x1
+XOR, XNOR      XOR2x2, XNOR2x2              1, 1    tie low
+scan flop      SDFHx1_ASAP7_75t_L           2       D and SE tie low, SI tie high,
+                                                    CLK on the clk_core tree
+ties           TIEHIx1, TIELOx1             1, 1
+=============  ===========================  ======  ==================================
+
+The 1,032 cells take 120.4 um2, about 1.5% of the standard-cell area.
+Together they offer 860 gates and 86 flops. A fix of up to 20 gates and two flops finds every cell
+in one cluster, and one of about 40 gates reaches into the next clusters,
+about 24 um away. The metal-only trial of release 1.3 needed 39 gates and one
+flop and took them from eight clusters (*jet_finder interface*, "Metal-only
+ECOs").
+
+The clusters stand on a grid of 8 columns and 7 rows over the core, a point
+every 23.87 um east-west and 18.17 um north-south. A point that falls on an
+SRAM or its halo moves up to 6 um to free rows, which puts two clusters of
+the SRAM rows into the west and east strips, and the other points there are
+dropped. The rows within 12 um of the clk_core and clk_fab pins are kept for
+the trees' root buffers, because a cluster there pushed the clk_core root
+buffer 18 um away and added 40 ps to the tree's insertion. So 43 of the 56
+points hold a cluster. Each cluster fills two rows, a site clear of the slice
+registers, taps and halos. No register of the block is more than 29.4 um
+(along x plus along y) from the centre of its nearest cluster, and the mean is
+10.8 um. The farthest are the result registers beside the clk_fab pin.
+``make spare-cells`` writes the table of spares and a picture of the clusters
+over the units.
+
+Every input of a spare gate is tied to its cluster's TIELOx1 cell, and every
+output is left open, so no spare's logic switches. The spare flops are sinks
+of the clk_core tree with their data tied low. A flop with a tied clock, or
+one behind a gate held off, has no clock in the timer, and the flow's check of
+the constraints stopped on 84 such unclocked clock pins when the first layout
+tied them. A flop that a fix takes therefore needs no new clock wire and
+stands in the tree's balance. The 86 flops stay out of the 16 scan chains, and
+a flop that a fix takes stays out too, with SE tied low.
+
+The clocked flops are what the spares cost. On the bench's workload at TT the
+spares draw 0.16 mW (``make power-by-unit`` on the release layout): 0.115 mW
+in the flops' clock pins, 0.044 mW in the leaf buffers that clock mostly spare
+flops and 1 uW of leakage. The 86 sinks are 0.9% of the tree's pins, and the
+tree's skew came out at 15.8 ps, below release 1.2's 20.5 ps. A gate held off
+in front of the flops would save most of the 0.16 mW, but it would leave them
+unclocked in the functional mode.
+
+The spares are named ``spare_kNN_ROLE`` (``spare_k23_nor2_3``,
+``spare_k23_flop_1``), and their tie nets ``spare_kNN_low`` and
+``spare_kNN_high``. They are fixed and marked dont-touch, the flops without
+the mark so that the tree builder reaches their clocks, and no later step
+moves, resizes, buffers or removes them. The spare stage writes a table of
+every spare, and ``make check-spares`` fails when a spare of the final layout is
+missing, moved or resized, when an input is off its tie or an output drives a
+load.
+
 RTL freeze
 ==========
 
@@ -686,6 +759,14 @@ The floorplan, the SRAM places, the grid and the slice slots are kept. The
 sign-off's frozen check compares the new layout with release 1.1's on those
 items, and ``make compare-releases`` shows that every port keeps release
 1.1's value in every cycle of the bench runs.
+
+Release 1.3 adds the spare cells of "Spare cells" and lays the block out
+again in release 1.2's outline, with the same RTL, ports, pins and pin order,
+floorplan, SRAM places, grid and slice slots. The sign-off's frozen check
+compares it with release 1.2's final layout (``make release-1.2``). A later
+fix to a started wafer is a metal-only ECO on release 1.3's layout, which
+keeps every cell of the base layers in its place (*jet_finder interface*,
+"Metal-only ECOs").
 
 A second review of the plan changed the event window and the configuration
 transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
