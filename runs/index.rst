@@ -157,3 +157,47 @@ something.
      - 0
      - die 25,675 um2, 58.1% utilization
      - `r08_release.rst`
+   * - r09a
+     - 1233fe0
+     - spare cells (43 clusters) and constraints read again on wires:
+       whole sign-off with ``--record``, SIGNOFF PASS; power 34.28 mW
+     - +48.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 8,228 um2 of cells, 58.0% utilization
+     - `r09_release.rst`
+   * - r09b
+     - 1233fe0
+     - metal-only trial on the r09a layout: 18 sign-off checks passed,
+       frozen base layers 0 changes, 40 spares, 84 nets rerouted
+     - +48.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved
+     - `r09_release.rst`
+   * - r09c
+     - 1247ec0
+     - release 1.3 from a clean clone: SIGNOFF FAIL, only the
+       unoffered-kind fault, whose command failed without it
+     - +48.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - die 25,675 um2, 58.0% utilization
+     - `r09_release.rst`
+   * - r09
+     - c96cc25
+     - release 1.3 from a clean clone: SIGNOFF PASS under ``--release``,
+       power 34.28 mW; the trial repeated on r09c's build, same figures
+     - +48.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - die 25,675 um2, 58.0% utilization
+     - `r09_release.rst`
