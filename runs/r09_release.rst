@@ -27,6 +27,12 @@ sign-off (below), and nothing stands in ``signoff/pending``.
    SIGNOFF PASS jet_finder: 32 passed; not applicable: antenna, levels
    checks: every check passed on build/jet_finder/final/jet_finder.def and build/jet_finder/final/jet_finder.v
 
+The ``--record`` run that followed on the release build gave ``SIGNOFF PASS
+jet_finder: 30 passed; not applicable: antenna, levels, faults, record`` in
+19.6 minutes, and ``make checks`` passed again; ``runs/signoff.csv`` came out
+unchanged. A clean clone of the records' commit 463c4f1 passed the CI run
+with an empty home folder in 382 s.
+
 The first release run, from a clean clone of 1247ec0 (r09c), ended SIGNOFF
 FAIL on one item: the new fault ``metal_eco_unoffered_kind`` named the
 falling-edge patch in its command, which then failed on the clean copy too,
@@ -117,13 +123,13 @@ slack                           9.5    1.8
 The input delay, hold uncertainty, derates and clock reconvergence
 pessimism were equal in both, and the driver and port load made 0.3 ps. The
 budgets count from the register nearest the mean clock arrival, which the
-SDC picks with sign-off's helper as it is read. Every back-end stage read the
+SDC picks with sign-off's ``at_mean_arrival`` procedure as it is read. Every back-end stage read the
 SDC at its start, before any wire had parasitics, so the flow picked
 ``g_bank[2].u_update.match1_q`` for both corners, a register that arrives
-5 ps later than the mean at FF once the wires are extracted; sign-off picks
+5 ps later than the mean at FF once the wires are extracted. Sign-off picks
 its register at FF on extracted wires. Timed on sign-off's parasitics, the
 register choice made +7.7 ps of the gap, the flow's own extraction -0.2 ps,
-and the helper's arrival reading in the router against OpenROAD +0.3 ps.
+and the procedure's arrival reading in the router against OpenROAD +0.3 ps.
 
 The tree, global-route, route, finish and ECO stages now read the SDC again
 once the wires have parasitics (``read_constraints_on_wires`` in
