@@ -699,7 +699,7 @@ SRAM or its halo moves up to 6 um to free rows, which puts two clusters of
 the SRAM rows into the west and east strips, and the other points there are
 dropped. The rows within 12 um of the clk_core and clk_fab pins are kept for
 the trees' root buffers, because a cluster there pushed the clk_core root
-buffer 18 um away and added 40 ps to the tree's insertion. So 43 of the 56
+buffer 18 um away and added 34 ps to the tree's insertion. So 43 of the 56
 points hold a cluster. Each cluster fills two rows, a site clear of the slice
 registers, taps and halos. No register of the block is more than 29.4 um
 (along x plus along y) from the centre of its nearest cluster, and the mean is
