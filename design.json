@@ -3,7 +3,7 @@
   "files": ["rtl/jet_finder_pkg.sv", "rtl/ahb_registers.sv","rtl/bank_memory.sv","rtl/bank_router.sv","rtl/bank_update.sv","rtl/clock_gate.sv","rtl/cluster_scan.sv","rtl/config_sync.sv","rtl/counter_sync.sv","rtl/event_sequencer.sv","rtl/jet_finder.sv","rtl/jet_sorter.sv","rtl/met_accumulator.sv","rtl/met_cordic.sv","rtl/pass_pipe.sv","rtl/reset_sync.sv","rtl/result_formatter.sv","rtl/sram_1r1w_128x64.sv","rtl/sync_cell.sv","rtl/track_binner.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "clk_core", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

@@ -3,7 +3,7 @@
 set here [file dirname [info script]]
 
 # Clocks at speed
-set core_period 941
+set core_period 833
 set fabric_period 2000
 source [file join $here jet_finder_clocks.sdc]
 

@@ -34,4 +34,4 @@ set_input_delay {*}$fabric_edge 0 [get_ports rst_fab_n]
 
 # Bound the reset pins instead of timing them to one edge. Each pin is asserted asynchronously and released
 # through a two-stage synchronizer in its own domain, so it only has to settle within one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]

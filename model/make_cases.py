@@ -42,7 +42,7 @@ COUNT_MAX = 0xFFFF
 WAITS_ANY = COUNT_MAX
 
 # Most wait states of a commit behind an open or cancelled transfer. The four-phase handshake through two
-# synchronizers each way takes about 12 fabric cycles at 2 ns against the 941 ps core clock.
+# synchronizers each way takes about 12 fabric cycles at 2 ns against the 833 ps core clock.
 COMMIT_WAITS = 16
 
 # Fewest wait states of a commit right behind another. Its transfer stays open until the fabric has seen the

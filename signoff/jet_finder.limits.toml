@@ -1,4 +1,4 @@
-# Track-jet and MET finder limits
+# Track-jet and MET finder limits, 1.2 GHz speed grade
 
 kind = "block"
 kit = "asap7"
@@ -9,9 +9,10 @@ cells = 100000
 [limits]
 ir_drop_pct = 3
 
-# SRAM power for the drop analysis
+# SRAM power for the power and drop analysis: 2.5 mW at 1.0625 GHz, scaled
+# with the clock to 833 ps
 [power]
-macro_mw.sram_1r1w_128x64 = 2.5
+macro_mw.sram_1r1w_128x64 = 2.83
 
 # M1 to M7 for signals, M8 and M9 for power
 [routing]
@@ -20,13 +21,13 @@ top_supply_layer = "M9"
 
 # Crossings settle within one core period
 [timing]
-max_delay_ns = 0.941
+max_delay_ns = 0.833
 
-# Functional clocks
+# Functional clocks: clk_core at 1.2 GHz, clk_fab unchanged
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.941
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # BENCH_BUILD names another build folder, and BENCH_RTL another RTL folder
 build=${BENCH_BUILD:-build/tb/verilator}
 rtl=${BENCH_RTL:-rtl}
-period_ns=0.941
+period_ns=0.833
 mkdir -p "$build"
 
 # build the bench
