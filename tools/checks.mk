@@ -185,13 +185,13 @@ load-rates: $(RATES_DIR)/load_rates.txt
 
 .PHONY: power-by-unit load-rates
 
-# Compare every output with release 1.1 in four states
-# The RTL starts from X, so an output that stays unknown after release 1.1's
+# Compare every output with release 1.3 in four states
+# The RTL starts from X, so an output that stays unknown after release 1.3's
 # is known shows as a difference.
 COMPARE_4STATE_DIR ?= build/compare_releases_4state
 
 compare-releases-4state:
-	COMPARE_SIMULATOR="$(GATE_SIMULATOR)" bash scripts/compare_releases.sh --reference $(RELEASE_1_2_COMMIT) \
+	COMPARE_SIMULATOR="$(GATE_SIMULATOR)" bash scripts/compare_releases.sh --reference $(RELEASE_1_3_COMMIT) \
 	  --build $(COMPARE_4STATE_DIR) --jobs $(THREADS)
 
 .PHONY: compare-releases-4state

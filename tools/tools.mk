@@ -107,7 +107,7 @@ BENCH_LIST := $(BUILD)/bench_sim.f
 bench-sim: $(CHECKS_CELL_MODELS) $(RTL_FILES)
 	@mkdir -p $(BUILD)
 	printf '%s\n' $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/$(TOP)_tb.sv > $(BENCH_LIST)
-	$(POPPY) sim -f $(BENCH_LIST) --top $(TOP)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.941 \
+	$(POPPY) sim -f $(BENCH_LIST) --top $(TOP)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.833 \
 	  | tee $(BUILD)/bench_sim_$(BENCH_TEST).log
 	tail -n 1 $(BUILD)/bench_sim_$(BENCH_TEST).log | grep -qx 'BENCH PASS'
 
