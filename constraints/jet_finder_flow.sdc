@@ -16,6 +16,12 @@ source /opt/signoff/sdc.tcl
 source [file join $here jet_finder_interfaces.sdc]
 source [file join $here jet_finder_scan.sdc]
 
+# Time the reset pins' paths to register inputs over the shift period. They run only through the reset
+# synchronizers' test-mode bypass, which the tester drives in shift. In func test_mode is held low, which cuts
+# them, and the functional mode's timing finds no such path. The recovery and removal checks at the
+# synchronizers keep the one-period bound.
+set_max_delay 10000 -from [get_ports {rst_core_n rst_fab_n}] -through [get_nets {u_core_reset.bypass u_fab_reset.bypass}]
+
 # Test inputs with their shift budgets, against both clocks since they reach both domains
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 3000 $test_inputs

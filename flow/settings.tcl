@@ -172,4 +172,6 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 10
 set slvt_share_limit 28
-set sram_power 2.5e-3
+# Each SRAM draws sign-off's estimate at 833 ps, 2.5 mW at 1.0625 GHz scaled
+# with the clock.
+set sram_power 2.83e-3
