@@ -172,6 +172,160 @@ foreach clock [all_clocks] {
   }
 }
 
+# Stitch each chain again, leaf by leaf
+# A scan input fed from a flop on another leaf sees the skew between the two
+# leaves, and at FF most such paths needed hold buffers; on one leaf they
+# needed almost none. Each chain keeps its flops and their order within each
+# leaf, and the leaves follow in the order in which the chain first reached them.
+proc scan_successor {net} {
+  global spare_prefix
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && ![string match ${spare_prefix}* [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc remove_loadless_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set inst "NULL"
+      if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+set leaf_changes_before 0
+set leaf_changes_after 0
+set scan_buffers {}
+set chain_lines {}
+set instance_count [llength [$block getInsts]]
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+  set in_port [$block findBTerm "$scan_in_port\[$index\]"]
+  set out_port [$block findBTerm "$scan_out_port\[$index\]"]
+  set flops {}
+  set net [$in_port getNet]
+  while {[set scan_input [scan_successor $net]] ne ""} {
+    set inst [$scan_input getInst]
+    if {[llength $flops] > $instance_count} {
+      utl::error FLW 117 "Scan chain $index does not end."
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 118 "Scan chain $index reaches no flop from $scan_in_port\[$index\]."
+  }
+
+  # Group the flops by leaf
+  set groups [dict create]
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr leaf_changes_before
+    }
+    set previous $leaf
+    dict lappend groups $leaf $inst
+  }
+  set ordered [concat {*}[dict values $groups]]
+  incr leaf_changes_after [expr {[dict size $groups] - 1}]
+
+  # Connect the scan inputs in the new order
+  set net [$in_port getNet]
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    set old_net [$scan_input getNet]
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend scan_buffers [[$iterm getInst] getName]
+      }
+    }
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # Drive the scan output from the new last flop
+  set old_last [lindex $flops end]
+  set new_last [lindex $ordered end]
+  if {$old_last ne $new_last} {
+    set old_net [[$old_last findITerm QN] getNet]
+    set out_net [$out_port getNet]
+    if {$out_net eq $old_net} {
+      $out_port disconnect
+      $out_port connect $net
+    } else {
+      # Follow the repair's buffers and inverter pairs back to the old flop
+      set moved 0
+      set step $out_net
+      for {set depth 0} {$depth < 16 && !$moved} {incr depth} {
+        set driver ""
+        foreach iterm [$step getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set input [$driver findITerm A]
+        if {[$input getNet] eq $old_net} {
+          $input disconnect
+          $input connect $net
+          set moved 1
+        }
+        set step [$input getNet]
+      }
+      if {!$moved} {
+        utl::error FLW 119 "The driver of $scan_out_port\[$index\] is not found behind [$old_last getName]."
+      }
+    }
+  }
+  lappend chain_lines [format "chain %2d  %5d flops  %4d leaves" $index [llength $ordered] [dict size $groups]]
+}
+set removed [remove_loadless_buffers [lsort -unique $scan_buffers]]
+set chain_report [open $report_dir/cts_scan_leaves.rpt w]
+puts $chain_report [join $chain_lines \n]
+puts $chain_report "leaf changes along the chains: $leaf_changes_before before, $leaf_changes_after after"
+close $chain_report
+puts "Clock tree: chains stitched again by leaf, $leaf_changes_before leaf changes now $leaf_changes_after,\
+  $removed scan buffers removed."
+
 # Read the constraints against the tree
 # The port budgets count from the mean clock arrival at the registers, found
 # only once the tree stands and its wires have parasitics.
