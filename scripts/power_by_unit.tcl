@@ -406,14 +406,120 @@ note "assigned [dict size $assigned] cells: [dict get $ways name] by name, [dict
   [dict get $ways data_majority] by the registers they reach (one unit, majority of several),\
   [dict get $ways clock_one] and [dict get $ways clock_majority] clock buffers by the registers they clock"
 
+# Sort the hold buffers by the paths they delay
+# A chain of hold buffers is followed back to the pin that drives it and on to
+# the pins it loads. Pass-bus, other port, SRAM-input and scan-input chains
+# come first; the rest join two registers, inside one unit or between two.
+proc hold_neighbours {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
+    if {$output != ($direction eq "forward")} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      lappend found [list port [$bterm getName]]
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [$other getIoType] eq ($direction eq "forward" ? "OUTPUT" : "INPUT")} {
+        continue
+      }
+      lappend found [list pin $other]
+    }
+  }
+  return $found
+}
+
+proc cell_area {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
+}
+
+proc is_hold_buffer {inst} {
+  string match hold* [plain_name $inst]
+}
+
+set hold_classes {"pass bus" ports "SRAM inputs" "scan paths" "register to register, one unit" "register to register, two units"}
+set hold_class [dict create]
+foreach name [dict keys $insts] {
+  set inst [dict get $insts $name]
+  if {![is_hold_buffer $inst]} {
+    continue
+  }
+  set source ""
+  set cell $inst
+  for {set step 0} {$step < 64 && $source eq ""} {incr step} {
+    set back [lindex [hold_neighbours $cell backward] 0]
+    if {[lindex $back 0] eq "port"} {
+      set source [list port [lindex $back 1]]
+    } elseif {$back eq ""} {
+      set source [list none ""]
+    } else {
+      set driver [[lindex $back 1] getInst]
+      if {[is_hold_buffer $driver] || [string match port_buffer* [plain_name $driver]]} {
+        set cell $driver
+        set port [lindex [hold_neighbours $driver backward] 0]
+        if {[string match port_buffer* [plain_name $driver]] && [lindex $port 0] eq "port"} {
+          set source [list port [lindex $port 1]]
+        }
+      } else {
+        set source [list cell [plain_name $driver]]
+      }
+    }
+  }
+  set sinks {}
+  set work [list $inst]
+  set seen [dict create]
+  while {[llength $work] > 0} {
+    set work [lassign $work cell]
+    foreach next [hold_neighbours $cell forward] {
+      if {[lindex $next 0] eq "port"} {
+        lappend sinks [list port [lindex $next 1] ""]
+        continue
+      }
+      set other [[lindex $next 1] getInst]
+      if {[is_hold_buffer $other]} {
+        if {![dict exists $seen [plain_name $other]]} {
+          dict set seen [plain_name $other] 1
+          lappend work $other
+        }
+      } else {
+        lappend sinks [list cell [plain_name $other] [[[lindex $next 1] getMTerm] getName]]
+      }
+    }
+  }
+  lassign [lindex $sinks 0] sink_kind sink_name sink_pin
+  if {[string match pass_* [lindex $source 1]] || [string match pass_* $sink_name] || [string match u_pass.* $sink_name]} {
+    set class "pass bus"
+  } elseif {[lindex $source 0] eq "port" || $sink_kind eq "port"} {
+    set class ports
+  } elseif {[dict exists $macro_cells $sink_name]} {
+    set class "SRAM inputs"
+  } elseif {$sink_pin in {SI SE}} {
+    set class "scan paths"
+  } else {
+    set from_unit [expr {[lindex $source 0] eq "cell" ? [dict get $assigned [lindex $source 1]] : ""}]
+    set to_unit [expr {$sink_kind eq "cell" ? [dict get $assigned $sink_name] : ""}]
+    set class [expr {$from_unit eq $to_unit ? "register to register, one unit" : "register to register, two units"}]
+  }
+  dict set hold_class $name $class
+}
+note "[dict size $hold_class] hold buffers sorted into classes"
+
 # Add up each instance's power
 # A physical-only cell has no pin activity, so each master's power is read once.
-set sram_mw 2.5
+# Each SRAM counts at sign-off's estimate for 833 ps.
+set sram_mw 2.83
 set classes {sequential clock combinational leakage macro}
 set table [dict create]
 set master_power [dict create]
 set cell_count [dict create]
 set instance_sum 0.0
+set hold_table [dict create]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   if {![dict exists $assigned $name]} {
@@ -430,6 +536,16 @@ foreach cell [get_cells *] {
   }
   lassign $power internal switching leakage total
   set instance_sum [expr {$instance_sum + $total}]
+  if {[dict exists $hold_class $name]} {
+    set key [dict get $hold_class $name]
+    set area [cell_area [[dict get $insts $name] getMaster]]
+    if {![dict exists $hold_table $key]} {
+      dict set hold_table $key [list 0 0.0 0.0 0.0]
+    }
+    lassign [dict get $hold_table $key] count area_sum power_sum leakage_sum
+    dict set hold_table $key [list [incr count] [expr {$area_sum + $area}] [expr {$power_sum + $total}] \
+      [expr {$leakage_sum + $leakage}]]
+  }
   set unit [dict get $assigned $name]
   if {$unit eq ""} {
     set unit "(no unit)"
@@ -543,6 +659,21 @@ lappend lines "  cells that reach no register, macro or port             [format
 lappend lines "  physical-only cells (fill, decap, tap)                  [format %6d [dict get $ways none_physical]]"
 if {$unnamed_endpoints > 0} {
   lappend lines "  registers or macros without a hierarchical name         [format %6d $unnamed_endpoints]"
+}
+lappend lines ""
+lappend lines "Hold buffers by the paths they delay:"
+lappend lines [format "  %-32s %6s %10s %10s %10s" class cells "area um2" "power mW" "leakage uW"]
+set hold_sums [list 0 0.0 0.0 0.0]
+foreach key $hold_classes {
+  set row [expr {[dict exists $hold_table $key] ? [dict get $hold_table $key] : [list 0 0.0 0.0 0.0]}]
+  lassign $row count area power leakage
+  lappend lines [format "  %-32s %6d %10.1f %10.3f %10.3f" $key $count $area [expr {$power * 1e3}] [expr {$leakage * 1e6}]]
+  set hold_sums [lmap sum $hold_sums value $row {expr {$sum + $value}}]
+}
+lassign $hold_sums count area power leakage
+lappend lines [format "  %-32s %6d %10.1f %10.3f %10.3f" total $count $area [expr {$power * 1e3}] [expr {$leakage * 1e6}]]
+if {$count != [dict size $hold_class]} {
+  lappend failures "the hold buffer table counts $count of [dict size $hold_class] hold buffers"
 }
 lappend lines ""
 lappend lines [format "Total %.3f mW against the reference %.3f mW: %+.2f %% (limit %.1f %%)" \
