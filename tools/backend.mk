@@ -183,6 +183,28 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TO
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(HANDOFF_VIEWS) \
   $(TOP)_pass_pins.csv $(TOP)_slice_placed.rpt $(TOP)_slice_final.rpt)
 
+# Setup endpoints by slack band and path class, on the flow's extraction at SS
+# The second report times release 1.3's finished layout against the present
+# constraints.
+SLACK_BANDS := $(LAYOUT_DIR)/reports/slack_bands.rpt
+RELEASE_1_3_LAYOUT ?= build/releases/1.3/build/$(TOP)/layout
+SLACK_BANDS_1_3 := $(BUILD)/slack_bands_1.3/slack_bands.rpt
+
+$(SLACK_BANDS): scripts/slack_bands.tcl $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(BACKEND_COMMON)
+	$(LAYOUT_ENV) INPUT_DB=$(LAYOUT_DIR)/$(FINAL_STAGE).odb BANDS_SPEF=$(LAYOUT_DIR)/$(FINAL_STAGE).spef BANDS_REPORT=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/slack_bands.log $<
+
+$(SLACK_BANDS_1_3): scripts/slack_bands.tcl build/releases/1.3/build/$(TOP)/final/$(TOP).def $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(@D) INPUT_DB=$(RELEASE_1_3_LAYOUT)/12_finish.odb \
+	  BANDS_SPEF=$(RELEASE_1_3_LAYOUT)/12_finish.spef BANDS_REPORT=$@ \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(@D)/slack_bands.log $<
+
+slack-bands: $(SLACK_BANDS) $(SLACK_BANDS_1_3)
+	@for report in $^; do echo "== $$report"; sed -n '1,10p' $$report; done
+
+.PHONY: slack-bands
+
 # Stage names
 cts: $(LAYOUT_DIR)/10_cts.odb
 route: $(LAYOUT_DIR)/11_route.odb
