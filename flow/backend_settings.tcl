@@ -22,11 +22,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
-# Leaf clusters of up to 40 registers within 45 um took one level off the tree
-# and 35 ps off its insertion at SS, against 24 within 30 um; every port hold
-# path sees the early and late spread of that insertion.
-set clock_sink_cluster_size 40
-set clock_sink_cluster_diameter 45
+set clock_sink_cluster_size 24
+set clock_sink_cluster_diameter 30
 set sram_clock_pins {clk0 clk1}
 # Clock each SRAM from a buffer of its own two levels above the nearest
 # register leaf, about 20 ps ahead of the registers at FF. Its inputs then need
