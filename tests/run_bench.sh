@@ -46,6 +46,9 @@ known_misses=$(grep -v '^#' tests/known_misses.txt | awk '{print $1}')
 total_start=$(date +%s%N)
 for folder in tests/cases/*/; do
   run=$(basename "$folder")
+
+  # Some case folders hold inputs of other tests, not bench stimulus
+  [ -f "$folder/stimulus.hex" ] || continue
   log="$build/$run.log"
   start=$(date +%s%N)
   "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" > "$log" 2>&1
