@@ -62,7 +62,7 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
 }
 
 # Sort the endpoints into bands
-set band_edges {0 -20 -50 -100}
+set met_counts [dict create "+50 or more" 0 "+20 to +50" 0 "+0 to +20" 0]
 set band_counts [dict create met 0 "0 to -20" 0 "-20 to -50" 0 "-50 to -100" 0 "below -100" 0]
 set worst Inf
 set total 0.0
@@ -118,15 +118,25 @@ foreach end $ends {
   dict set classes $key [list [incr count] [expr {min($class_worst, $slack)}] [expr {$depth_sum + $depth}] \
     [expr {$wire_sum + $wire}] [expr {$skew_sum + $skew}]]
 }
-dict set band_counts met [expr {[llength $all_slacks] - [llength $ends]}]
+dict unset band_counts met
+set design_worst Inf
+foreach item $all_slacks {
+  set slack [lindex $item 1]
+  set design_worst [expr {min($design_worst, $slack)}]
+  if {$slack < 0} {
+    continue
+  }
+  set band [expr {$slack < 20 ? "+0 to +20" : ($slack < 50 ? "+20 to +50" : "+50 or more")}]
+  dict incr met_counts $band
+}
 
 # Write the report
 set lines {}
 lappend lines "setup endpoints at SS, clk_core period [get_property [get_clocks clk_core] period] ps"
 lappend lines [format "worst %.1f ps, total %.1f ps, %d failing of %d timed" \
-  [expr {$worst == Inf ? 0.0 : $worst}] $total [llength $ends] [llength $all_slacks]]
+  $design_worst $total [llength $ends] [llength $all_slacks]]
 lappend lines "" [format "%-14s %9s" "band ps" endpoints]
-dict for {band count} $band_counts {
+dict for {band count} [dict merge $met_counts $band_counts] {
   lappend lines [format "%-14s %9d" $band $count]
 }
 lappend lines "" [format "%-10s %8s %7s %8s %8s  %s" worst endpoints depth "wire ps" "skew ps" "start -> end"]
