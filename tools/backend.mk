@@ -201,7 +201,7 @@ $(SLACK_BANDS_1_3): scripts/slack_bands.tcl build/releases/1.3/build/$(TOP)/fina
 	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(@D)/slack_bands.log $<
 
 slack-bands: $(SLACK_BANDS) $(SLACK_BANDS_1_3)
-	@for report in $^; do echo "== $$report"; sed -n '1,10p' $$report; done
+	@for report in $^; do echo "== $$report"; sed -n '1,11p' $$report; done
 
 .PHONY: slack-bands
 
