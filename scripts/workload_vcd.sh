@@ -30,12 +30,14 @@ grep -q '^ *module  *jet_finder *(' "$netlist" || fail "$netlist has no module j
 out=$(dirname "$vcd")
 mkdir -p "$out" || fail "cannot make $out"
 
-# Run the workload and dump the design
+# Run the workload at the core clock of design.json and dump the design
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') ||
+  fail "design.json gives no core clock period"
 printf '%s\n' $CELL_MODELS $macro_models "$netlist" "$bench" "$dump" > "$out/workload_files.f"
-echo "workload_vcd: simulating the workload on $netlist, log in $out/workload_sim.log"
+echo "workload_vcd: simulating the workload on $netlist at $period_ns ns, log in $out/workload_sim.log"
 start=$(date +%s)
 timeout "$time_limit" $GATE_SIMULATOR --top jet_finder_tb --top workload_vcd -f "$out/workload_files.f" \
-  +test=workload +vcd="$vcd.new" > "$out/workload_sim.log" 2>&1
+  +test=workload +period_ns="$period_ns" +vcd="$vcd.new" > "$out/workload_sim.log" 2>&1
 status=$?
 echo "workload_vcd: the simulation took $(($(date +%s) - start)) s and ended with $status"
 [ "$status" -ne 124 ] || fail "the simulation ran out of its $time_limit s"
