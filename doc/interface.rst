@@ -13,7 +13,7 @@ Ports
 ===================  =====  ====  =========  ======  ========================================================
 port                 dir    bits  clock      edge    function
 ===================  =====  ====  =========  ======  ========================================================
-clk_core             in     1                west    core clock, 941 ps
+clk_core             in     1                west    core clock, 833 ps
 rst_core_n           in     1     async      west    core reset, active low
 track0_data          in     96    clk_core   west    lane 0 track word
 track0_valid         in     1     clk_core   west    lane 0 word valid
@@ -208,6 +208,30 @@ The block is handed over as the files below, written by ``make handoff`` into
 ``build/jet_finder/handoff/`` from the signed-off layout. The figures in these
 notes come from the release run named in the README.
 
+Speed grade
+-----------
+
+Release 2.0 is the 1.2 GHz part. Release 1.3 (commit c96cc25,
+``make release-1.3``) is the 1.0625 GHz part, with the same function, cycle
+counts, outline, pins and pin order, so either drops into the same place of
+the chip's floorplan.
+
+======================================  ==============  ==================
+figure                                  release 2.0     release 1.3
+======================================  ==============  ==================
+``clk_core`` period                     833 ps          941 ps
+event interval, 478 cycles              398.2 ns        449.8 ns
+first result word after the first       440 cycles,     440 cycles,
+track word                              366.5 ns        414.0 ns
+last result word                        457 cycles,     457 cycles,
+                                        380.7 ns        430.0 ns
+pass bus, 2 cycles                      1.67 ns         1.88 ns
+chips that share the trigger            16              18
+======================================  ==============  ==================
+
+The event interval at 833 ps fits in sixteen bunch crossings of 25 ns
+(400 ns). ``clk_fab`` stays at 2 ns in both parts.
+
 Hand-off files
 --------------
 
@@ -247,7 +271,7 @@ exception of the constraints          at the top
                                       ``scan_out`` arcs
 ``func``: hold false path from        carried: the views have no hold arcs on
 ``rst_core_n`` and ``rst_fab_n``      those pins
-``func``: 941 ps path delay bound     not carried, since it ignores the clock
+``func``: 833 ps path delay bound     not carried, since it ignores the clock
 from ``rst_core_n`` and               latency: the views leave the release without
 ``rst_fab_n``, clock latency ignored  a late check, and the top must deliver each
                                       pin within the bound below
@@ -257,14 +281,18 @@ hold false paths between
 ====================================  ============================================
 
 The reset pins' bound, as the latest arrival at the pin from the top's
-launching edge with the clock latency left out, is 807.8 ps (release) and
-816.3 ps (assertion) for ``rst_core_n`` and 824.3 and 907.3 ps for
-``rst_fab_n`` at SS, and 863.0, 866.7, 877.8 and 923.0 ps at FF.
+launching edge with the clock latency left out, is 649.8 ps (release) and
+650.5 ps (assertion) for ``rst_core_n`` and 715.6 and 704.4 ps for
+``rst_fab_n`` at SS, and 734.5, 732.8, 766.2 and 764.3 ps at FF.
 ``make check-models`` compares each view with flat timing of the final
 netlist and its parasitics, port by port, within the larger of 2% of the
-period and 5 ps. All four views were within it in the release run; the
-largest difference is the ``clk_core`` insertion delay at SS (-10.5 ps), whose
-clock-tree arcs carry no derate. The views' delay arcs are written without
+period and 5 ps (16.7 ps for ``clk_core`` at 833 ps). All four views were
+within it in the release run. The largest difference is the ``clk_fab``
+insertion delay at SS (-9.2 ps in ``shift``, -9.0 ps in ``func``), whose
+clock-tree arcs carry no derate. A trial tree that clocked the SRAMs 40 ps
+ahead of the registers at SS, against 25, put the SS view's earliest
+``clk_core`` insertion 18 ps below flat timing's at the port registers, and
+was not kept. The views' delay arcs are written without
 the 5% derate, so the top must apply it to the block's instance.
 
 Pins
@@ -301,16 +329,16 @@ Clocks
 ============  =====  ==================  ==========================
 clock pin     side   insertion, SS, FF   port register skew, SS, FF
 ============  =====  ==================  ==========================
-``clk_core``  west   261 ps, 155 ps      7.0 ps, 4.0 ps
-``clk_fab``   east   177 ps, 107 ps      2.5 ps, 1.9 ps
+``clk_core``  west   295 ps, 175 ps      10.0 ps, 6.0 ps
+``clk_fab``   east   192 ps, 117 ps      3.6 ps, 2.6 ps
 ============  =====  ==================  ==========================
 
 The insertion delay is the mean clock arrival at the block's registers, which
-is also the edge that the constraints' port budgets count from. Release 1.3's
-new layout made the ``clk_core`` insertion 9 ps (SS) and 8 ps (FF) shorter
-than release 1.2's, and ``clk_fab``'s 13 and 8 ps shorter; a top balanced to
-release 1.2's views must take the new ones. The 86 spare flops are sinks of
-the ``clk_core`` tree. The SRAMs are clocked about 30 ps (SS) and 18 ps (FF)
+is also the edge that the constraints' port budgets count from. Release 2.0's
+``clk_core`` insertion is 34 ps (SS) and 20 ps (FF) longer than release 1.3's,
+and ``clk_fab``'s 15 and 10 ps longer, so a top balanced to release 1.3's
+views must take the new ones. The 86 spare flops are sinks of the
+``clk_core`` tree. The SRAMs are clocked about 25 ps (SS) and 13 ps (FF)
 ahead of the registers, inside the block. *jet_finder design specification*, section "Clock trees", describes
 the trees.
 
@@ -332,17 +360,20 @@ route between the block's straps, which the abstract obstructs:
 Power
 -----
 
-On the bench's workload at TT the block draws 34.3 mW, of which 20.0 mW is
-the fixed estimate of 2.5 mW for each SRAM (sign-off's figure, an estimate).
-Its own cells draw 14.3 mW: 5.7 mW in registers, 4.4 mW in the clock network
-with its gates, 4.1 mW in other logic and 0.1 mW of leakage. Release 1.2
-drew 34.2 mW and release 1.1 43.7 mW. Most register clocks are gated, so the power follows the
+On the bench's workload at TT and 833 ps the block draws 39.8 mW, of which
+22.6 mW is the fixed estimate of 2.83 mW for each SRAM (sign-off's figure, an
+estimate). Its own cells draw 17.2 mW: 6.7 mW in registers, 5.7 mW in the
+clock network with its gates, 4.8 mW in other logic and 0.1 mW of leakage.
+An event takes 15.9 nJ. Release 1.3 drew 34.3 mW at 941 ps with 2.5 mW for
+each SRAM, 15.4 nJ an event. Most register clocks are gated, so the power follows the
 traffic: the update pipelines work only while tracks arrive and the scan
 pipelines only during the scan.
 
-VDD and VSS are the M9 straps above, each a pin of its net. Feed the block through bumps over its core. Place a 16 um pad of each net
-no farther than 64.8 um from the next in both directions, centred on an M9
-strap of that net. The straps of each net repeat every 21.6 um, so the pad
+VDD and VSS are the M9 straps above, each a pin of its net. Feed the block
+through bumps over its core. Place a 16 um pad of each net no farther than
+43.2 um from the next in both directions, centred on an M9 strap of that net.
+Release 1.3 allowed 64.8 um, which leaves too little margin at 833 ps. The
+straps of each net repeat every 21.6 um, so the pad
 pitch must be a multiple of 21.6 um. Sign-off feeds each net every 43.2 um,
 with the VDD pads centred at x = 11.36 + 43.2i um and y = 11.745 + 43.2j um
 and the VSS pads at x = 29.76 + 43.2i um and y = 33.345 + 43.2j um in die
@@ -352,24 +383,25 @@ margin, as the table shows.
 =============================  ==============  ==============
 feed                           VDD             VSS
 =============================  ==============  ==============
-pads every 43.2 um (sign-off)  5.8 mV, 0.82%   5.3 mV, 0.76%
-pads every 64.8 um             11.9 mV, 1.70%  9.2 mV, 1.32%
-pads every 86.4 um             14.5 mV, 2.07%  21.0 mV, 3.00%
-strap ends only                16.7 mV, 2.39%  15.8 mV, 2.26%
+pads every 43.2 um (sign-off)  6.0 mV, 0.85%   6.6 mV, 0.94%
+pads every 64.8 um             15.1 mV, 2.16%  10.3 mV, 1.47%
+pads every 86.4 um             16.5 mV, 2.36%  25.0 mV, 3.57%
+strap ends only                19.0 mV, 2.71%  18.5 mV, 2.64%
 =============================  ==============  ==============
 
 The table gives the worst static drop of each rail on the final layout at
 the typical corner (0.7 V), from the flow's own analysis (``make ir-feed``)
-with the switching activity of the bench's workload on the final netlist and
-2.5 mW for each SRAM, so it is an estimate. Each pad grid starts at the
+with the switching activity of the bench's workload at 833 ps on the final
+netlist and 2.83 mW for each SRAM, so it is an estimate. Each pad grid starts at the
 sign-off's south-west pad of its net and steps by its pitch in both
 directions. The strap-end feed has one point at each end of every M9 strap,
-on the core's south and north edges. The worst drop lies at clock buffers and
-SRAM clock buffers half-way up the die. At the sign-off feed this analysis
-reads about a quarter below the sign-off's own (0.82% against 1.13% on VDD),
-since it takes the wires from placement estimates, so the margins are smaller
-than the table shows: the 86.4 um feed reaches the 3% limit on VSS and the
-strap-end feed comes close to it, and release 1.1's wider feeds went over it.
+on the core's south and north edges. The worst drop lies at clock buffers
+half-way up the die and at the east edge. At the sign-off feed this analysis
+reads about a third below the sign-off's own (0.94% against 1.30%), since it
+takes the wires from placement estimates, so the margins are smaller than the
+table shows: the 86.4 um feed goes over the 3% limit on VSS, the strap-end
+feed comes close to it, and the 64.8 um feed, at 2.16% here, would come near
+it by sign-off's measure.
 
 SRAM black box
 --------------

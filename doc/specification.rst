@@ -10,10 +10,13 @@ across neighbouring phi rows into jets, and sends the 16 highest jets of the
 best z slice, then that slice's HT and MET. A 384-bit pass bus from the
 particle-flow block crosses the block in two flop stages. Eighteen chips share
 the trigger, so each chip sees every eighteenth event, and one event can start
-every 478 cycles (450 ns).
+every 478 cycles.
 
-The block is one flat ASAP7 level closed at 1.0625 GHz (941 ps) on
-``clk_core``. Configuration and counters are reached over AHB-Lite on
+The block is one flat ASAP7 level closed at 1.2 GHz (833 ps) on ``clk_core``
+from release 2.0, where 478 cycles take 398.2 ns and sixteen chips can share
+the trigger ("Speed grade"). Releases 1.0 to 1.3 were closed at 1.0625 GHz
+(941 ps, 449.8 ns an event), and release 1.3 remains that speed grade.
+Configuration and counters are reached over AHB-Lite on
 ``clk_fab`` (500 MHz, asynchronous to ``clk_core``). Ports, registers and the
 outcome of every collision at the ports are tabled in the interface document
 (*jet_finder interface*). The bit-exact reference model in ``model/`` is
@@ -473,7 +476,7 @@ be clocked ahead of the registers rather than balanced with them. Each SRAM gets
 a BUFx12f of its own beside the driver of the tree net two levels above its
 nearest register leaf, a leaf that is reached through buffers alone, so that
 the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
-about 18 ps ahead of the registers at FF and 30 ps at SS. Its hold time at FF
+about 13 ps ahead of the registers at FF and 25 ps at SS. Its hold time at FF
 is met with few hold buffers on its inputs, and the read path, which has about
 500 ps to spare, gives up nothing that matters. Because the buffer stands
 beside the upper driver, the upper net carries only its input pin and none of
@@ -481,22 +484,25 @@ the SRAM's wire, and the register leaves below it keep their latency.
 
 The trees are judged by sign-off: a clock slew of at most 60 ps at the
 registers, and a skew at the port registers of at most 5% of the period
-(47 ps for ``clk_core``). The release run r09 of release 1.3 measured these
-at the mean register arrival:
+(41.7 ps for ``clk_core`` at 833 ps). The release run r10 of release 2.0
+measured these at the mean register arrival:
 
 ============  ======  =======  ===============  ===================
 clock         corner  latency  register spread  SRAM less registers
 ============  ======  =======  ===============  ===================
-``clk_core``  SS      261 ps   21.2 ps          -29.6 ps
-``clk_core``  FF      155 ps   12.4 ps          -17.6 ps
-``clk_fab``   SS      177 ps   8.7 ps
-``clk_fab``   FF      107 ps   3.8 ps
+``clk_core``  SS      295 ps   32.7 ps          -24.7 ps
+``clk_core``  FF      175 ps   20.8 ps          -13.4 ps
+``clk_fab``   SS      192 ps   4.4 ps
+``clk_fab``   FF      117 ps   4.1 ps
 ============  ======  =======  ===============  ===================
 
 The latency is sign-off's mean clock arrival, and the spread and the SRAM
 offset come from the flow's clock report of the routed layout. Sign-off gave
-a clock skew of 15.8 ps, a port register skew of 8.5 ps and a clock slew of
-25.8 ps. Release 1.2 (run r08) had 270 and 163 ps of ``clk_core`` latency and
+a clock skew of 27.0 ps, a port register skew of 12.1 ps and a clock slew of
+27.8 ps. Release 1.3 (run r09) had 261 and 155 ps of ``clk_core`` latency and
+15.8 ps of skew. The scan chains, stitched again by leaf after the tree, and
+the new synthesis changed the tree's sinks and their places. Release 1.2
+(run r08) had 270 and 163 ps of ``clk_core`` latency and
 20.5 ps of skew, and release 1.1 (run r07), with 23 gates and BUFx12f buffers
 throughout, 257 and 155 ps and 15.7 ps. The root buffers stand beside their
 clock pins, whose rows the spare cells leave free ("Spare cells").
@@ -591,7 +597,7 @@ stitched.
 =========  ========  ==========================================
 mode       clocks    held inputs
 =========  ========  ==========================================
-func       941 ps    ``scan_en`` = 0, ``test_mode`` = 0
+func       833 ps    ``scan_en`` = 0, ``test_mode`` = 0
            and 2 ns
 shift      10 ns     ``scan_en`` = 1, ``test_mode`` = 1
            both
@@ -599,29 +605,176 @@ shift      10 ns     ``scan_en`` = 1, ``test_mode`` = 1
 
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, with their
 shift budgets, so that the timer sees the shift paths through the clock gates
-and repairs their hold. Only the sign-off mode definitions hold them.
+and repairs their hold. Only the sign-off mode definitions hold them. For the
+same reason the flow bounds the reset pins' paths through the synchronizers'
+test-mode bypass by the shift period. In ``func`` those paths do not exist.
+
+The chains are first stitched in bands after global placement. Once the clock
+tree stands, each chain is stitched again leaf by leaf. It keeps its flops and
+their order within each leaf, and the leaves follow in the order in which the
+chain first reached them. A scan input fed from a flop on another leaf sees
+the skew between the leaves, and on release 1.3's tree most such inputs
+needed hold buffers at FF, while on one leaf almost none did.
 
 Timing budget
 =============
 
-At SS (0.63 V, 100 C) the 941 ps period, less 28 ps of setup uncertainty, 5%
-OCV derate and about 100 ps of flop overhead, leaves about 770 ps of logic and
+At SS (0.63 V, 100 C) the 833 ps period, less 28 ps of setup uncertainty, 5%
+OCV derate and about 100 ps of flop overhead, leaves about 670 ps of logic and
 wire a stage. The SRAM read at SS is about 320 ps to the read data register
 (an estimate that rests on the SRAM views).
 
 =====================  ============  ==============  =====================
 interface              port budget   left in block   first or last flop
 =====================  ============  ==============  =====================
-track lanes (west)     425 ps in     488 ps          input register
-results (east)         375 ps out    538 ps          output register
-pass bus in (south)    515 ps in     398 ps          pass stage 1
-pass bus out (north)   470 ps out    443 ps          pass stage 2
+track lanes (west)     425 ps in     380 ps          input register
+results (east)         375 ps out    430 ps          output register
+pass bus in (south)    515 ps in     290 ps          pass stage 1
+pass bus out (north)   470 ps out    335 ps          pass stage 2
 AHB (east)             800 ps each   1,172 ps        AHB registers
 =====================  ============  ==============  =====================
 
 Every port register therefore stands beside its pins. SLVT cells are held to
 28% of all cells, so LVT is the main flavour and SLVT is used only where a path
 needs it.
+
+Speed grade
+===========
+
+Release 2.0 runs ``clk_core`` at 1.2 GHz (833 ps) with the function, the cycle
+counts, the outline, the ports, the pins and the pin order of release 1.3. An
+event then takes 478 cycles, 398.2 ns, so it fits in sixteen bunch crossings
+of 25 ns where 449.8 ns at 941 ps needed eighteen. The first result word
+leaves 440 cycles, 366.5 ns, after the first track word. ``clk_fab``, the port
+budgets, the uncertainties and the shift mode are unchanged, and the crossings
+and the reset pins are bounded by the new period.
+
+Paths of release 1.3 at 833 ps
+------------------------------
+
+Release 1.3's finished layout, timed at 833 ps, misses setup at SS by 59.7 ps
+in sign-off (687 of 21,607 endpoints) and by 72.1 ps in the flow's own
+extraction (``make slack-bands``), which sorts the endpoints by slack:
+
+==============  ==========
+slack (ps)      endpoints
+==============  ==========
++20 or more     30,777
+0 to +20        470
+0 to -20        361
+-20 to -50      392
+-50 to -100     88
+below -100      0
+==============  ==========
+
+Every failing path runs from a register to a register, most of them inside
+one unit, and the groups below cover them. Depth counts the cells of the path, and skew is the
+capture clock less the launch clock, both averaged over the group.
+
+=============================================  =======  =========  =====  ====  ====
+path group                                     worst    endpoints  depth  wire  skew
+=============================================  =======  =========  =====  ====  ====
+sorter insertion (``new_pt_q``, ``list_pt_q``  -72.1    401        17     15    2
+to the list)
+MET lane products (``sin_a_q``, ``cos_a_q``,   -70.8    37         22     4     0
+``pt_a_q`` to the product halves)
+cluster scan (``cell_q``, ``peak_q``,          -61.6    114        20     7     -1
+``stage_slot_q`` to ``cluster_pt_q``,
+``jet_pt_q``; ``jet_pt_q`` to the sorter)
+sorter HT and best slice                       -61.5    8          26     5     -2
+CORDIC iterations                              -55.5    16         21     4     4
+counters (increments to ``counter_q``)         -55.3    19         25     6     4
+MET slice sums (``z_c_q`` to ``sum_x_q``,      -33.5    102        21     14    0
+``sum_y_q``, ``term_*_q``)
+read-modify-write (``match1_q``, ``lane3_q``   -31.7    133        19     9     -2
+to ``write_data_q``)
+binner bank select                             -29.9    10         18     6     -2
+one clock-gate enable (``ht_q`` to the best    -51.8    1          17     7     -130
+list's gate)
+=============================================  =======  =========  =====  ====  ====
+
+Times are in ps. The paths are deep: 16 to 30 cells, with 3 to 20 ps of wire
+and skew within 8 ps. The gate's enable is timed against the gate's own
+clock, which arrives one gate delay before its registers' clock by design.
+No SRAM arc, port, crossing or reset path misses, so the floorplan, the
+slices and the pins are not the limit.
+
+Levers
+------
+
+The levers, in the order in which they were taken, with what each gave on
+the trial layouts (flow timing at SS on extracted wires):
+
+* Synthesis at 833 ps. Release 1.3's netlist was built for 941 ps. Built
+  again for 833 ps, the deep groups above get faster structures. The new
+  netlist placed with +29.8 ps, and the routed layout has +27.3 ps in the
+  flow and +37.3 ps in sign-off, where release 1.3's had -72.1 and -59.7 ps.
+* Threshold voltage. SLVT cells may make up 28% of the cells, and release 1.3
+  used 5.7%. The setup repair first keeps each cell's flavour and then swaps
+  only cells on failing paths. Release 2.0 uses 6.5% SLVT.
+* Constraints. The flow timed the reset pins' path through the reset
+  synchronizers' test-mode bypass against one core period. That path exists
+  only with ``test_mode`` high, in shift, so the flow now bounds it by the
+  shift period ("Scan"). The functional mode's own timing, which holds
+  ``test_mode`` low, has no such path.
+* Clock tree, tried and dropped. Leaf clusters of up to 40 registers within
+  45 um, against 24 within 30 um, took one level off the ``clk_core`` tree
+  and 38 ps off its insertion at SS, and 148 hold buffers, since every port
+  hold path pays the early and late spread of the insertion (see "Hold
+  buffers"). But the SRAM clock, two levels above a leaf, then ran 40 ps
+  ahead of the registers at SS against 25, and the SS timing view's earliest
+  clock insertion fell 18 ps below flat timing's, outside the views' 16.7 ps
+  tolerance. The tree keeps release 1.3's settings.
+* Not taken. No RTL change was needed: the latency budget (440 of 448
+  cycles) and the pipeline are release 1.3's, so the design review gains no
+  row. The SRAMs keep their clock advance and no register is clocked early or
+  late on purpose.
+
+Hold buffers
+------------
+
+Release 1.3's final layout holds 6,965 hold buffers, 13% of its cells. After
+its tree, hold stood at -64.4 ps at SS on ``u_binner_1.word_phi_q[6]``, an
+input register of track lane 1. A port's budget counts from the register
+nearest the mean clock arrival, and a hold check launches at that register's
+early arrival and captures at the port register's late arrival. No part of
+the two clock paths is credited as common, so every input path pays the whole
+spread between the early (0.95) and late (1.05) arrival of the insertion,
+about 49 ps at SS on a 320 ps tree, plus 8 ps of uncertainty and the hold
+time. The tree's skew adds only a few ps. Every pass-bus and track input bit
+therefore takes about 50 ps of delay at SS, and a shorter tree is the only
+lever that the constraints leave.
+
+The repair also fixed 3,569 endpoints against 1,073 failing at FF, because it
+repairs every hold to its margin. Two thirds of them were scan inputs. The
+chains were stitched in bands before the tree, and a scan input fed from
+another leaf saw the skew between the leaves. Stitched again leaf by leaf
+("Scan"), the scan inputs needed 731 hold buffers at the tree stage against
+3,333. The margin is now 6 ps in place of 10: it covers what detailed
+routing and extraction take from a path repaired on estimated wires (about
+5 ps on release 1.3's worst path, 0.5 ps on release 2.0's) and the 0.4 ps by
+which sign-off read release 1.3's worst path better than the flow. On release
+2.0 the worst hold is +6.4 ps at FF in both the flow and sign-off, on a scan
+input of the pass bus's second stage.
+
+``make power-by-unit`` sorts the hold buffers by the paths they delay. The
+release 1.3 column comes from the same script on release 1.3's layout.
+
+==================================  ===========  ===========
+class                               release 1.3  release 2.0
+==================================  ===========  ===========
+pass bus                            2,211        1,975
+other ports                         353          368
+SRAM inputs                         499          832
+scan paths                          2,847        537
+register to register, one unit      449          643
+register to register, two units     606          553
+total                               6,965        4,908
+area                                553 um2      404 um2
+==================================  ===========  ===========
+
+The SRAM inputs take more than before because the SRAMs are clocked 25 ps
+ahead of the registers at SS, against 30 ps in release 1.3.
 
 Floorplan
 =========
@@ -767,6 +920,13 @@ compares it with release 1.2's final layout (``make release-1.2``). A later
 fix to a started wafer is a metal-only ECO on release 1.3's layout, which
 keeps every cell of the base layers in its place (*jet_finder interface*,
 "Metal-only ECOs").
+
+Release 2.0 is the 1.2 GHz speed grade ("Speed grade"). The RTL, the
+function and the cycle counts are release 1.3's. The block is synthesized
+and laid out again at 833 ps in release 1.3's outline, with its ports, pins
+and pin order, floorplan, SRAM places, grid, slice slots and spare grid, and
+the sign-off's frozen check compares it with release 1.3's final layout
+(``make release-1.3``).
 
 A second review of the plan changed the event window and the configuration
 transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
