@@ -201,3 +201,79 @@ something.
      - 0
      - die 25,675 um2, 58.0% utilization
      - `r09_release.rst`
+   * - r10a
+     - 2c2b9d0
+     - release 1.3's layout timed at 833 ps by sign-off's timing group
+       (``--only timing``); 687 of 21,607 endpoints miss
+     - -59.7
+     - -13,640
+     - not read
+     - 0
+     - 0
+     - die 25,675 um2, 58.0% utilization
+     - `r10_release.rst`
+   * - r10b
+     - 2c2b9d0
+     - trial: synthesis and flow at 833 ps, routed and finished (flow timing)
+     - +23.2
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 8,222 hold buffers
+     - `r10_release.rst`
+   * - r10c
+     - 2c2b9d0 and an uncommitted bound
+     - trial: reset pins bounded by the shift period at every register input;
+       synthesis took no clock gate; stopped at global route
+     - +57.0 placed
+     - 0
+     - not reached
+     - 1 track
+     - not run
+     - 58.0% placed utilization
+     - `r10_release.rst`
+   * - r10d
+     - 85a255b
+     - trial: the bound through the bypass nets; stopped at global route
+     - +29.8 placed
+     - 0
+     - not reached
+     - 1 track
+     - not run
+     - 55.3% placed utilization
+     - `r10_release.rst`
+   * - r10e
+     - 5f016ab
+     - scan chains again by leaf, clusters of 40, hold margin 6 ps; whole
+       sign-off: the locked case open, the SS timing view 18.0 ps off
+     - +41.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 51,255 placed cells, 4,760 hold buffers
+     - `r10_release.rst`
+   * - r10f
+     - 10728fe
+     - clusters of 24 again; ``--record`` on the working tree: SIGNOFF OPEN,
+       26 passed, make checks passed
+     - +37.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 51,842 placed cells, 4,908 hold buffers
+     - `r10_release.rst`
+   * - r10
+     - 6fb2c60
+     - release 2.0 from a clean clone under ``--release``: SIGNOFF FAIL, 28
+       passed, failed only the locked case's bench, gatesim, coverage and
+       mutants; make checks passed; power 39.82 mW
+     - +37.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - die 25,675 um2, 58.1% utilization
+     - `r10_release.rst`
