@@ -746,9 +746,9 @@ therefore takes about 50 ps of delay at SS, and a shorter tree is the only
 lever that the constraints leave.
 
 The repair also fixed 3,569 endpoints against 1,073 failing at FF, because it
-repairs every hold to its margin. Two thirds of them were scan inputs. The
-chains were stitched in bands before the tree, and a scan input fed from
-another leaf saw the skew between the leaves. Stitched again leaf by leaf
+repairs every hold to its margin, and 2,847 of release 1.3's hold buffers sit
+on scan paths. The chains were stitched in bands before the tree, and a scan
+input fed from another leaf saw the skew between the leaves. Stitched again leaf by leaf
 ("Scan"), the scan inputs needed 731 hold buffers at the tree stage against
 3,333. The margin is now 6 ps in place of 10: it covers what detailed
 routing and extraction take from a path repaired on estimated wires (about
