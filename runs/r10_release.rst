@@ -25,6 +25,13 @@ at eight threads.
    SIGNOFF FAIL jet_finder (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels
    checks: every check passed on build/jet_finder/final/jet_finder.def and build/jet_finder/final/jet_finder.v
 
+.. image:: r10_layout.png
+   :width: 640
+
+``make release-1.3`` built release 1.3's layout from its commit in the clone
+byte for byte (md5 ffc4acd2, as in r09), and the frozen check found 0 changes
+to its ports, pins, pin order and outline.
+
 Every timing, layout, power, equivalence and frozen check passed at 833 ps,
 and so did every own check. The run is not signed off. The locked bench case
 ``core_reset`` fails at 833 ps, and with it the bench, the two gate-level
@@ -206,13 +213,26 @@ metal-only trial                   40 spares, 84 nets,    40 spares, 83 nets, se
                                    setup +48.3 ps         +17.5 ps, hold +6.4 ps
 =================================  =====================  ===========================
 
-The energy of an event is the power times 478 cycles. Leakage comes from
-``make power-by-unit`` at TT for both layouts. The speed costs 0.44 nJ an
-event, 7%, all of it in the block's own cells: the clock network and the
-registers switch 13% faster, the tree is longer (295 ps against 261 at SS)
-and leakage rose by 15% with SLVT cells at 6.5% against 5.7%. The cells
-fell by 606, since 2,057 fewer hold buffers outweigh the faster
-synthesis.
+The energy of an event is the power times 478 cycles, by class:
+
+==============  =========  =========
+class           r09, nJ    r10, nJ
+==============  =========  =========
+registers       2.59       2.66
+clock network   1.97       2.27
+combinational   1.86       1.91
+SRAMs           9.00       9.02
+total           15.42      15.86
+==============  =========  =========
+
+Leakage comes from ``make power-by-unit`` at TT for both layouts. An event
+takes the same 478 cycles at either clock, so the switching energy of each
+cycle does not change with the period. The speed costs 0.44 nJ an event, 3%,
+nearly all of it in the block's own cells (6.84 against 6.42 nJ). Most of it
+is the clock network (0.30 nJ), whose tree is longer (295 ps against 261 at
+SS). Leakage rose by 15%, to 0.128 mW, with SLVT cells at 6.5% against 5.7%,
+and takes 0.05 nJ an event in both. The cells fell by 606, since 2,057 fewer
+hold buffers outweigh the larger synthesis.
 
 Metal-only trial
 ================
