@@ -742,8 +742,12 @@ the two clock paths is credited as common, so every input path pays the whole
 spread between the early (0.95) and late (1.05) arrival of the insertion,
 about 49 ps at SS on a 320 ps tree, plus 8 ps of uncertainty and the hold
 time. The tree's skew adds only a few ps. Every pass-bus and track input bit
-therefore takes about 50 ps of delay at SS, and a shorter tree is the only
-lever that the constraints leave.
+therefore takes about 50 ps of delay at SS. A shorter tree is the only lever
+that the constraints leave, and it moves little: the spread is a tenth of the
+insertion, so 40 ps less insertion saves about 4 ps. A trial tree 41 ps
+shorter, with the SRAMs one level ahead, left the pass bus's hold buffers at
+the tree stage where they were (1,881 against 1,781) and needed 5,603 in all
+against 4,197, most of the rise at the SRAM inputs.
 
 The repair also fixed 3,569 endpoints against 1,073 failing at FF, because it
 repairs every hold to its margin, and 2,847 of release 1.3's hold buffers sit

@@ -265,6 +265,17 @@ something.
      - 0
      - 51,842 placed cells, 4,908 hold buffers
      - `r10_release.rst`
+   * - r10g
+     - 10728fe and trial settings
+     - trial of the tree stage on r10f's placement: clusters of 40, each SRAM
+       one level above its leaf; 5,603 hold buffers against 4,197
+     - +32.6 after the tree
+     - 0
+     - +6.2 after the tree
+     - not run
+     - not run
+     - 5,603 hold buffers
+     - `r10_release.rst`
    * - r10
      - 6fb2c60
      - release 2.0 from a clean clone under ``--release``: SIGNOFF FAIL, 28

@@ -169,6 +169,12 @@ pass bus's buffers switch with its data, which is why they draw 1.07 mW. The
 SRAM inputs take more buffers than in release 1.3 because the SRAMs run
 25 ps ahead of the registers at SS against 30.
 
+A trial of the tree stage on the r10f placement with leaf clusters of 40
+within 45 um and each SRAM one level above its leaf (r10g) made the insertion
+41 ps shorter at SS and clocked the SRAMs 5 ps behind the registers. It
+inserted 5,603 hold buffers against 4,197: 1,881 on the pass bus against
+1,781, and 1,582 at the SRAM inputs against 826. It was not taken further.
+
 Against r09
 ===========
 
