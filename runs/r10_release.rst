@@ -44,10 +44,11 @@ The locked case at 833 ps
 
 The commit sweep of ``core_reset`` asserts a core reset, waits, writes a
 register, reads STATUS, commits and watches STATUS for 64 reads, 36 times.
-The core resets follow each other 190 to 217 core cycles apart, counted in
-core cycles, while the writes, reads and the watch run on ``clk_fab`` at
-2 ns. At 941 ps a step lasts 179 to 204 ns and the watch ends before the next
-reset. At 833 ps a step lasts 158 to 181 ns, and in 8 of the 36 steps the
+The core resets follow each other 186 to about 208 core cycles apart
+(measured from 186 to 203 in the first half of the sweep), counted in core
+cycles, while the writes, reads and the watch run on ``clk_fab`` at 2 ns.
+At 941 ps a step lasts 175 to 196 ns and the watch ends before the next
+reset. At 833 ps a step lasts 155 to 173 ns, and in 8 of the 36 steps the
 next reset starts before the watch ends. STATUS then reads 10, core in
 reset, as *jet_finder interface* specifies, and the bench fails the watch. A
 monitor bound into a scratch build of the bench shows it:
