@@ -25,6 +25,13 @@ at eight threads.
    SIGNOFF FAIL jet_finder (not signed off): 28 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels
    checks: every check passed on build/jet_finder/final/jet_finder.def and build/jet_finder/final/jet_finder.v
 
+The ``--record`` run that followed on the release build gave ``SIGNOFF OPEN
+jet_finder (not signed off): 26 passed; open: bench, coverage, mutants,
+gatesim`` in 25.9 minutes, and ``make checks`` passed again;
+``runs/signoff.csv`` came out unchanged. A clean clone of 429acef passed the
+CI run with an empty home folder in 320 s, with the bench, coverage and
+mutants read as open.
+
 .. image:: r10_layout.png
    :width: 640
 
