@@ -1217,7 +1217,7 @@ def commit_cases(case):
 
 
 def build_core_reset(choice):
-    case = Case("core_reset", 1007, choice)
+    case = Case("core_reset_spaced", 1007, choice)
     rng = case.rng
     config = random_config(rng)
     config.pt_min = 12
@@ -1305,10 +1305,12 @@ def edge_commit_cases(case):
     # Sweep the commit across the fall of the core-in-reset status. The commit that completes at that edge
     # starts a transfer while the repeat after the reset is still pending. The read before each commit and
     # the first read of the watch let the bench count the commits that land on the edge.
+    # Each step is a segment of its own, so that its core reset waits until the last step's watch is done.
+    # A gap counted in core cycles would hold only down to the core period that it was computed for.
     case.sync()
-    case.begin()
     for low in (4, 9):
         for delay in range(12, 30):
+            case.begin()
             case.core_reset(low)
             case.idle(low + delay)
             config.jet_min = 300 if config.jet_min != 300 else 30
@@ -1897,7 +1899,9 @@ RUNS = [
     ("lane_skew", build_lane_skew),
     ("reset_release", build_reset_release),
     ("config_transfer", build_config_transfer),
-    ("core_reset", build_core_reset),
+    # The bench also keeps the locked core_reset, written before the commit sweep was spaced by segments.
+    # This run replaces it once the lock holds these files under that name.
+    ("core_reset_spaced", build_core_reset),
     ("fabric_reset", build_fabric_reset),
     ("saturation", build_saturation),
     ("merge", build_merge),
@@ -1908,8 +1912,9 @@ CHOICE_RUNS = {"config_transfer"}
 
 
 def main():
-    if CASE_ROOT.exists():
-        shutil.rmtree(CASE_ROOT)
+    for name, builder in RUNS:
+        if (CASE_ROOT / name).exists():
+            shutil.rmtree(CASE_ROOT / name)
     for name, builder in RUNS:
         if name in CHOICE_RUNS:
             variants = [builder("old"), builder("new")]
