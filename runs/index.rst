@@ -288,3 +288,15 @@ something.
      - 0
      - die 25,675 um2, 58.1% utilization
      - `r10_release.rst`
+   * - r11
+     - 8b52507, with ``core_reset_spaced`` in the locked case's place
+     - make signoff from a clean clone: SIGNOFF FAIL, 30 passed, failed only
+       the lock on the new case's files; coverage 100%, mutants 29 of 30 and
+       20 of 20 at 833 ps; make checks passed; r10's layout
+     - +37.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - die 25,675 um2, 58.1% utilization
+     - `r11_core_reset.rst`
