@@ -112,3 +112,14 @@ bench-sim: $(CHECKS_CELL_MODELS) $(RTL_FILES)
 	tail -n 1 $(BUILD)/bench_sim_$(BENCH_TEST).log | grep -qx 'BENCH PASS'
 
 .PHONY: bench-sim
+
+# Every bench run, and every run over a range of core periods, built by the simulator's Verilator front
+BENCH_RUNS_DIR := $(BUILD)/tb/runs
+
+bench-runs:
+	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) bash tests/run_bench.sh
+
+period-sweep:
+	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) SWEEP_JOBS=4 bash tests/period_sweep.sh
+
+.PHONY: bench-runs period-sweep
