@@ -953,7 +953,7 @@ holds only over the range of core periods in which its bus operations end
 where it expects them to.
 
 The bench was run on the RTL at every core period from 0.750 to 1.000 ns in
-steps of 5 ps with ``tests/period_sweep.sh`` (run r11, in Verilator):
+steps of 5 ps with ``make period-sweep`` (run r11):
 
 ==========================  ====================================================
 case                        core periods at which it passes

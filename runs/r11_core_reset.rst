@@ -158,7 +158,9 @@ Period sweep
 
 ``tests/period_sweep.sh`` (commit 13b81df) ran every case on the RTL, in
 Verilator, at each core period from 0.750 to 1.000 ns in steps of 5 ps, and
-again at 0.75, 0.833, 0.941 and 1.0 ns:
+again at 0.75, 0.833, 0.941 and 1.0 ns. ``make period-sweep``, which builds
+the bench with the simulator, gave the same verdict and edge count in each
+of the 663 runs of the first sweep:
 
 .. code-block:: text
 
@@ -190,7 +192,8 @@ The mutant
 In a scratch copy of ``rtl/``, never committed, ``&& !acknowledge_seen`` was
 replaced by ``&& 1'b1`` at ``rtl/config_sync.sv`` line 73, so that the
 fabric raises a request before it has seen the last acknowledge fall. The
-bench built from it (``BENCH_RTL``) gave:
+bench built from it (``BENCH_RTL``), in Verilator and again with the
+simulator's Verilator front, gave the same in both builds:
 
 ==========  ======================================  ======================================
 period      ``core_reset_spaced``                   ``core_reset`` (locked)

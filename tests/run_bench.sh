@@ -4,8 +4,10 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_BUILD names another build folder, and BENCH_RTL another RTL folder
+# BENCH_BUILD names another build folder, BENCH_RTL another RTL folder, and
+# BENCH_VERILATOR another command that takes Verilator's options
 build=${BENCH_BUILD:-build/tb/verilator}
+read -r -a compiler <<< "${BENCH_VERILATOR:-verilator}"
 rtl=${BENCH_RTL:-rtl}
 period_ns=0.833
 mkdir -p "$build"
@@ -29,8 +31,8 @@ endmodule
 EOF
 done
 sources+=("$build/kit_cells.sv")
-echo "run_bench: building the bench from ${#sources[@]} files, the RTL from $rtl"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+echo "run_bench: building the bench from ${#sources[@]} files, the RTL from $rtl, with ${compiler[*]}"
+if ! "${compiler[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module jet_finder_tb -j 2 -Mdir "$build" -o jet_finder_tb "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
