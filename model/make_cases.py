@@ -1217,7 +1217,7 @@ def commit_cases(case):
 
 
 def build_core_reset(choice):
-    case = Case("core_reset_spaced", 1007, choice)
+    case = Case("core_reset", 1007, choice)
     rng = case.rng
     config = random_config(rng)
     config.pt_min = 12
@@ -1899,9 +1899,7 @@ RUNS = [
     ("lane_skew", build_lane_skew),
     ("reset_release", build_reset_release),
     ("config_transfer", build_config_transfer),
-    # The bench also keeps the locked core_reset, written before the commit sweep was spaced by segments.
-    # This run replaces it once the lock holds these files under that name.
-    ("core_reset_spaced", build_core_reset),
+    ("core_reset", build_core_reset),
     ("fabric_reset", build_fabric_reset),
     ("saturation", build_saturation),
     ("merge", build_merge),
