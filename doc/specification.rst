@@ -958,31 +958,29 @@ steps of 5 ps with ``make period-sweep`` (run r11):
 ==========================  ====================================================
 case                        core periods at which it passes
 ==========================  ====================================================
-``core_reset_spaced``       every step, 0.750 to 1.000 ns
-``core_reset`` (locked)     0.860 to 1.000 ns
+``core_reset``              every step, 0.750 to 1.000 ns
 ``reset_release``           0.810 to 1.000 ns, and 0.770 ns
 every other case            every step, 0.750 to 1.000 ns
 ==========================  ====================================================
 
-With ``core_reset_spaced`` in the locked case's place, the bench therefore
-holds from 0.81 to 1.0 ns, which includes both speed grades. Two cases fail
-below that range, and they are left as they are:
+The bench therefore holds from 0.81 to 1.0 ns, which includes both speed
+grades. ``reset_release`` fails below that range and is left as it is. It
+holds ``rst_fab_n`` low 30 core cycles after it has queued two writes, five
+reads and a three-cycle fabric reset. At 0.805 ns and below those operations
+can still be running, and the bench then stops with "rst_fab_n is held low
+with a bus operation open".
 
-* The locked ``core_reset`` spaces the steps of its commit sweep 186 to about
-  208 core cycles apart. Below 0.86 ns the next step's core reset can start
-  before the last step's 64-read STATUS watch ends, and the watch then reads
-  10 (core in reset). ``core_reset_spaced`` is the same case with each step
-  begun in a segment of its own, so that the core reset waits for the watch.
-* ``reset_release`` holds ``rst_fab_n`` low 30 core cycles after it has
-  queued two writes, five reads and a three-cycle fabric reset. At 0.805 ns
-  and below those operations can still be running, and the bench then stops
-  with "rst_fab_n is held low with a bus operation open".
+Before release 2.0, ``core_reset`` spaced the steps of its commit sweep 186
+to about 208 core cycles apart, and it passed only from 0.86 ns up. Below
+that, the next step's core reset could start before the last step's 64-read
+STATUS watch ended, and the watch then read 10 (core in reset). Each step now
+begins in a segment of its own, so that the core reset waits for the watch.
 
 The commit sweep was written for one fault: a fabric side that raises a
 request before it has seen the last acknowledge fall. In a scratch copy of
 the RTL with that term removed from the transfer start in ``config_sync``,
-``core_reset_spaced`` fails at 0.75, 0.833, 0.941 and 1.0 ns with "STATUS
+``core_reset`` fails at 0.75, 0.833, 0.941 and 1.0 ns with "STATUS
 transfer bit set again with no commit since it read clear", in 2, 1, 5 and 6
 of its 36 steps. On the RTL as it is, 6 commits completed at the fabric edge
 where the core left reset at each of those four periods, and between 3 and 7
-at every 5 ps step, against 6 for the locked case at 0.941 ns.
+at every 5 ps step, against 6 for the earlier case at 0.941 ns.
