@@ -300,3 +300,16 @@ something.
      - 0
      - die 25,675 um2, 58.1% utilization
      - `r11_core_reset.rst`
+   * - r12
+     - c00b6f3
+     - release 2.0 from a clean clone under ``--release``, with the spaced
+       ``core_reset`` under its locked name: SIGNOFF PASS, 32 passed; make
+       checks passed; coverage 100%, mutants 29 of 30 and 20 of 20; r10's
+       layout
+     - +37.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - die 25,675 um2, 58.1% utilization
+     - `r12_release.rst`
