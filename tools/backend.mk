@@ -205,6 +205,31 @@ slack-bands: $(SLACK_BANDS) $(SLACK_BANDS_1_3)
 
 .PHONY: slack-bands
 
+# Clock trees by level and the hold at the core inputs
+# TREE_LAYOUT names a layout folder, this build's by default, or a release's
+# under build/releases; its finished stage is timed on its own extraction.
+# TREE_VCD, a workload dump of that layout's netlist, adds the power of each
+# level at TT.
+TREE_LAYOUT ?= $(LAYOUT_DIR)
+TREE_STAGE ?= 12_finish
+TREE_OUT ?= $(BUILD)/tree_reports/$(subst /,_,$(TREE_LAYOUT))
+TREE_VCD ?=
+
+clock-tree-report:
+	@mkdir -p $(TREE_OUT)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(TREE_OUT) INPUT_DB=$(TREE_LAYOUT)/$(TREE_STAGE).odb TREE_SPEF=$(TREE_LAYOUT)/$(TREE_STAGE).spef \
+	  TREE_VCD=$(TREE_VCD) TREE_VCD_SCOPE=$(IR_VCD_SCOPE) \
+	  TREE_REPORT=$(TREE_OUT)/clock_tree$(if $(TREE_VCD),_power).rpt \
+	  $(LAYPNR) -exit -no_init -threads 4 -log $(TREE_OUT)/clock_tree$(if $(TREE_VCD),_power).log scripts/clock_tree_report.tcl
+
+port-hold-report:
+	@mkdir -p $(TREE_OUT)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(TREE_OUT) INPUT_DB=$(TREE_LAYOUT)/$(TREE_STAGE).odb \
+	  PORT_HOLD_SPEF=$(TREE_LAYOUT)/$(TREE_STAGE).spef PORT_HOLD_REPORT=$(TREE_OUT)/port_hold.rpt \
+	  $(LAYPNR) -exit -no_init -threads 4 -log $(TREE_OUT)/port_hold.log scripts/port_hold_report.tcl
+
+.PHONY: clock-tree-report port-hold-report
+
 # Stage names
 cts: $(LAYOUT_DIR)/10_cts.odb
 route: $(LAYOUT_DIR)/11_route.odb
