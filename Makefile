@@ -32,15 +32,17 @@ $(RTL_LIST): FORCE
 
 # Earlier releases
 # Each one is built from its own commit, with that commit's make rules, in a
-# folder of its own. Release 1.3's final layout is the start of the frozen check.
+# folder of its own. Release 2.0's final layout is the start of the frozen check.
 RELEASE_1_0_COMMIT := 1fcf7dc
 RELEASE_1_1_COMMIT := ab159ec
 RELEASE_1_2_COMMIT := d623749
 RELEASE_1_3_COMMIT := c96cc25
+RELEASE_2_0_COMMIT := c00b6f3
 RELEASES_DIR := build/releases
 RELEASE_1_1_DEF := $(RELEASES_DIR)/1.1/build/$(TOP)/final/$(TOP).def
 RELEASE_1_2_DEF := $(RELEASES_DIR)/1.2/build/$(TOP)/final/$(TOP).def
 RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/build/$(TOP)/final/$(TOP).def
+RELEASE_2_0_DEF := $(RELEASES_DIR)/2.0/build/$(TOP)/final/$(TOP).def
 
 $(RELEASES_DIR)/%/Makefile:
 	rm -rf $(@D)
@@ -56,8 +58,9 @@ release-1.0: $(RELEASES_DIR)/1.0/build/$(TOP)/final/$(TOP).def
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
 release-1.3: $(RELEASE_1_3_DEF)
+release-2.0: $(RELEASE_2_0_DEF)
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0
 
 # Compare every output of the RTL with release 1.3's, cycle by cycle, over the bench runs
 compare-releases:
@@ -108,7 +111,7 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_1_3_DEF)
+signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_2_0_DEF) $(RELEASE_1_3_DEF)
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed

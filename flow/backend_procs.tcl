@@ -146,3 +146,19 @@ proc read_constraints_on_wires {stage} {
   }
   puts "Constraints: read again on the $stage wires."
 }
+
+# Repair hold with the delay cells freed for this repair alone
+proc repair_hold {margin stage} {
+  global hold_cells hold_missed_only_stages
+  if {[llength $hold_cells] > 0} {
+    unset_dont_use $hold_cells
+  }
+  set options {}
+  if {$stage in $hold_missed_only_stages} {
+    lappend options -hold_missed_only
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
+  if {[llength $hold_cells] > 0} {
+    set_dont_use $hold_cells
+  }
+}

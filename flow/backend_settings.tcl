@@ -22,15 +22,32 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
-set clock_sink_cluster_size 24
-set clock_sink_cluster_diameter 30
+# Leaf clusters of up to 32 sinks within 40 um. With 24 within 30 um the
+# synthesis at 833 ps left 316 leaves of eight registers or fewer and put most
+# registers nine levels deep; the larger clusters take a level off and draw
+# 0.7 mW less in the tree.
+set clock_sink_cluster_size 32
+set clock_sink_cluster_diameter 40
 set sram_clock_pins {clk0 clk1}
 # Clock each SRAM from a buffer of its own two levels above the nearest
-# register leaf, about 20 ps ahead of the registers at FF. Its inputs then need
+# register leaf, about 10 ps ahead of the registers at FF. Its inputs then need
 # far fewer hold buffers, which otherwise fill the channel, and its read data
 # have time to spare. With no buffer the pins hang on the upper net itself.
 set sram_clock_levels_ahead 2
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Clock the registers behind these inputs from buffers of their own, hung this
+# many levels above their leaf. Their hold budget counts from the mean
+# register's early arrival, so at the mean each pass-bus bit needed about
+# 45 ps of hold delay at FF. Sign-off allows a port register 41.65 ps (5% of
+# the period) from the mean at any corner; the stage fails at the lead below.
+set early_clock_inputs {pass_in_data pass_in_valid}
+set early_clock_levels_ahead 2
+set early_clock_max_lead 36
+
+# The chains are stitched again leaf by leaf, and runs of this many
+# neighbouring leaves are put in falling order of clock arrival.
+set scan_leaf_window 4
 
 # A clock with this few registers may be left without a tree, which sign-off fails.
 set small_clock_registers 10
@@ -41,6 +58,19 @@ set repair_setup_margin 10
 # path repaired on estimated wires, about 5 ps on release 1.3's worst path,
 # and the 0.4 ps by which sign-off read that path better than the flow.
 set repair_hold_margin 6
+
+# Hold repair alone may use the kit's delay cell HB4xp67, which the don't-use
+# pattern *xp* bars elsewhere. It gives about 30 ps at FF in 0.10 um2, where
+# the repair took three BUFx2 of 0.07 um2 each, so fewer cells switch with the
+# data that they delay. Given HB1xp67 to HB4xp67, the repair took the smallest
+# for most ends.
+set hold_cells {HB4xp67_ASAP7_75t_L}
+
+# Stages whose hold repair pads only the ends that miss the margin. Without
+# this the repair on global routes also padded about a thousand ends that met
+# it; the routed stage then mends the ends that routing takes below the margin.
+set hold_missed_only_stages {cts route}
+set routed_hold_repair 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # routing

@@ -151,6 +151,132 @@ if {$sram_clock_levels_ahead > 0 && $sram_clock_buffer ne ""} {
   puts "Clock tree: [dict size $sram_groups] SRAM clock buffers."
 }
 
+# Clock the input registers ahead of the others
+# Each leaf's registers behind the inputs move to a buffer of their own, hung
+# on the net some levels above the leaf, and the emptied leaf buffers go.
+proc remove_loadless_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+        break
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set inst "NULL"
+      if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return NULL
+      }
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return NULL
+}
+
+set early_registers [dict create]
+foreach name $early_clock_inputs {
+  set ports [get_ports -quiet "$name $name\[*\]"]
+  if {[llength $ports] == 0} {
+    utl::error FLW 120 "No input port matches $name."
+  }
+  set queue [lmap port $ports {[$block findBTerm [get_full_name $port]] getNet}]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+          dict set early_registers [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+set early_groups [dict create]
+foreach inst [dict values $early_registers] {
+  dict lappend early_groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set old_leaves {}
+set early_buffers {}
+dict for {leaf_name insts} $early_groups {
+  set upper [$block findNet $leaf_name]
+  for {set level 0} {$level < $early_clock_levels_ahead} {incr level} {
+    set upper [tree_parent $upper]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
+      utl::error FLW 121 "The leaf $leaf_name has fewer than $early_clock_levels_ahead buffer levels above it."
+    }
+  }
+  foreach iterm [[$block findNet $leaf_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend old_leaves [[$iterm getInst] getName]
+    }
+  }
+
+  # Hang the registers on the upper net behind a buffer sized to their count
+  set pins {}
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    lappend pins "[string map {\\ {}} [$inst getName]]/CLK"
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $insts]
+  set buffer [expr {$count <= 8 ? "BUFx4f_ASAP7_75t_L" : ($count <= 16 ? "BUFx6f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L")}]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer -buffer_name early_clock -net_name early_clock
+  set new_net [[[lindex $insts 0] findITerm CLK] getNet]
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set new_buffer [$iterm getInst]
+      $new_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $new_buffer setPlacementStatus PLACED
+      lappend early_buffers [$new_buffer getName]
+    }
+  }
+}
+set removed [remove_loadless_buffers [lsort -unique $old_leaves]]
+puts "Clock tree: [dict size $early_registers] registers behind [join $early_clock_inputs {, }] on\
+  [llength $early_buffers] buffers of their own, $early_clock_levels_ahead levels above their leaves;\
+  $removed emptied tree buffers removed."
+
 # Give every clock a tree
 # A clock whose port still drives a register or a clock gate has none; one
 # buffer behind the port gives it one.
@@ -200,35 +326,17 @@ proc scan_successor {net} {
   return ""
 }
 
-proc remove_loadless_buffers {names} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach name $names {
-    set inst [$block findInst $name]
-    while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
-        break
-      }
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set inst "NULL"
-      if {$input ne "NULL" && [llength [$input getBTerms]] == 0} {
-        foreach iterm [$input getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set inst [$iterm getInst]
-          }
-        }
-      }
-    }
+
+proc leaf_arrival {inst} {
+  set pin [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+  tee -quiet -variable text [list report_arrival -scene ff -digits 3 $pin]
+  if {![regexp {\(clk_\w+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 124 "No rising clock arrival at [get_full_name $pin]."
   }
-  return $removed
+  return $late
 }
 
+estimate_parasitics -placement
 set leaf_changes_before 0
 set leaf_changes_after 0
 set scan_buffers {}
@@ -262,7 +370,22 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     set previous $leaf
     dict lappend groups $leaf $inst
   }
-  set ordered [concat {*}[dict values $groups]]
+
+  # Put each run of neighbouring leaves in falling order of clock arrival
+  # A scan path from a later leaf into an earlier one has hold to spare, the
+  # other way round it needs hold cells. The runs are short, so that the
+  # chain still follows its band.
+  set leaves [dict keys $groups]
+  set ordered {}
+  for {set first 0} {$first < [llength $leaves]} {incr first $scan_leaf_window} {
+    set run {}
+    foreach leaf [lrange $leaves $first [expr {$first + $scan_leaf_window - 1}]] {
+      lappend run [list $leaf [leaf_arrival [lindex [dict get $groups $leaf] 0]]]
+    }
+    foreach item [lsort -real -decreasing -index 1 $run] {
+      lappend ordered {*}[dict get $groups [lindex $item 0]]
+    }
+  }
   incr leaf_changes_after [expr {[dict size $groups] - 1}]
 
   # Connect the scan inputs in the new order
@@ -335,43 +458,94 @@ estimate_parasitics -placement
 read_constraints_on_wires tree
 timing_summary cts_tree
 
+# Check the lead of the early registers at each corner
+# Sign-off measures a port register's midway arrival against the mean of all
+# registers; the lead must stay inside its bound with room for extraction.
+proc midway_arrival {scene pin} {
+  tee -quiet -variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk_\w+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 122 "No rising clock arrival at [get_full_name $pin] in scene $scene."
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set lead_lines {}
+set worst_lead 0.0
+foreach scene [expr {[dict size $early_registers] > 0 ? {ss ff} : {}}] {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_clock_gate]} {
+      set sum [expr {$sum + [midway_arrival $scene $pin]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set leads {}
+  foreach name [dict keys $early_registers] {
+    lappend leads [expr {$mean - [midway_arrival $scene [get_pins "[string map {\\ {}} $name]/CLK"]]}]
+  }
+  set worst_lead [expr {max($worst_lead, [tcl::mathfunc::max {*}$leads])}]
+  lappend lead_lines [format "%s: mean midway arrival %.1f ps; early registers lead it by %.1f to %.1f ps, %.1f on average" \
+    $scene $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+}
+set channel [open $report_dir/cts_early_clocks.rpt w]
+puts $channel [join $lead_lines \n]
+close $channel
+puts "Clock tree: [join $lead_lines {; }]."
+if {$worst_lead > $early_clock_max_lead} {
+  utl::error FLW 123 [format "An early register leads the mean by %.1f ps, over %.1f ps." $worst_lead $early_clock_max_lead]
+}
+
+# Buffer the bare ports
+# Sign-off wants a buffer between each port and its logic. An output's buffer
+# drives the port alone. The ports get their buffers ahead of the repairs, so
+# that hold repair counts their delay, and again after them, since the repairs
+# leave some ports on logic.
+proc buffer_bare_ports {stage} {
+  global block port_buffer_cell
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set bare_ports 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set buffer [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
+      if {!$buffer || (!$input && [$iterm isInputSignal])} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    if {$input} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer_cell \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr bare_ports
+  }
+  puts "Clock tree: $bare_ports bare ports buffered $stage the repairs."
+}
+
+buffer_bare_ports before
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 # The first setup pass keeps each cell's threshold voltage and the second
 # changes only cells on failing paths, which holds the share of SLVT cells down.
 repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
 repair_timing -setup -setup_margin $repair_setup_margin -few_cells
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin cts
 
-# Buffer the bare ports
-# Sign-off wants a buffer between each port and its logic, and the repairs
-# leave some ports on logic. An output's buffer drives the port alone.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set bare_ports 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set buffer [string match BUF* [[[$iterm getInst] getMaster] getName]]
-    if {!$buffer || (!$input && [$iterm isInputSignal])} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  if {$input} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net
-  } else {
-    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_buffer_cell \
-      -buffer_name port_buffer -net_name port_net
-  }
-  incr bare_ports
-}
-puts "Clock tree: $bare_ports bare ports buffered."
+buffer_bare_ports after
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

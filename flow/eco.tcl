@@ -66,7 +66,7 @@ proc eco_repair {kind} {
   global repair_setup_margin repair_hold_margin
   switch $kind {
     setup {repair_timing -setup -setup_margin $repair_setup_margin -few_cells -skip_cell_moves}
-    hold {repair_timing -hold -hold_margin $repair_hold_margin}
+    hold {repair_hold $repair_hold_margin eco}
     design {repair_design}
     default {utl::error FLW 171 "eco_repair: no repair of kind $kind."}
   }

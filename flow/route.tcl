@@ -33,7 +33,7 @@ timing_summary global_route
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -few_cells
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_hold $repair_hold_margin route
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -54,6 +54,21 @@ if {$antennas > 0} {
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -droute_end_iter $route_iterations -verbose 1
 set violations [drc_count $report_dir/route_drc.rpt]
+
+# Repair hold on the routed wires
+# The repair on global routes pads only the ends that miss the margin, so the
+# ends that detailed routing and extraction take below it are mended here, on
+# extracted parasitics, with the delay cells freed as before.
+if {$violations == 0 && $routed_hold_repair} {
+  unset_dont_use $hold_cells
+  repair_routed_timing -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin \
+    -extract_args [list -ext_model_file $extraction_rules] -hold_args {-hold_missed_only} \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -droute_end_iter $route_iterations]
+  set_dont_use $hold_cells
+  drt::check_drc -output_file $report_dir/route_drc.rpt
+  set violations [drc_count $report_dir/route_drc.rpt]
+}
 set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 puts "Routing: $violations router DRC violations, $antennas antenna violations."
 

@@ -9,10 +9,10 @@ synth = "build/jet_finder/synth/jet_finder.v"
 def = "build/jet_finder/final/jet_finder.def"
 gds = "build/jet_finder/final/jet_finder.gds"
 
-# Release 2.0 is the 1.2 GHz speed grade, a new layout in the outline of
-# release 1.3, whose final layout make builds from its own commit
+# Release 2.1 is a new layout of the 1.2 GHz speed grade in the outline of
+# release 2.0, whose final layout make builds from its own commit
 [frozen]
-start = "build/releases/1.3/build/jet_finder/final/jet_finder.def"
+start = "build/releases/2.0/build/jet_finder/final/jet_finder.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Bank SRAM, views from scripts/sram_views.py
