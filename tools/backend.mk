@@ -18,7 +18,7 @@ ECO_SPEF ?=
 
 BACKEND_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_FLOW)/backend_setup.tcl \
   $(LAYOUT_FLOW)/backend_procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_DIR)/settings/backend_corners.tcl \
-  $(LAYOUT_SDC)
+  $(LAYOUT_SDC) $(LAYOUT_HOOKS)
 CLOCK_REPORT := scripts/clock_report.tcl
 CHANNEL_REPORT := scripts/channel_usage.tcl
 
