@@ -148,16 +148,21 @@ proc read_constraints_on_wires {stage} {
 }
 
 # Repair hold with the delay cells freed for this repair alone
+# The stages in hold_repair_missed_stages pad only the ends that miss the
+# margin, which the layout hooks provide.
 proc repair_hold {margin stage} {
-  global hold_cells hold_missed_only_stages
+  global hold_cells hold_repair_missed_stages
   if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
   }
-  set options {}
-  if {$stage in $hold_missed_only_stages} {
-    lappend options -hold_missed_only
+  if {$stage in $hold_repair_missed_stages} {
+    if {[info commands repair_hold_missed] eq ""} {
+      utl::error FLW 106 "The $stage stage repairs only missed hold ends, and no layout hook offers that."
+    }
+    repair_hold_missed $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
   }
-  repair_timing -hold -hold_margin $margin {*}$options
   if {[llength $hold_cells] > 0} {
     set_dont_use $hold_cells
   }

@@ -69,7 +69,7 @@ set hold_cells {HB4xp67_ASAP7_75t_L}
 # Stages whose hold repair pads only the ends that miss the margin. Without
 # this the repair on global routes also padded about a thousand ends that met
 # it; the routed stage then mends the ends that routing takes below the margin.
-set hold_missed_only_stages {cts route}
+set hold_repair_missed_stages {cts route}
 set routed_hold_repair 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
 

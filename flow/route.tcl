@@ -60,11 +60,12 @@ set violations [drc_count $report_dir/route_drc.rpt]
 # ends that detailed routing and extraction take below it are mended here, on
 # extracted parasitics, with the delay cells freed as before.
 if {$violations == 0 && $routed_hold_repair} {
+  if {[info commands repair_hold_routed] eq ""} {
+    utl::error FLW 132 "The routed hold repair is asked for, and no layout hook offers it."
+  }
   unset_dont_use $hold_cells
-  repair_routed_timing -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin \
-    -extract_args [list -ext_model_file $extraction_rules] -hold_args {-hold_missed_only} \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-      -droute_end_iter $route_iterations]
+  repair_hold_routed $repair_hold_margin $repair_setup_margin $extraction_rules $route_bottom_layer \
+    $route_top_layer $route_iterations
   set_dont_use $hold_cells
   drt::check_drc -output_file $report_dir/route_drc.rpt
   set violations [drc_count $report_dir/route_drc.rpt]
