@@ -281,15 +281,16 @@ hold false paths between
 ====================================  ============================================
 
 The reset pins' bound, as the latest arrival at the pin from the top's
-launching edge with the clock latency left out, is 649.8 ps (release) and
-650.5 ps (assertion) for ``rst_core_n`` and 715.6 and 704.4 ps for
-``rst_fab_n`` at SS, and 734.5, 732.8, 766.2 and 764.3 ps at FF.
+launching edge with the clock latency left out, is 648.6 ps (release) and
+649.9 ps (assertion) for ``rst_core_n`` and 719.2 and 712.5 ps for
+``rst_fab_n`` at SS, and 734.3, 732.7, 769.5 and 768.7 ps at FF.
 ``make check-models`` compares each view with flat timing of the final
 netlist and its parasitics, port by port, within the larger of 2% of the
 period and 5 ps (16.7 ps for ``clk_core`` at 833 ps). All four views were
-within it in the release run. The largest difference is the ``clk_fab``
-insertion delay at SS (-9.2 ps in ``shift``, -9.0 ps in ``func``), whose
-clock-tree arcs carry no derate. A trial tree that clocked the SRAMs 40 ps
+within it in the release run. In ``func`` the largest difference is the
+``clk_fab`` insertion delay at SS (-9.6 ps, against 40 ps), whose clock-tree
+arcs carry no derate, and the ``clk_core`` insertion differs by -8.0 ps at
+SS and -4.9 ps at FF (against 16.7 ps). A trial tree that clocked the SRAMs 40 ps
 ahead of the registers at SS, against 25, put the SS view's earliest
 ``clk_core`` insertion 18 ps below flat timing's at the port registers, and
 was not kept. The views' delay arcs are written without
@@ -329,17 +330,19 @@ Clocks
 ============  =====  ==================  ==========================
 clock pin     side   insertion, SS, FF   port register skew, SS, FF
 ============  =====  ==================  ==========================
-``clk_core``  west   295 ps, 175 ps      10.0 ps, 6.0 ps
-``clk_fab``   east   192 ps, 117 ps      3.6 ps, 2.6 ps
+``clk_core``  west   265 ps, 160 ps      24.0 ps, 14.4 ps
+``clk_fab``   east   196 ps, 118 ps      3.5 ps, 3.1 ps
 ============  =====  ==================  ==========================
 
 The insertion delay is the mean clock arrival at the block's registers, which
-is also the edge that the constraints' port budgets count from. Release 2.0's
-``clk_core`` insertion is 34 ps (SS) and 20 ps (FF) longer than release 1.3's,
-and ``clk_fab``'s 15 and 10 ps longer, so a top balanced to release 1.3's
-views must take the new ones. The 86 spare flops are sinks of the
-``clk_core`` tree. The SRAMs are clocked about 25 ps (SS) and 13 ps (FF)
-ahead of the registers, inside the block. *jet_finder design specification*, section "Clock trees", describes
+is also the edge that the constraints' port budgets count from. Release 2.1's
+``clk_core`` insertion is 29 ps (SS) and 14 ps (FF) shorter than release
+2.0's, and ``clk_fab``'s 4 and 1 ps longer, so a top balanced to release 2.0's
+views must take the new ones. The pass bus's first stage is clocked up to
+24 ps (SS) and 14 ps (FF) before the mean, which is the port register skew
+above. The 86 spare flops are sinks of the ``clk_core`` tree. The SRAMs are
+clocked about 29 ps (SS) and 15 ps (FF) ahead of the registers, inside the
+block. *jet_finder design specification*, section "Clock trees", describes
 the trees.
 
 Routing over the block

@@ -464,11 +464,19 @@ Each clock enters at its own pin, ``clk_core`` on the west edge and
 ``clk_fab`` on the east edge, and drives a buffered tree that the tree builder
 balances over that clock's registers and clock gates, with a BUFx16f root,
 buffers that it sizes level by level from BUFx4f to BUFx12f, leaf clusters of
-up to 24 sinks within 30 um, and clock wires on M4 to M7. The builder's skew
+up to 32 sinks within 40 um, and clock wires on M4 to M7. The builder's skew
 target is 20 ps. The clock gates (see "Clock gating") are sinks of the tree,
 and each gate's output drives its registers directly, so a gated register sees
 the latency of its gate plus the gate's own delay. The builder balances these
 branches against the free ones.
+
+From release 2.1 the leaf clusters take 32 sinks within 40 um, against 24
+within 30 um before. The synthesis at 833 ps spreads the registers so that
+the smaller clusters left 316 leaves of eight registers or fewer and put
+6,509 registers nine levels deep. The larger clusters build 846 buffers for
+``clk_core`` against 1,204, put 8,745 registers eight levels deep, and take
+0.7 mW off the clock network on the workload. Clusters of 40 within 45 um
+gave no more, and ran the SRAMs too far ahead (see below).
 
 The SRAMs are not sinks of the tree. Their clock pins are set aside before the
 tree is built and join the ``clk_core`` tree once it stands, so that they can
@@ -476,33 +484,55 @@ be clocked ahead of the registers rather than balanced with them. Each SRAM gets
 a BUFx12f of its own beside the driver of the tree net two levels above its
 nearest register leaf, a leaf that is reached through buffers alone, so that
 the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
-about 13 ps ahead of the registers at FF and 25 ps at SS. Its hold time at FF
-is met with few hold buffers on its inputs, and the read path, which has about
+about 15 ps ahead of the registers at FF and 29 ps at SS. Its hold time at FF
+is met with few hold cells on its inputs, and the read path, which has about
 500 ps to spare, gives up nothing that matters. Because the buffer stands
 beside the upper driver, the upper net carries only its input pin and none of
-the SRAM's wire, and the register leaves below it keep their latency.
+the SRAM's wire, and the register leaves below it keep their latency. The
+advance is bounded by the hand-off views: their clock arcs take the SRAMs in,
+and a tree that clocked them 40 ps ahead at SS put the SS view's earliest
+insertion 18 ps below flat timing's at the port registers, over the views'
+16.7 ps tolerance (release 2.0's trial r10e).
+
+The pass bus's first stage is clocked ahead of the other registers too. Its
+385 registers hang, in the groups of their leaves, on 27 buffers of their own
+on the tree net two levels above their leaf, which clocks them 8 to 24 ps
+before the mean register arrival at SS and 1 to 13 ps at FF. The port
+budgets count from the mean, and a hold check launches the input at the
+early arrival of the register nearest the mean and captures it at the port
+register's late arrival, with no common path credited. At the mean, each
+bit needed about 45 ps of hold delay at FF, over half of it the early and
+late spread of the insertion, and took five buffers. Clocked early, a
+typical bit needs 35 ps, which one delay cell behind its port buffer gives
+("Hold cells"). The input has 290 ps of the period to spare and gives up at
+most 24 ps of it. The paths out of the stage, to the second stage and along
+the scan chain, lose the same lead and needed 9 hold cells. Sign-off holds
+a register on a port path within 5% of the period (41.65 ps) of the mean at
+every corner, and the clock-tree stage fails if an early register leads by
+more than 36 ps. The track inputs stay on the common tree: clocked early in
+the same way, the binners' input registers needed on their outgoing paths as
+many hold cells as their inputs saved.
 
 The trees are judged by sign-off: a clock slew of at most 60 ps at the
 registers, and a skew at the port registers of at most 5% of the period
-(41.7 ps for ``clk_core`` at 833 ps). The release run r10 of release 2.0
+(41.7 ps for ``clk_core`` at 833 ps). The record run r14a of release 2.1
 measured these at the mean register arrival:
 
 ============  ======  =======  ===============  ===================
 clock         corner  latency  register spread  SRAM less registers
 ============  ======  =======  ===============  ===================
-``clk_core``  SS      295 ps   32.7 ps          -24.7 ps
-``clk_core``  FF      175 ps   20.8 ps          -13.4 ps
-``clk_fab``   SS      192 ps   4.4 ps
-``clk_fab``   FF      117 ps   4.1 ps
+``clk_core``  SS      265 ps   44.1 ps          -28.9 ps
+``clk_core``  FF      160 ps   27.2 ps          -15.5 ps
+``clk_fab``   SS      196 ps   3.9 ps
+``clk_fab``   FF      118 ps   4.0 ps
 ============  ======  =======  ===============  ===================
 
 The latency is sign-off's mean clock arrival, and the spread and the SRAM
 offset come from the flow's clock report of the routed layout. Sign-off gave
-a clock skew of 27.0 ps, a port register skew of 12.1 ps and a clock slew of
-27.8 ps. Release 1.3 (run r09) had 261 and 155 ps of ``clk_core`` latency and
-15.8 ps of skew. The scan chains, stitched again by leaf after the tree, and
-the new synthesis changed the tree's sinks and their places. Release 1.2
-(run r08) had 270 and 163 ps of ``clk_core`` latency and
+a clock skew of 41.7 ps, a port register skew of 24.0 ps and a clock slew of
+27.5 ps. The skew and the spread take in the early pass-bus registers. Release 2.0 (run r12) had 295 and 175 ps of ``clk_core`` latency and
+27.0 ps of skew, and release 1.3 (run r09) 261 and 155 ps and 15.8 ps.
+Release 1.2 (run r08) had 270 and 163 ps of ``clk_core`` latency and
 20.5 ps of skew, and release 1.1 (run r07), with 23 gates and BUFx12f buffers
 throughout, 257 and 155 ps and 15.7 ps. The root buffers stand beside their
 clock pins, whose rows the spare cells leave free ("Spare cells").
@@ -612,9 +642,12 @@ test-mode bypass by the shift period. In ``func`` those paths do not exist.
 The chains are first stitched in bands after global placement. Once the clock
 tree stands, each chain is stitched again leaf by leaf. It keeps its flops and
 their order within each leaf, and the leaves follow in the order in which the
-chain first reached them. A scan input fed from a flop on another leaf sees
-the skew between the leaves, and on release 1.3's tree most such inputs
-needed hold buffers at FF, while on one leaf almost none did.
+chain first reached them, except that each run of four leaves is put in
+falling order of clock arrival at FF. A scan input fed from a flop on another
+leaf sees the skew between the leaves, and on release 1.3's tree most such
+inputs needed hold buffers at FF, while on one leaf almost none did. A path
+from a later leaf into an earlier one has hold to spare. The runs are short,
+so that the chain still follows its band.
 
 Timing budget
 =============
@@ -724,11 +757,13 @@ the trial layouts (flow timing at SS on extracted wires):
   buffers"). But the SRAM clock, two levels above a leaf, then ran 40 ps
   ahead of the registers at SS against 25, and the SS timing view's earliest
   clock insertion fell 18 ps below flat timing's, outside the views' 16.7 ps
-  tolerance. The tree keeps release 1.3's settings.
+  tolerance. Release 2.0's tree kept release 1.3's settings, and release
+  2.1 takes clusters of 32 within 40 um ("Clock trees").
 * Not taken. No RTL change was needed: the latency budget (440 of 448
   cycles) and the pipeline are release 1.3's, so the design review gains no
-  row. The SRAMs keep their clock advance and no register is clocked early or
-  late on purpose.
+  row. In release 2.0 the SRAMs kept their clock advance and no register was
+  clocked early or late on purpose. Release 2.1 clocks the pass bus's first
+  stage early ("Clock trees").
 
 Hold buffers
 ------------
@@ -742,9 +777,10 @@ the two clock paths is credited as common, so every input path pays the whole
 spread between the early (0.95) and late (1.05) arrival of the insertion,
 about 49 ps at SS on a 320 ps tree, plus 8 ps of uncertainty and the hold
 time. The tree's skew adds only a few ps. Every pass-bus and track input bit
-therefore takes about 50 ps of delay at SS. A shorter tree is the only lever
-that the constraints leave, and it moves little: the spread is a tenth of the
-insertion, so 40 ps less insertion saves about 4 ps. A trial tree 41 ps
+therefore takes about 50 ps of delay at SS. In release 2.0 a shorter tree
+was the only lever tried, and it moves little: the spread is a tenth of the
+insertion, so 40 ps less insertion saves about 4 ps. Release 2.1 clocks the
+pass bus's first stage early and delays with fewer cells ("Hold cells"). A trial tree 41 ps
 shorter, with the SRAMs one level ahead, left the pass bus's hold buffers at
 the tree stage where they were (1,881 against 1,781) and needed 5,603 in all
 against 4,197, most of the rise at the SRAM inputs.
@@ -779,6 +815,43 @@ area                                553 um2      404 um2
 
 The SRAM inputs take more than before because the SRAMs are clocked 25 ps
 ahead of the registers at SS, against 30 ps in release 1.3.
+
+Hold cells
+----------
+
+Release 2.1 takes the hold buffers of release 2.0 down to 1,685 cells by
+four changes to the flow. The margin of every hold repair stays 6 ps.
+
+* Hold repair may use HB4xp67, the kit's largest delay cell, which the
+  don't-use pattern ``*xp*`` of the platform bars everywhere else. It gives
+  about 37 ps at FF in 0.10 um2 (Liberty, 15 ps slew, 1 fF), where BUFx2
+  gives 13 ps in 0.07 um2, so one cell does the work of three and fewer cells
+  switch with the data they delay. Given the smaller HB sizes too, the repair
+  chose the smallest for most ends, so only HB4xp67 is freed.
+* The input ports get their buffers before the repairs, so that hold repair
+  counts their delay and puts no cell between a port and its buffer.
+* The repairs on estimated and global-route wires pad only the ends that miss
+  the margin. The repair on global routes had also padded about a thousand
+  ends that met it, against later losses in routing. A repair on the routed,
+  extracted wires now mends the few ends that detailed routing takes below
+  the margin, and routes them again.
+* The pass bus's first stage is clocked early ("Clock trees").
+
+``make power-by-unit`` sorts the hold cells by the paths they delay:
+
+==================================  ===========  ===========
+class                               release 2.0  release 2.1
+==================================  ===========  ===========
+pass bus                            1,975        479
+other ports                         368          173
+SRAM inputs                         832          711
+scan paths                          537          163
+register to register, one unit      643          95
+register to register, two units     553          64
+total                               4,908        1,685
+area                                404 um2      154 um2
+power on the workload, TT           1.42 mW      0.25 mW
+==================================  ===========  ===========
 
 Floorplan
 =========

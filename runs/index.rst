@@ -313,3 +313,188 @@ something.
      - 0
      - die 25,675 um2, 58.1% utilization
      - `r12_release.rst`
+   * - r13
+     - d5816d34 of c00b6f3 and ffc4acd2 of c96cc25
+     - release 2.0's and 1.3's trees and input hold measured by level (``make
+       clock-tree-report``, ``make port-hold-report``)
+     - +27.3 (flow, 2.0)
+     - 0
+     - +6.4 (flow, 2.0)
+     - 0
+     - 0
+     - 4,908 hold buffers in 2.0
+     - `r13_tree_and_hold.rst`
+   * - r13a
+     - working tree before cfbb65e, trial settings
+     - trial: HB1xp67 to HB4xp67 freed for hold repair; GDS
+     - +25.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 3,907 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13b
+     - working tree before cfbb65e, trial settings
+     - trial: r13a with the pass bus's first stage clocked early; GDS
+     - +26.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 3,929 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13c
+     - working tree before cfbb65e, trial settings
+     - trial: r13b with the ports buffered before the repairs; stopped at
+       global route
+     - +36.3 (tree)
+     - 0
+     - not reached
+     - 1 track
+     - not run
+     - not counted
+     - `r13_tree_and_hold.rst`
+   * - r13d
+     - working tree before cfbb65e, trial settings
+     - trial: r13a with the ports buffered before the repairs; GDS
+     - +31.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,702 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13e
+     - working tree before cfbb65e, trial settings
+     - trial: r13d with HB4xp67 alone; GDS
+     - +30.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,226 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13f
+     - working tree before cfbb65e, trial settings
+     - trial: r13e with the pass bus's first stage early; GDS
+     - +33.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 2,909 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13g
+     - working tree before cfbb65e, trial settings
+     - trial: r13f with leaf clusters of 32 within 40 um; GDS
+     - +21.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,943 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13h
+     - working tree before cfbb65e, trial settings
+     - trial: r13f with clusters of 40 within 45 um, SRAMs one level up;
+       stopped at global route
+     - not reached
+     - 0
+     - not reached
+     - 1 track
+     - not run
+     - not counted
+     - `r13_tree_and_hold.rst`
+   * - r13i
+     - working tree before cfbb65e, trial settings
+     - trial: r13f with the chains by short runs of leaves; GDS
+     - +28.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,877 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13j
+     - working tree before cfbb65e, trial settings
+     - trial: r13i with the track inputs early too; GDS
+     - +23.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,882 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13k
+     - working tree before cfbb65e, trial settings
+     - trial: r13i, the route-stage repair pads only missed ends; GDS
+     - +27.9
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 1,912 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13l
+     - working tree before cfbb65e, trial settings
+     - trial: r13k at the tree stage too; GDS
+     - +24.9
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - 1,584 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13m
+     - working tree before cfbb65e, trial settings
+     - trial: r13l and the hold repair on routed wires; GDS
+     - +24.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 1,594 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13n
+     - working tree before cfbb65e, trial settings
+     - trial: r13k and the hold repair on routed wires; GDS
+     - +27.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1,920 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13o
+     - cfbb65e
+     - r13m with leaf clusters of 32 within 40 um, kept; GDS, then sign-off of
+       slack, clocks, electrical, power and frozen: all passed, power 38.30 mW
+     - +28.6 (flow), +35.7
+     - 0
+     - +6.2 (flow), +4.6
+     - 0
+     - 0
+     - 1,685 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r13p
+     - working tree before cfbb65e, trial settings
+     - trial: r13m with leaf clusters of 40 within 45 um; GDS
+     - +25.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 1,527 hold cells
+     - `r13_tree_and_hold.rst`
+   * - r14a
+     - cfbb65e, layout equal to d2f7a3a's
+     - release 2.1's layout, whole sign-off with ``--record``: SIGNOFF PASS, 30
+       passed; make checks passed; power 38.30 mW
+     - +35.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r14_release.rst`
