@@ -211,13 +211,15 @@ notes come from the release run named in the README.
 Speed grade
 -----------
 
-Release 2.0 is the 1.2 GHz part. Release 1.3 (commit c96cc25,
-``make release-1.3``) is the 1.0625 GHz part, with the same function, cycle
-counts, outline, pins and pin order, so either drops into the same place of
-the chip's floorplan.
+Release 2.1 is the 1.2 GHz part. It takes release 2.0's place with the same
+function, cycle counts, outline, pins and pin order, new timing views (see
+"Clocks") and less power (see "Power").
+Release 1.3 (commit c96cc25, ``make release-1.3``) is the 1.0625 GHz part,
+with the same function, cycle counts, outline, pins and pin order, so either
+drops into the same place of the chip's floorplan.
 
 ======================================  ==============  ==================
-figure                                  release 2.0     release 1.3
+figure                                  release 2.1     release 1.3
 ======================================  ==============  ==================
 ``clk_core`` period                     833 ps          941 ps
 event interval, 478 cycles              398.2 ns        449.8 ns
@@ -363,12 +365,13 @@ route between the block's straps, which the abstract obstructs:
 Power
 -----
 
-On the bench's workload at TT and 833 ps the block draws 39.8 mW, of which
+On the bench's workload at TT and 833 ps the block draws 38.3 mW, of which
 22.6 mW is the fixed estimate of 2.83 mW for each SRAM (sign-off's figure, an
-estimate). Its own cells draw 17.2 mW: 6.7 mW in registers, 5.7 mW in the
-clock network with its gates, 4.8 mW in other logic and 0.1 mW of leakage.
-An event takes 15.9 nJ. Release 1.3 drew 34.3 mW at 941 ps with 2.5 mW for
-each SRAM, 15.4 nJ an event. Most register clocks are gated, so the power follows the
+estimate). Its own cells draw 15.7 mW: 6.6 mW in registers, 5.0 mW in the
+clock network with its gates and 4.0 mW in other logic, leakage (0.1 mW)
+included. An event takes 15.3 nJ, 6.2 nJ of it in the block's own cells.
+Release 2.0 drew 39.8 mW, 15.9 nJ an event, and release 1.3 drew 34.3 mW at
+941 ps with 2.5 mW for each SRAM, 15.4 nJ an event. Most register clocks are gated, so the power follows the
 traffic: the update pipelines work only while tracks arrive and the scan
 pipelines only during the scan.
 
@@ -386,10 +389,10 @@ margin, as the table shows.
 =============================  ==============  ==============
 feed                           VDD             VSS
 =============================  ==============  ==============
-pads every 43.2 um (sign-off)  6.0 mV, 0.85%   6.6 mV, 0.94%
-pads every 64.8 um             15.1 mV, 2.16%  10.3 mV, 1.47%
-pads every 86.4 um             16.5 mV, 2.36%  25.0 mV, 3.57%
-strap ends only                19.0 mV, 2.71%  18.5 mV, 2.64%
+pads every 43.2 um (sign-off)  6.0 mV, 0.86%   5.8 mV, 0.83%
+pads every 64.8 um             13.3 mV, 1.90%  10.2 mV, 1.46%
+pads every 86.4 um             16.1 mV, 2.30%  23.6 mV, 3.37%
+strap ends only                18.4 mV, 2.63%  17.6 mV, 2.51%
 =============================  ==============  ==============
 
 The table gives the worst static drop of each rail on the final layout at
@@ -400,10 +403,10 @@ sign-off's south-west pad of its net and steps by its pitch in both
 directions. The strap-end feed has one point at each end of every M9 strap,
 on the core's south and north edges. The worst drop lies at clock buffers
 half-way up the die and at the east edge. At the sign-off feed this analysis
-reads about a third below the sign-off's own (0.94% against 1.30%), since it
+reads about a third below the sign-off's own (0.86% against 1.28%), since it
 takes the wires from placement estimates, so the margins are smaller than the
 table shows: the 86.4 um feed goes over the 3% limit on VSS, the strap-end
-feed comes close to it, and the 64.8 um feed, at 2.16% here, would come near
+feed comes close to it, and the 64.8 um feed, at 1.90% here, would come near
 it by sign-off's measure.
 
 SRAM black box

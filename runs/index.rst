@@ -498,3 +498,26 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r14_release.rst`
+   * - r14b
+     - 2d7e24e, working tree
+     - metal-only trial on release 2.1's layout: 18 sign-off checks passed,
+       frozen base layers 0 changes, 40 spares, 83 nets rerouted
+     - +32.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved
+     - `r14_release.rst`
+   * - r14
+     - 2d7e24e
+     - release 2.1 from a clean clone under ``--release``: SIGNOFF PASS, 32
+       passed; make checks passed; power 38.30 mW, 1,685 hold cells;
+       coverage 100%, mutants 30 of 30 and 20 of 20
+     - +35.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r14_release.rst`
