@@ -12,9 +12,10 @@ LAYOUT_VIEWS ?= views
 
 LAYOUT_CONSTRAINTS := $(wildcard $(dir $(LAYOUT_SDC))*.sdc)
 LAYOUT_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_VIEWS)/sram_1r1w_128x64.lef $(LAYOUT_VIEWS)/sram_1r1w_128x64_ss.lib
-LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_CONSTRAINTS)
-# The hooks hold the hold repairs that use this tool's own options.
+# The hooks hold the repairs that use this tool's own options.
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_CONSTRAINTS) \
+  $(LAYOUT_HOOKS)
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
   SRAM_VIEWS=$(LAYOUT_VIEWS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 

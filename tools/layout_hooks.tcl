@@ -1,4 +1,13 @@
-# Hold repair hooks of the place and route tool
+# Repair hooks of the place and route tool
+
+# Repair setup on the cells of failing paths alone, moving none with keep_places
+proc repair_setup_failing {margin {keep_places 0}} {
+  set options {}
+  if {$keep_places} {
+    lappend options -skip_cell_moves
+  }
+  repair_timing -setup -setup_margin $margin -few_cells {*}$options
+}
 
 # Repair hold at the ends that miss the margin alone
 proc repair_hold_missed {margin} {
