@@ -5,11 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/backend_settings.tcl
 source $flow_dir/backend_procs.tcl
 
-# Read the layout tool's hooks
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
-}
-
 # Read the fast corner
 # Each scene times with its own libraries; cells and pins come from the slow ones read first.
 foreach liberty $fast_liberty_files {

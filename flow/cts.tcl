@@ -542,7 +542,7 @@ estimate_parasitics -placement
 # The first setup pass keeps each cell's threshold voltage and the second
 # changes only cells on failing paths, which holds the share of SLVT cells down.
 repair_timing -setup -setup_margin $repair_setup_margin -skip_vt_swap
-repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_setup_failing $repair_setup_margin
 repair_hold $repair_hold_margin cts
 
 buffer_bare_ports after

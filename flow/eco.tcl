@@ -65,7 +65,7 @@ proc eco_buffer {pins master} {
 proc eco_repair {kind} {
   global repair_setup_margin repair_hold_margin
   switch $kind {
-    setup {repair_timing -setup -setup_margin $repair_setup_margin -few_cells -skip_cell_moves}
+    setup {repair_setup_failing $repair_setup_margin 1}
     hold {repair_hold $repair_hold_margin eco}
     design {repair_design}
     default {utl::error FLW 171 "eco_repair: no repair of kind $kind."}

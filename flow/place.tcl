@@ -11,7 +11,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # The first pass keeps each cell's threshold voltage and the second changes
 # only cells on failing paths, which holds the share of SLVT cells down.
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_setup_failing $setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -32,7 +32,7 @@ read_constraints_on_wires "global route"
 timing_summary global_route
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $repair_setup_margin -few_cells
+repair_setup_failing $repair_setup_margin
 repair_hold $repair_hold_margin route
 detailed_placement
 global_route -end_incremental

@@ -3,6 +3,16 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/procs.tcl
+
+# Read the layout tool's hooks
+# The repairs that need the tool's own options stand there, and a stage that
+# calls a missing one stops.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  if {![file readable $::env(LAYOUT_HOOKS)]} {
+    utl::error FLW 4 "The layout hooks $::env(LAYOUT_HOOKS) cannot be read."
+  }
+  source $::env(LAYOUT_HOOKS)
+}
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
