@@ -6,6 +6,9 @@ foreach name {PLATFORM_DIR SYNTH_LIBS SYNTH_SRAM_LIB SYNTH_FILE_LIST SYNTH_SDC S
     }
 }
 set top jet_finder
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
 set out $::env(SYNTH_OUT)
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out
@@ -39,7 +42,15 @@ foreach line [split [read $list] \n] {
 }
 close $list
 puts "synthesis: [llength $sources] source files"
-read_rtl -top $top -blackbox sram_1r1w_128x64 $sources
+# Set the level's defines, such as its eta-bin count
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+puts "synthesis: top $top, defines [expr {[llength $define_options] ? [join $::env(SYNTH_DEFINES)] : "none"}]"
+read_rtl -top $top {*}$define_options -blackbox sram_1r1w_128x64 $sources
 
 # Name the reset pins
 set_reset_inputs {rst_core_n rst_fab_n}

@@ -22,7 +22,7 @@ define synthesize
 	@echo "synth: $(TOP) from $(1) at the slow corner with $(THREADS) threads"
 	rm -rf $(2)/stages $(2)/hints
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_FILE_LIST=$(1) \
-	  SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_TOP=$(TOP) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
 	  $(GATESYN) --run-record $(2)/run.json tools/synth.tcl 2>&1 | tee $(2)/synth.log
 endef
 
