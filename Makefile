@@ -4,7 +4,17 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-TOP := jet_finder
+# Level: jet_finder at 16 eta bins, or jet_finder_eta20, the derivative at 20
+# eta bins, built from the same sources with the defines below
+LEVELS := jet_finder jet_finder_eta20
+TOP ?= jet_finder
+ifeq ($(filter $(TOP),$(LEVELS)),)
+$(error TOP must be one of $(LEVELS))
+endif
+LEVEL_DEFINES_jet_finder :=
+LEVEL_DEFINES_jet_finder_eta20 := JET_FINDER_ETA_BINS=20 JET_FINDER_TOP=jet_finder_eta20
+RTL_DEFINES := $(LEVEL_DEFINES_$(TOP))
+SOURCE_NAME := jet_finder
 BUILD := build/$(TOP)
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,10 +23,10 @@ SRAM_VIEWS := views
 comma := ,
 
 # Sources and constraints
-RTL_FILES := rtl/$(TOP)_pkg.sv $(filter-out rtl/$(TOP)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/$(SOURCE_NAME)_pkg.sv $(filter-out rtl/$(SOURCE_NAME)_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_LIST := $(BUILD)/rtl.f
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SDC := constraints/$(TOP)_flow.sdc
+FLOW_SDC := constraints/$(SOURCE_NAME)_flow.sdc
 
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 

@@ -1,6 +1,12 @@
 // Track-jet and MET finder
 
-module jet_finder
+// A derivative names its top by the define JET_FINDER_TOP, so that every
+// name below the top, which the layout scripts query, is the same at each size.
+`ifndef JET_FINDER_TOP
+`define JET_FINDER_TOP jet_finder
+`endif
+
+module `JET_FINDER_TOP
   import jet_finder_pkg::*;
 (
   input  logic clk_core,

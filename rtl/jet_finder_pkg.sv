@@ -3,7 +3,12 @@
 package jet_finder_pkg;
 
   // size parameter
+  // A derivative sets the eta-bin count by the define JET_FINDER_ETA_BINS (12, 16 or 20).
+`ifdef JET_FINDER_ETA_BINS
+  localparam int ETA_BINS = `JET_FINDER_ETA_BINS;
+`else
   localparam int ETA_BINS = 16;
+`endif
   localparam int ETA_GROUPS = ETA_BINS / 4;
   localparam int BANKS = 2 * ETA_GROUPS;
   localparam int ETA_WIDTH = $clog2(ETA_BINS);
