@@ -2,7 +2,7 @@
 
 POPPY ?= poppy
 OPENROAD ?= openroad
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(if $(filter-out jet_finder,$(TOP)),/$(TOP))
 CHECKS_THREADS := 2
 CHECKS_TIME_LIMIT := 1800
 
@@ -34,7 +34,10 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(CELL_MODEL_FILES)
 # Netlists run in four states from X, with zero-delay cells and the SRAM's model.
 GATE_SIMULATOR = $(POPPY) sim -nospecify --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
 CHECKS_SIM_ENV = GATE_SIMULATOR="$(GATE_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" \
-  MACRO_MODELS=rtl/sram_1r1w_128x64.sv SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT)
+  MACRO_MODELS=rtl/sram_1r1w_128x64.sv SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT) $(CHECKS_LEVEL_ENV)
+
+# The level's top, defines and bench cases
+CHECKS_LEVEL_ENV = SIM_TOP=$(TOP) SIM_DEFINES="$(addprefix -D,$(RTL_DEFINES))" SIM_CASES=$(CASES_DIR)
 
 # Checks of one layout
 # The checks read what the flow has written and build nothing of it, so a
@@ -70,7 +73,7 @@ check-placed-pin-table:
 CHECKS_LEF ?= $(BUILD)/handoff/$(TOP).lef
 check-lef:
 	@mkdir -p $(CHECKS_DIR)/final
-	timeout $(CHECKS_TIME_LIMIT) python3 scripts/check_lef.py $(CHECKS_LEF) $(CHECKS_DEF) --pin-margin 0.048 \
+	timeout $(CHECKS_TIME_LIMIT) python3 scripts/check_lef.py $(CHECKS_LEF) $(CHECKS_DEF) --macro $(TOP) --pin-margin 0.048 \
 	  | tee $(CHECKS_DIR)/final/lef.log
 
 # Write the stitched netlist of the placed layout
@@ -87,7 +90,7 @@ check-synth-reset: $(CHECKS_CELL_MODELS)
 # The dump of the design from the first event on is the switching activity
 # of the pre-route IR estimate.
 $(IR_VCD): scripts/workload_vcd.sh tests/power/workload_vcd.sv $(IR_NETLIST) $(CHECKS_CELL_MODELS) tb/jet_finder_tb.sv \
-  tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
+  $(CASES_DIR)/workload/stimulus.hex $(CASES_DIR)/workload/results.hex
 	$(CHECKS_SIM_ENV) $< $(IR_NETLIST) $@
 
 # Static IR drop of the final layout at each feed
@@ -99,7 +102,7 @@ IR_FEED_VCD := $(IR_FEED_DIR)/workload.vcd
 IR_FEEDS := pads_43.2 pads_64.8 pads_86.4 edge
 
 $(IR_FEED_VCD): scripts/workload_vcd.sh tests/power/workload_vcd.sv $(IR_FEED_NETLIST) $(CHECKS_CELL_MODELS) \
-  tb/jet_finder_tb.sv tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
+  tb/jet_finder_tb.sv $(CASES_DIR)/workload/stimulus.hex $(CASES_DIR)/workload/results.hex
 	$(CHECKS_SIM_ENV) $< $(IR_FEED_NETLIST) $@
 
 $(IR_FEED_DIR)/reports/ir_feed_%.rpt: $(LAYOUT_FLOW)/ir_feed.tcl $(FINAL_DIR)/$(TOP).odb $(IR_FEED_VCD) signoff/$(TOP).toml \
@@ -132,7 +135,7 @@ MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,check-model-$(m
 define model_check
 check-model-$(1)-$(2):
 	@mkdir -p $(MODEL_CHECK_DIR)
-	MODEL_MODE=$(1) MODEL_CORNER=$(2) HANDOFF_DIR=$(BUILD)/handoff MODEL_CHECK_DIR=$(MODEL_CHECK_DIR) \
+	MODEL_DESIGN=$(TOP) MODEL_MODE=$(1) MODEL_CORNER=$(2) HANDOFF_DIR=$(BUILD)/handoff MODEL_CHECK_DIR=$(MODEL_CHECK_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(SRAM_VIEWS) timeout $(CHECKS_TIME_LIMIT) \
 	  $$(LAYPNR) -exit -no_init -threads 4 -log $(MODEL_CHECK_DIR)/$(1)_$(2).log scripts/compare_models.tcl
 endef
@@ -175,8 +178,9 @@ RATES_DIR ?= $(BUILD)/rates/$(subst /,_,$(RATES_RTL))
 RTL_SIMULATOR = $(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --seed 1
 
 $(RATES_DIR)/workload_rtl.vcd: scripts/rtl_workload_vcd.sh tests/power/workload_vcd.sv $(wildcard $(RATES_RTL)/*.sv) \
-  $(CHECKS_CELL_MODELS) tb/jet_finder_tb.sv tests/cases/workload/stimulus.hex tests/cases/workload/results.hex
-	RTL_SIMULATOR="$(RTL_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT) $< $(RATES_RTL) $@
+  $(CHECKS_CELL_MODELS) tb/jet_finder_tb.sv $(CASES_DIR)/workload/stimulus.hex $(CASES_DIR)/workload/results.hex
+	RTL_SIMULATOR="$(RTL_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT) $(CHECKS_LEVEL_ENV) \
+	  $< $(RATES_RTL) $@
 
 $(RATES_DIR)/load_rates.txt: scripts/load_rates.py $(RATES_DIR)/workload_rtl.vcd
 	python3 $< $(RATES_RTL) $(RATES_DIR)/workload_rtl.vcd --out $(RATES_DIR) | tee $(RATES_DIR)/load_rates.log
