@@ -14,6 +14,9 @@ endif
 LEVEL_DEFINES_jet_finder :=
 LEVEL_DEFINES_jet_finder_eta20 := JET_FINDER_ETA_BINS=20 JET_FINDER_TOP=jet_finder_eta20
 RTL_DEFINES := $(LEVEL_DEFINES_$(TOP))
+LEVEL_CASES_jet_finder := tests/cases
+LEVEL_CASES_jet_finder_eta20 := tests/cases/eta20
+CASES_DIR := $(LEVEL_CASES_$(TOP))
 SOURCE_NAME := jet_finder
 BUILD := build/$(TOP)
 THREADS := 4
@@ -43,34 +46,41 @@ $(RTL_LIST): FORCE
 # Earlier releases
 # Each one is built from its own commit, with that commit's make rules, in a
 # folder of its own. Release 2.0's final layout is the start of the frozen check.
+# Releases 1.0 to 2.1 are jet_finder's, whatever level this make builds.
 RELEASE_1_0_COMMIT := 1fcf7dc
 RELEASE_1_1_COMMIT := ab159ec
 RELEASE_1_2_COMMIT := d623749
 RELEASE_1_3_COMMIT := c96cc25
 RELEASE_2_0_COMMIT := c00b6f3
+RELEASE_2_1_COMMIT := 2d7e24e
 RELEASES_DIR := build/releases
-RELEASE_1_1_DEF := $(RELEASES_DIR)/1.1/build/$(TOP)/final/$(TOP).def
-RELEASE_1_2_DEF := $(RELEASES_DIR)/1.2/build/$(TOP)/final/$(TOP).def
-RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/build/$(TOP)/final/$(TOP).def
-RELEASE_2_0_DEF := $(RELEASES_DIR)/2.0/build/$(TOP)/final/$(TOP).def
+RELEASE_FINAL := build/$(SOURCE_NAME)/final/$(SOURCE_NAME).def
+RELEASE_1_1_DEF := $(RELEASES_DIR)/1.1/$(RELEASE_FINAL)
+RELEASE_1_2_DEF := $(RELEASES_DIR)/1.2/$(RELEASE_FINAL)
+RELEASE_1_3_DEF := $(RELEASES_DIR)/1.3/$(RELEASE_FINAL)
+RELEASE_2_0_DEF := $(RELEASES_DIR)/2.0/$(RELEASE_FINAL)
+RELEASE_2_1_DEF := $(RELEASES_DIR)/2.1/$(RELEASE_FINAL)
 
 $(RELEASES_DIR)/%/Makefile:
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(RELEASE_$(subst .,_,$*)_COMMIT) | tar -x -C $(@D)
 
-$(RELEASES_DIR)/%/build/$(TOP)/final/$(TOP).def: $(RELEASES_DIR)/%/Makefile
-	$(MAKE) -C $(RELEASES_DIR)/$* final
+# The level and build folder are given again, since make passes this make's
+# command-line settings on.
+$(RELEASES_DIR)/%/$(RELEASE_FINAL): $(RELEASES_DIR)/%/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/$* TOP=$(SOURCE_NAME) BUILD=build/$(SOURCE_NAME) final
 
 .PRECIOUS: $(RELEASES_DIR)/%/Makefile
 
-release-1.0: $(RELEASES_DIR)/1.0/build/$(TOP)/final/$(TOP).def
+release-1.0: $(RELEASES_DIR)/1.0/$(RELEASE_FINAL)
 release-1.1: $(RELEASE_1_1_DEF)
 release-1.2: $(RELEASE_1_2_DEF)
 release-1.3: $(RELEASE_1_3_DEF)
 release-2.0: $(RELEASE_2_0_DEF)
+release-2.1: $(RELEASE_2_1_DEF)
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-2.0 release-2.1
 
 # Compare every output of the RTL with release 1.3's, cycle by cycle, over the bench runs
 compare-releases:
@@ -96,38 +106,71 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration
-# The bench with its coverage (from the RTL freeze on) and mutants, the flow through placement with its checks, the
-# placed netlist's equivalence with the RTL, and the early sign-off of the
-# placed layout.
-CI_DIR := build/ci
+# For each level: the bench with its coverage and mutants, the flow through
+# placement with its checks, the placed netlist's equivalence with the RTL, and
+# the early sign-off of the placed layout.
+CI_DIR := build/ci/$(TOP)
 CI_JOBS := 8
 
 ci:
+	$(foreach level,$(LEVELS),$(MAKE) TOP=$(level) ci-level &&) true
+	@echo "ci: every step passed at every level"
+
+ci-level:
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
 	$(MAKE) equivalence-placed
 	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/9_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
-	@echo "ci: every step passed"
+	@echo "ci: every step passed for $(TOP)"
 
-.PHONY: ci
+.PHONY: ci ci-level
 
 # Whole sign-off
-# Rebuilds the layout to GDS and the hand-off views from the sources, runs the
-# sign-off command, then the project's own checks, which run even when the
-# command finds a miss so that every verdict is seen. A release runs it with
-# SIGNOFF_FLAGS=--release.
+# Rebuilds each level's layout to GDS and the hand-off views from the sources,
+# runs the sign-off command, then the project's own checks, which run even when
+# the command finds a miss so that every verdict is seen. A release runs it
+# with SIGNOFF_FLAGS=--release. The levels run one after the other, each in its
+# own output folder.
 SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff picture $(BUILD)/views.stamp $(RELEASE_2_0_DEF) $(RELEASE_1_3_DEF)
+# jet_finder's frozen check starts from release 2.0, and its layout must stay
+# release 2.1's
+LEVEL_SIGNOFF_INPUTS_jet_finder := $(RELEASE_2_0_DEF) $(RELEASE_1_3_DEF)
+LEVEL_CHECKS_jet_finder := check-release-2.1
+LEVEL_SIGNOFF_INPUTS_jet_finder_eta20 :=
+LEVEL_CHECKS_jet_finder_eta20 :=
+
+signoff:
+	@mkdir -p build/signoff
+	rm -f build/signoff/levels.failed
+	$(foreach level,$(LEVELS),$(MAKE) TOP=$(level) signoff-level || touch build/signoff/levels.failed;)
+	test ! -e build/signoff/levels.failed
+	@echo "signoff: every level passed"
+
+signoff-level: final handoff picture $(BUILD)/views.stamp $(LEVEL_SIGNOFF_INPUTS_$(TOP))
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
-	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed
+	$(MAKE) -k checks $(LEVEL_CHECKS_$(TOP)) || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
-.PHONY: signoff
+# Hold jet_finder at release 2.1: the synthesized netlist and the final layout
+# must be release 2.1's byte for byte. make release-2.1 builds them from that
+# release's commit; these are their md5 sums.
+RELEASE_2_1_NETLIST_MD5 := 795403a4fb0207fe3f72881296ce3b76
+RELEASE_2_1_DEF_MD5 := f70754f6f3e9065bfdee523d6d858cfa
+
+check-release-2.1:
+	@test "$(TOP)" = "$(SOURCE_NAME)" || { echo "release_2.1: FAIL: only $(SOURCE_NAME) has release 2.1"; exit 2; }
+	@echo "$(RELEASE_2_1_NETLIST_MD5)  $(SYNTH_NETLIST)" | md5sum --check --quiet \
+	  || { echo "release_2.1: FAIL: $(SYNTH_NETLIST) is not release 2.1's netlist"; exit 1; }
+	@echo "$(RELEASE_2_1_DEF_MD5)  $(FINAL_DIR)/$(TOP).def" | md5sum --check --quiet \
+	  || { echo "release_2.1: FAIL: $(FINAL_DIR)/$(TOP).def is not release 2.1's layout"; exit 1; }
+	@echo "release_2.1: PASS, the netlist and the final layout are release 2.1's"
+
+.PHONY: signoff signoff-level check-release-2.1
 
 # Spare cells of the final layout
 # The check holds every spare to the table that the spare stage wrote: same

@@ -271,6 +271,67 @@ unchanged. R18 was found while the new cases were written.
        output against release 1.1, cycle by cycle, over the twelve bench
        runs, in two and four states.
 
+Derivative at 20 eta bins
+=========================
+
+The plan's section for ``jet_finder_eta20``, the same design at 20 eta bins
+with ten SRAMs, was reviewed against the requirements alone, for ordinary
+operation, limits and mode changes, and the budgets, by reading and
+arithmetic. The reviewed plan was then fixed. The cases below are covered by
+the runs named in the last column, and the run records name the findings
+where those runs stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - A draft turned each SRAM on its side to make room at the ends of the
+       macro rows. ASAP7 is a FinFET kit, so a macro may be mirrored or
+       turned by 180 degrees, never by 90. Turned, the pin edge would also
+       face across the grid's straps, and a group's two banks would stand
+       40 um or more apart, so the 320-bit row register could sit beside one
+       parity's pins only.
+     - SRAMs at R0 (south row, parity 0) or MX (north row, parity 1) only,
+       each group's two banks in one column facing one shared channel, five
+       columns across the core, with the west and east logic in the bands
+       above and below the macro rows.
+     - ``make check_floorplan`` fails on any other macro orientation; the
+       placement run with its congestion map and worst paths; the slice
+       report within 2 um on every row-register bit.
+   * - D2
+     - medium
+     - The derivative's changes touch the files that ``jet_finder`` is built
+       from: the bank index, which is no concatenation at 20 bins
+       ({phi[0], eta[4:2]} would give banks 8 to 12), a package that reads a
+       define, a longer scan or sorter pipeline, and a bench that picks its
+       cases. An unconditional extra stage would move ``jet_finder``'s
+       latency and layout away from release 2.1.
+     - One source tree. Every 20-bin change is generated from ``ETA_BINS``,
+       so that ``jet_finder`` still synthesizes to release 2.1's netlist and
+       builds its final layout. A patched copy of the RTL, as for an
+       engineering change, was not taken, since the derivative is a second
+       product of the same sources.
+     - ``make check-release-2.1`` in the release run (the head's netlist
+       and final layout byte for byte release 2.1's, md5 795403a4 and
+       f70754f6); the bank mapping of all ten banks in the 20-bin cases.
+   * - D3
+     - medium
+     - Both levels had the top module ``jet_finder``. Their GDS top cells,
+       LEF macros and Liberty cells would share one name with different
+       outlines and pins, so a library that holds both keeps whichever it
+       read first, and only the ID register tells them apart.
+     - The derivative's top module is ``jet_finder_eta20``, and every
+       hand-off view carries that name.
+     - The views check (``make check-lef``) reads the macro's name and size
+       against the level's outline.
+
 Release 1.2 register enables
 ============================
 

@@ -5,7 +5,7 @@
 # registers and their ports untimed.
 
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
-set design jet_finder
+set design [expr {[info exists ::env(MODEL_DESIGN)] ? $::env(MODEL_DESIGN) : "jet_finder"}]
 set model_top ${design}_model_top
 set model_instance u_block
 
@@ -168,7 +168,7 @@ if {[catch {
   set netlist $handoff_dir/$design.v
   set parasitics $handoff_dir/$design.spef
   set handoff_sdc $handoff_dir/${design}_$mode.sdc
-  set clock_sdc $repo_dir/constraints/${design}_clocks.sdc
+  set clock_sdc $repo_dir/constraints/jet_finder_clocks.sdc
   foreach file [list $model_lib $netlist $parasitics $handoff_sdc $clock_sdc] {
     if {![file readable $file]} {
       error "cannot read $file"

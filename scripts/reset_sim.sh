@@ -10,6 +10,8 @@ out=${2:-}
 macro_models=${MACRO_MODELS:-rtl/sram_1r1w_128x64.sv}
 bench=tests/reset/reset_tb.sv
 time_limit=${SIM_TIME_LIMIT:-1800}
+top=${SIM_TOP:-jet_finder}
+read -r -a defines <<< "${SIM_DEFINES:-}"
 
 fail() {
   echo "reset_sim: $*"
@@ -24,14 +26,14 @@ fail() {
 for file in "$netlist" $CELL_MODELS $macro_models "$bench"; do
   [ -s "$file" ] || fail "missing input $file"
 done
-grep -q '^ *module  *jet_finder *(' "$netlist" || fail "$netlist has no module jet_finder"
+grep -q "^ *module  *$top *(" "$netlist" || fail "$netlist has no module $top"
 mkdir -p "$out" || fail "cannot make $out"
 
 # Reset from an all-X start
 printf '%s\n' $CELL_MODELS $macro_models "$netlist" "$bench" > "$out/files.f"
 echo "reset_sim: simulating $netlist in four states, log in $out/sim.log"
 start=$(date +%s)
-timeout "$time_limit" $GATE_SIMULATOR --top reset_tb -f "$out/files.f" > "$out/sim.log" 2>&1
+timeout "$time_limit" $GATE_SIMULATOR "${defines[@]}" --top reset_tb -f "$out/files.f" > "$out/sim.log" 2>&1
 status=$?
 echo "reset_sim: the simulation took $(($(date +%s) - start)) s and ended with $status"
 [ "$status" -ne 124 ] || fail "the simulation ran out of its $time_limit s"

@@ -10,6 +10,8 @@ vcd=${2:-}
 bench=tb/jet_finder_tb.sv
 dump=tests/power/workload_vcd.sv
 time_limit=${SIM_TIME_LIMIT:-1800}
+read -r -a defines <<< "${SIM_DEFINES:-}"
+cases=${SIM_CASES:-tests/cases}
 
 fail() {
   echo "rtl_workload_vcd: $*"
@@ -23,7 +25,7 @@ fail() {
 [ -n "${RTL_SIMULATOR:-}" ] || fail "RTL_SIMULATOR is not set"
 [ -n "${CELL_MODELS:-}" ] || fail "CELL_MODELS is not set"
 [ -s "$rtl/jet_finder_pkg.sv" ] && [ -s "$rtl/jet_finder.sv" ] || fail "$rtl holds no jet_finder RTL"
-for file in $CELL_MODELS "$bench" "$dump" tests/cases/workload/stimulus.hex; do
+for file in $CELL_MODELS "$bench" "$dump" "$cases/workload/stimulus.hex"; do
   [ -s "$file" ] || fail "missing input $file"
 done
 out=$(dirname "$vcd")
@@ -42,7 +44,7 @@ mkdir -p "$out" || fail "cannot make $out"
 # Run the workload and dump the design
 echo "rtl_workload_vcd: simulating the workload on the RTL in $rtl, log in $out/rtl_workload_sim.log"
 start=$(date +%s)
-timeout "$time_limit" $RTL_SIMULATOR --top jet_finder_tb --top workload_vcd -f "$out/rtl_workload_files.f" \
+timeout "$time_limit" $RTL_SIMULATOR "${defines[@]}" --top jet_finder_tb --top workload_vcd -f "$out/rtl_workload_files.f" \
   +test=workload +vcd="$vcd.new" > "$out/rtl_workload_sim.log" 2>&1
 status=$?
 echo "rtl_workload_vcd: the simulation took $(($(date +%s) - start)) s and ended with $status"

@@ -11,6 +11,8 @@ macro_models=${MACRO_MODELS:-rtl/sram_1r1w_128x64.sv}
 scan_sdc=${SCAN_SDC:-constraints/jet_finder_scan.sdc}
 bench=tests/scan/scan_shift_tb.sv
 time_limit=${SIM_TIME_LIMIT:-1800}
+top=${SIM_TOP:-jet_finder}
+read -r -a defines <<< "${SIM_DEFINES:-}"
 
 fail() {
   echo "scan_shift: $*"
@@ -29,14 +31,14 @@ mkdir -p "$out" || fail "cannot make $out"
 
 # Trace the chains
 echo "scan_shift: tracing the chains of $netlist"
-python3 scripts/scan_chains.py "$netlist" --scan-sdc "$scan_sdc" --report "$out/chains.rpt" \
+python3 scripts/scan_chains.py "$netlist" --top "$top" --scan-sdc "$scan_sdc" --report "$out/chains.rpt" \
   --plusargs "$out/chains.args" || fail "the chains of $netlist do not trace, see $out/chains.rpt"
 
 # Shift through every chain
 printf '%s\n' $CELL_MODELS $macro_models "$netlist" "$bench" > "$out/files.f"
 echo "scan_shift: simulating, log in $out/sim.log"
 start=$(date +%s)
-timeout "$time_limit" $GATE_SIMULATOR --top scan_shift_tb -f "$out/files.f" $(cat "$out/chains.args") \
+timeout "$time_limit" $GATE_SIMULATOR "${defines[@]}" --top scan_shift_tb -f "$out/files.f" $(cat "$out/chains.args") \
   > "$out/sim.log" 2>&1
 status=$?
 echo "scan_shift: the simulation took $(($(date +%s) - start)) s and ended with $status"

@@ -11,6 +11,9 @@ macro_models=${MACRO_MODELS:-rtl/sram_1r1w_128x64.sv}
 bench=tb/jet_finder_tb.sv
 dump=tests/power/workload_vcd.sv
 time_limit=${SIM_TIME_LIMIT:-1800}
+top=${SIM_TOP:-jet_finder}
+read -r -a defines <<< "${SIM_DEFINES:-}"
+cases=${SIM_CASES:-tests/cases}
 
 fail() {
   echo "workload_vcd: $*"
@@ -23,10 +26,10 @@ fail() {
 [ -n "$netlist" ] && [ -n "$vcd" ] || fail "$usage"
 [ -n "${GATE_SIMULATOR:-}" ] || fail "GATE_SIMULATOR is not set; run this through 'make ir'"
 [ -n "${CELL_MODELS:-}" ] || fail "CELL_MODELS is not set"
-for file in "$netlist" $CELL_MODELS $macro_models "$bench" "$dump" tests/cases/workload/stimulus.hex; do
+for file in "$netlist" $CELL_MODELS $macro_models "$bench" "$dump" "$cases/workload/stimulus.hex"; do
   [ -s "$file" ] || fail "missing input $file"
 done
-grep -q '^ *module  *jet_finder *(' "$netlist" || fail "$netlist has no module jet_finder"
+grep -q "^ *module  *$top *(" "$netlist" || fail "$netlist has no module $top"
 out=$(dirname "$vcd")
 mkdir -p "$out" || fail "cannot make $out"
 
@@ -36,7 +39,7 @@ period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clock
 printf '%s\n' $CELL_MODELS $macro_models "$netlist" "$bench" "$dump" > "$out/workload_files.f"
 echo "workload_vcd: simulating the workload on $netlist at $period_ns ns, log in $out/workload_sim.log"
 start=$(date +%s)
-timeout "$time_limit" $GATE_SIMULATOR --top jet_finder_tb --top workload_vcd -f "$out/workload_files.f" \
+timeout "$time_limit" $GATE_SIMULATOR "${defines[@]}" --top jet_finder_tb --top workload_vcd -f "$out/workload_files.f" \
   +test=workload +period_ns="$period_ns" +vcd="$vcd.new" > "$out/workload_sim.log" 2>&1
 status=$?
 echo "workload_vcd: the simulation took $(($(date +%s) - start)) s and ended with $status"
