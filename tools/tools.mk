@@ -70,7 +70,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	mkdir -p $(EQCHECK_DIR)/reference $(EQCHECK_DIR)/netlist
 	python3 tools/match_registers.py $(EQCHECK_NETLIST) --record $(SYNTH_DIR)/$(TOP).registers.tsv \
 	  $(addprefix --lib ,$(CELL_LIBS)) --spare-prefix $(EQCHECK_SPARE_PREFIX)
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) --blackbox sram_1r1w_128x64 \
+	$(GATESYN) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) --blackbox sram_1r1w_128x64 \
 	  --remove-port scan_out --threads $(THREADS) --findings $(EQCHECK_DIR)/reference/findings.txt \
 	  -o $(EQCHECK_DIR)/reference/$(TOP).v -f $(RTL_LIST)
 	python3 tools/drop_output.py --top $(TOP) --port scan_out $(addprefix --physical ,$(EQCHECK_PHYSICAL_CELLS)) \
