@@ -261,11 +261,10 @@ module cluster_scan
     end
   end
 
-  // Pair the positions and add
+  // Pair the positions
   // Finishing positions are never adjacent, so each even-odd pair of positions feeds one jet slot.
   logic [JETS-1:0] pair_valid;
   logic [JETS-1:0] pair_odd;
-  logic [JETS-1:0][19:0] pair_pt;
   logic [JETS-1:0][4:0] pair_phi;
 
   always_comb begin
@@ -273,10 +272,8 @@ module cluster_scan
       pair_odd[i] = finish_current[2*i+1] || finish_previous[2*i+1];
       pair_valid[i] = pair_odd[i] || finish_current[2*i] || finish_previous[2*i];
       if (pair_odd[i]) begin
-        pair_pt[i] = add_three(20'(first_operand[2*i+1]), 20'(second_operand[2*i+1]), 20'(third_operand[2*i+1]));
         pair_phi[i] = finish_current[2*i+1] ? merge_phi : merge_phi - 5'd1;
       end else begin
-        pair_pt[i] = add_three(20'(first_operand[2*i]), 20'(second_operand[2*i]), 20'(third_operand[2*i]));
         pair_phi[i] = finish_current[2*i] ? merge_phi : merge_phi - 5'd1;
       end
     end
@@ -300,6 +297,100 @@ module cluster_scan
     end
   end
 
+  // Stage the pairs
+  // At 20 bins the pairing and the add do not fit one cycle. The pairs are
+  // registered in carry-save form and added in the next cycle, which delays
+  // the jets by one cycle and leaves the merge itself unchanged.
+  logic jet_merge_valid;
+  logic [8:0] jet_merge_slot;
+  logic [JETS-1:0] jet_pair_valid;
+  logic [JETS-1:0] jet_pair_odd;
+  logic [JETS-1:0][19:0] jet_pair_pt;
+  logic [JETS-1:0][4:0] jet_pair_phi;
+
+  if (ETA_BINS > 16) begin : g_pair_stage
+    logic [JETS-1:0][17:0] pair_partial;
+    logic [JETS-1:0][17:0] pair_carry;
+    logic merge_valid_q;
+    logic [JETS-1:0] pair_valid_q;
+    logic [8:0] merge_slot_q;
+    logic [JETS-1:0] pair_odd_q;
+    logic [JETS-1:0][17:0] pair_partial_q;
+    logic [JETS-1:0][17:0] pair_carry_q;
+    logic [JETS-1:0][4:0] pair_phi_q;
+
+    // Reduce the pair's operands to two terms
+    always_comb begin
+      for (int i = 0; i < JETS; i++) begin
+        logic [17:0] first;
+        logic [17:0] second;
+        logic [17:0] third;
+        if (pair_odd[i]) begin
+          first = first_operand[2*i+1];
+          second = second_operand[2*i+1];
+          third = third_operand[2*i+1];
+        end else begin
+          first = first_operand[2*i];
+          second = second_operand[2*i];
+          third = third_operand[2*i];
+        end
+        pair_partial[i] = first ^ second ^ third;
+        pair_carry[i] = (first & second) | (first & third) | (second & third);
+      end
+    end
+
+    // Register the pairs
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_valid_q <= 1'b0;
+        pair_valid_q <= '0;
+      end else begin
+        merge_valid_q <= merge_valid;
+        pair_valid_q <= pair_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (merge_valid) begin
+        merge_slot_q <= merge_slot;
+        pair_odd_q <= pair_odd;
+        pair_partial_q <= pair_partial;
+        pair_carry_q <= pair_carry;
+        pair_phi_q <= pair_phi;
+      end
+    end
+
+    // Add the two terms
+    always_comb begin
+      for (int i = 0; i < JETS; i++) begin
+        jet_pair_pt[i] = 20'(pair_partial_q[i]) + {1'b0, pair_carry_q[i], 1'b0};
+      end
+    end
+
+    assign jet_merge_valid = merge_valid_q;
+    assign jet_merge_slot = merge_slot_q;
+    assign jet_pair_valid = pair_valid_q;
+    assign jet_pair_odd = pair_odd_q;
+    assign jet_pair_phi = pair_phi_q;
+  end else begin : g_pair_direct
+    // Add the pair's operands
+    always_comb begin
+      for (int i = 0; i < JETS; i++) begin
+        if (pair_odd[i]) begin
+          jet_pair_pt[i] = add_three(20'(first_operand[2*i+1]), 20'(second_operand[2*i+1]), 20'(third_operand[2*i+1]));
+        end else begin
+          jet_pair_pt[i] = add_three(20'(first_operand[2*i]), 20'(second_operand[2*i]), 20'(third_operand[2*i]));
+        end
+      end
+    end
+
+    assign jet_merge_valid = merge_valid;
+    assign jet_merge_slot = merge_slot;
+    assign jet_pair_valid = pair_valid;
+    assign jet_pair_odd = pair_odd;
+    assign jet_pair_phi = pair_phi;
+  end
+
   // Register the jets
   logic step_valid_q;
   logic step_first_q;
@@ -315,20 +406,20 @@ module cluster_scan
       step_valid_q <= 1'b0;
       jet_valid_q <= '0;
     end else begin
-      step_valid_q <= merge_valid && merge_slot != 9'd0;
-      jet_valid_q <= pair_valid;
+      step_valid_q <= jet_merge_valid && jet_merge_slot != 9'd0;
+      jet_valid_q <= jet_pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_valid) begin
-      step_first_q <= merge_phi == 5'd1;
-      step_last_q <= wrap_step;
-      step_slice_q <= 3'((merge_slot - 9'd1) >> 5);
-      jet_pt_q <= pair_pt;
-      jet_phi_q <= pair_phi;
+    if (jet_merge_valid) begin
+      step_first_q <= jet_merge_slot[4:0] == 5'd1;
+      step_last_q <= jet_merge_slot[4:0] == 5'd0 && jet_merge_slot != 9'd0;
+      step_slice_q <= 3'((jet_merge_slot - 9'd1) >> 5);
+      jet_pt_q <= jet_pair_pt;
+      jet_phi_q <= jet_pair_phi;
       for (int i = 0; i < JETS; i++) begin
-        jet_eta_q[i] <= ETA_WIDTH'(2 * i + int'(pair_odd[i]));
+        jet_eta_q[i] <= ETA_WIDTH'(2 * i + int'(jet_pair_odd[i]));
       end
     end
   end

@@ -195,13 +195,14 @@ module jet_sorter
   logic [LIST_LENGTH-1:0][ETA_WIDTH-1:0] list_eta_q;
   logic [LIST_LENGTH-1:0][4:0] list_phi_q;
   logic [LIST_LENGTH-1:0] base_valid;
+  logic [LIST_LENGTH-1:0][JETS-1:0] above;
   logic [LIST_LENGTH-1:0][JETS-1:0] beats;
 
   always_comb begin
     for (int i = 0; i < LIST_LENGTH; i++) begin
       base_valid[i] = list_valid_q[i] && !first_b_q;
       for (int j = 0; j < JETS; j++) begin
-        beats[i][j] = new_valid_q[j] && (!base_valid[i] || new_pt_q[j] > list_pt_q[i]);
+        beats[i][j] = new_valid_q[j] && (!base_valid[i] || above[i][j]);
       end
     end
   end
@@ -248,6 +249,95 @@ module jet_sorter
           merged_pt[k] = merged_pt[k] | new_pt_q[j];
           merged_eta[k] = merged_eta[k] | new_eta_q[j];
           merged_phi[k] = merged_phi[k] | new_phi_q[j];
+        end
+      end
+    end
+  end
+
+  // Compare the pT of the new jets with the list
+  // At 20 bins the compare does not fit the cycle of the merge. The stage
+  // before compares the next step's jets with the list and with the jets of
+  // the step being merged, and sorts the results with the jets. The merge
+  // records where each list entry came from, so that the next step picks its
+  // compare results by that source. This holds only while the steps of a
+  // slice follow each other without a gap, which the assertion checks.
+  if (ETA_BINS > 16) begin : g_precompare
+    logic [JETS-1:0][LIST_LENGTH-1:0] over_list;
+    logic [JETS-1:0][JETS-1:0] over_new;
+    logic [JETS-1:0][LIST_LENGTH-1:0] sorted_over_list;
+    logic [JETS-1:0][JETS-1:0] sorted_over_new;
+    logic [JETS-1:0][LIST_LENGTH-1:0] over_list_q;
+    logic [JETS-1:0][JETS-1:0] over_new_q;
+
+    // Compare the next step's jets
+    always_comb begin
+      for (int j = 0; j < JETS; j++) begin
+        for (int i = 0; i < LIST_LENGTH; i++) begin
+          over_list[j][i] = pt_a_q[j] > list_pt_q[i];
+        end
+        for (int m = 0; m < JETS; m++) begin
+          over_new[j][m] = pt_a_q[j] > new_pt_q[m];
+        end
+      end
+    end
+
+    // Sort the results with the jets
+    always_comb begin
+      sorted_over_list = '0;
+      sorted_over_new = '0;
+      for (int k = 0; k < JETS; k++) begin
+        for (int j = 0; j < JETS; j++) begin
+          if (counted_a_q[j] && rank[j] == RANK_WIDTH'(k)) begin
+            sorted_over_list[k] = sorted_over_list[k] | over_list[j];
+            sorted_over_new[k] = sorted_over_new[k] | over_new[j];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (step_a_q) begin
+        over_list_q <= sorted_over_list;
+        over_new_q <= sorted_over_new;
+      end
+    end
+
+    // Record the source of each list entry and pick its results
+    for (genvar k = 0; k < LIST_LENGTH; k++) begin : g_rank
+      localparam int LIST_SOURCES = (k < JETS ? k : JETS) + 1;
+      localparam int NEW_SOURCES = k < JETS ? k + 1 : JETS;
+      logic [LIST_SOURCES-1:0] from_list_q;
+      logic [NEW_SOURCES-1:0] from_new_q;
+
+      always_ff @(posedge list_clk) begin
+        for (int m = 0; m < LIST_SOURCES; m++) begin
+          from_list_q[m] <= list_edge[k-m][m] && !list_edge[k-m][m+1];
+        end
+        for (int j = 0; j < NEW_SOURCES; j++) begin
+          from_new_q[j] <= new_edge[j][k-j] && !new_edge[j][k-j+1];
+        end
+      end
+
+      always_comb begin
+        for (int j = 0; j < JETS; j++) begin
+          above[k][j] = 1'b0;
+          for (int m = 0; m < LIST_SOURCES; m++) begin
+            above[k][j] = above[k][j] | (from_list_q[m] && over_list_q[j][k-m]);
+          end
+          for (int n = 0; n < NEW_SOURCES; n++) begin
+            above[k][j] = above[k][j] | (from_new_q[n] && over_new_q[j][n]);
+          end
+        end
+      end
+    end
+
+    // Check that a step that is not a slice's first follows a step
+    steps_follow_check: assert property (@(posedge clk) disable iff (reset) step_b_q && !first_b_q |-> $past(step_b_q));
+  end else begin : g_compare
+    always_comb begin
+      for (int i = 0; i < LIST_LENGTH; i++) begin
+        for (int j = 0; j < JETS; j++) begin
+          above[i][j] = new_pt_q[j] > list_pt_q[i];
         end
       end
     end
