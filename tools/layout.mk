@@ -16,7 +16,7 @@ LAYOUT_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_VIEWS)/sram_1r1w_128x64.lef $(LAYOUT
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 LAYOUT_COMMON := $(LAYOUT_FLOW)/setup.tcl $(LAYOUT_FLOW)/procs.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_CONSTRAINTS) \
   $(LAYOUT_HOOKS)
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
+LAYOUT_ENV := TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
   SRAM_VIEWS=$(LAYOUT_VIEWS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Run one stage: script, input database, output database
@@ -99,6 +99,14 @@ $(LAYOUT_DIR)/9_place.png: $(LAYOUT_FLOW)/picture.tcl $(LAYOUT_DIR)/9_place.def
 	$(LAYOUT_ENV) INPUT_DEF=$(word 2,$^) OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(LAYPNR_THREADS) $<
 
+# Sign-off feed points on the supply straps, for the [power] table of the level
+FEED_POINTS := $(LAYOUT_DIR)/reports/feed_points.toml
+
+$(FEED_POINTS): $(LAYOUT_FLOW)/feed_points.tcl $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_FLOW)/procs.tcl \
+  $(LAYOUT_FLOW)/backend_settings.tcl $(LAYOUT_DIR)/settings/common.tcl $(LAYOUT_DIR)/settings/pdn.tcl
+	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) OUTPUT_FEED=$@ \
+	  $(LAYPNR) -exit -no_init -threads 1 -log $(LAYOUT_DIR)/logs/feed_points.log $<
+
 # Floorplan and scan targets
 check_floorplan: scripts/check_floorplan.tcl $(LAYOUT_DIR)/9_place.def $(LAYOUT_DIR)/5_scan_swap.def $(LAYOUT_FLOW)/settings.tcl
 	$(LAYOUT_ENV) PLACED_DEF=$(LAYOUT_DIR)/9_place.def START_DEF=$(LAYOUT_DIR)/5_scan_swap.def \
@@ -117,5 +125,7 @@ scan_stitch: $(LAYOUT_DIR)/8_scan_stitch.odb
 place: $(LAYOUT_DIR)/9_place.odb
 placed_def: $(LAYOUT_DIR)/9_place.def
 placed_picture: $(LAYOUT_DIR)/9_place.png
+feed_points: $(FEED_POINTS)
 
-.PHONY: floorplan pins macros pdn scan_swap slice spares global_place scan_stitch place placed_def placed_picture check_floorplan
+.PHONY: floorplan pins macros pdn scan_swap slice spares global_place scan_stitch place placed_def placed_picture feed_points \
+  check_floorplan
