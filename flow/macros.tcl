@@ -36,14 +36,15 @@ set channel_height [expr {$channel_rows * $row_height + 2 * $halo_y}]
 puts "Macros: channel of $channel_rows rows for $register_count sliced registers ([format %.1f $register_area] um2)."
 
 # Place the two rows
-# The array is centred on the core, on a grid of both the sites and the M3
-# tracks, so that the SRAM pins meet the tracks.
+# The array is centred on the core east-west, on a grid of both the sites and
+# the M3 tracks, so that the SRAM pins meet the tracks. The rows outside the
+# array are shared between the bands as the settings give.
 set core [$block getCoreArea]
 set core_x [microns [$core xMin]]
 set core_y [microns [$core yMin]]
 set block_height [expr {2 * $macro_height + $channel_height}]
 set array_x [expr {$core_x + round(([microns [$core dx]] - $array_width) / 2.0 / $macro_x_grid) * $macro_x_grid}]
-set south_y [expr {$core_y + round(([microns [$core dy]] - $block_height) / 2.0 / $row_height) * $row_height}]
+set south_y [expr {$core_y + round(([microns [$core dy]] - $block_height) * $south_band_share / $row_height) * $row_height}]
 set north_y [expr {$south_y + $macro_height + $channel_height}]
 set column_pitch [expr {round(($macro_width + $macro_gap) / $macro_x_grid) * $macro_x_grid}]
 dict for {bank inst} $banks {

@@ -1,12 +1,15 @@
 # Layout settings
 
 # inputs
-foreach name {PLATFORM_DIR SYNTH_NETLIST FLOW_SDC SRAM_VIEWS} {
+foreach name {TOP PLATFORM_DIR SYNTH_NETLIST FLOW_SDC SRAM_VIEWS} {
   if {![info exists ::env($name)]} {
     utl::error FLW 1 "The environment variable $name is not set."
   }
 }
-set design jet_finder
+set design $::env(TOP)
+if {$design ni {jet_finder jet_finder_eta20}} {
+  utl::error FLW 5 "TOP is $design, which is not a level of this flow."
+}
 set platform_dir $::env(PLATFORM_DIR)
 set netlist $::env(SYNTH_NETLIST)
 set flow_sdc $::env(FLOW_SDC)
@@ -49,8 +52,14 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set core_utilization 0.53
 set core_aspect 1.5
 
-# The outline was fixed at the RTL freeze, from 53% of the frozen RTL's measured cell and macro area at 1.5:1.
-set frozen_core {190.944 127.170}
+# Each level's outline was fixed at its RTL freeze, from 53% of the frozen RTL's measured cell and macro area at
+# 1.5:1. The derivative's freeze measured 8,238.7 um2 of cells, 933.3 um2 more for the scan swap and 7,238.5 um2 of
+# SRAMs.
+if {$design eq "jet_finder"} {
+  set frozen_core {190.944 127.170}
+} else {
+  set frozen_core {215.514 143.640}
+}
 set core_margin 2.16
 set site asap7sc7p5t
 set row_height 0.27
@@ -69,9 +78,16 @@ set pins_north {pass_out_data pass_out_valid}
 # macros
 set bank_pattern {g_bank[\[_.]?([0-9]+)[\]_.]*u_memory[./]u_sram$}
 
-# The side halos close the gap between banks to cells.
-set macro_halo {1.62 1.08}
-set macro_gap 3.24
+# The side halos close the gap between banks to cells. The gaps carry no pins,
+# so the derivative, whose five banks take 200.07 um of a core about 215 um
+# wide, keeps only the SRAM grid's own halo at each side.
+if {$design eq "jet_finder"} {
+  set macro_halo {1.62 1.08}
+  set macro_gap 3.24
+} else {
+  set macro_halo {0.54 1.08}
+  set macro_gap 1.08
+}
 set macro_x_grid 0.108
 set macro_south_orientation R0
 set macro_north_orientation MX
@@ -81,6 +97,16 @@ set macro_north_orientation MX
 # rows) the horizontal layers between the banks' lane selects and adders ran
 # at their limit; 45 rows give them 18% more tracks.
 set channel_register_share 0.30
+
+# Share of the rows outside the banks and channel that lie south of them. The
+# derivative's scan, sorter and formatter fill the south band; with half the
+# rows there, the sorter's list logic left the global route a track over.
+if {$design eq "jet_finder"} {
+  set south_band_share 0.5
+} else {
+  set south_band_share 0.59
+}
+
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -108,8 +134,10 @@ set cut_pitch_m8_m9 0.114
 set scan_chain_count 16
 
 # Chains by clock, numbered in this order; the scan port budgets of the
-# constraints give clk_fab the last two chains.
-# 9,422 clk_core and 885 clk_fab flops give chains of at most 673 and 443.
+# constraints give clk_fab the last two chains. jet_finder's 9,430 clk_core and
+# 885 clk_fab flops give chains of at most 674 and 443 flops, and the
+# derivative's 11,821 and 981 give at most 845 and 491. A single clk_fab chain
+# would be the longest at either size.
 set scan_clock_chains {clk_core 14 clk_fab 2}
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -158,11 +186,17 @@ set spare_clock clk_core
 # the limit to free rows, or are dropped.
 set spare_clock_pins {clk_core clk_fab}
 set spare_clock_pin_keepout 12.0
-set spare_columns 8
-set spare_rows 7
+if {$design eq "jet_finder"} {
+  set spare_columns 8
+  set spare_rows 7
+  set spare_min_clusters 40
+} else {
+  set spare_columns 9
+  set spare_rows 8
+  set spare_min_clusters 50
+}
 set spare_cluster_rows 2
 set spare_snap_limit 6.0
-set spare_min_clusters 40
 
 # global placement
 set place_density 0.60

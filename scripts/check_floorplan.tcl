@@ -13,7 +13,10 @@ set target_aspect 1.5
 set aspect_tolerance 0.02
 set target_utilization 53.0
 set utilization_tolerance 2.0
+set target_banks [dict get {jet_finder 8 jet_finder_eta20 10} $design]
+set target_orientations {R0 MX}
 set target_chains 16
+set target_chain_split {clk_core 14 clk_fab 2}
 set target_layers {M2 M7}
 set target_sides {
   west {track0_* track1_* clk_core rst_core_n}
@@ -58,12 +61,20 @@ judge [expr {abs(100.0 * $core_utilization - $target_utilization) <= $utilizatio
   "settings give a starting utilization of [expr {100.0 * $core_utilization}] %"
 judge [expr {$signal_layers eq [join $target_layers -]}] "settings route signals on $signal_layers"
 judge [expr {$scan_chain_count == $target_chains}] "settings ask for $scan_chain_count chains"
+judge [expr {$scan_clock_chains eq $target_chain_split}] "settings share the chains by clock as $scan_clock_chains"
 
 # Check the core aspect
 set core [$block getCoreArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
   "core is [um [$core dx]] x [um [$core dy]] um, aspect [format %.3f $aspect]"
+
+# Check a frozen outline
+if {[info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_height
+  judge [expr {[$core dx] == round($frozen_width * $dbu) && [$core dy] == round($frozen_height * $dbu)}] \
+    "core keeps the frozen outline of $frozen_width x $frozen_height um"
+}
 
 # Check the starting utilization
 # It counts the cells after the scan swap, before any repair, and the macros.
@@ -103,31 +114,45 @@ foreach inst [$block getInsts] {
   }
 }
 set groups [expr {[llength $banks] / 2}]
-judge [expr {[llength $banks] > 0 && [llength $banks] % 2 == 0}] "[llength $banks] banks in two rows"
+judge [expr {[llength $banks] == $target_banks}] "[llength $banks] banks in two rows of $groups (wanted $target_banks)"
 set rows [$block getRows]
+lassign $macro_halo halo_x halo_y
 foreach item $banks {
   lassign $item bank inst
   set box [$inst getBBox]
+  judge [expr {[$inst getOrient] in $target_orientations}] \
+    "bank $bank stands in [$inst getOrient], one of [join $target_orientations { or }]"
   set wanted [expr {$bank < $groups ? "R0" : "MX"}]
   set pin_box [[$inst findITerm dout1\[0\]] getBBox]
   set facing [expr {$bank < $groups ? [$pin_box yMax] == [$box yMax] : [$pin_box yMin] == [$box yMin]}]
   judge [expr {[$inst getOrient] eq $wanted && $facing}] \
     "bank $bank stands in [$inst getOrient] (wanted $wanted), its pins [expr {$facing ? "facing" : "away from"}] the channel"
-  judge [expr {[$inst getHalo] ne "NULL"}] "bank $bank has a halo"
+
+  # The halo box holds the keep-out on each side
+  set halo [$inst getHalo]
+  set keepout_ok [expr {$halo ne "NULL" &&
+    [$halo xMin] == round($halo_x * $dbu) && [$halo xMax] == round($halo_x * $dbu) &&
+    [$halo yMin] == round($halo_y * $dbu) && [$halo yMax] == round($halo_y * $dbu)}]
+  judge $keepout_ok "bank $bank keeps out cells $halo_x um at its sides and $halo_y um above and below"
+  set outer [list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]]
   set blocked 0
   foreach row $rows {
     set row_box [$row getBBox]
-    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin] &&
-        [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+    if {[$row_box xMin] < [lindex $outer 2] && [$row_box xMax] > [lindex $outer 0] &&
+        [$row_box yMin] < [lindex $outer 3] && [$row_box yMax] > [lindex $outer 1]} {
       incr blocked
     }
   }
-  judge [expr {$blocked == 0}] "no placement row runs under bank $bank"
+  judge [expr {$blocked == 0}] "no placement row runs under bank $bank or its keep-out"
   foreach other_item $banks {
     lassign $other_item other other_inst
     if {$other == $bank + $groups} {
       judge [expr {[[$other_inst getBBox] xMin] == [$box xMin] && [[$other_inst getBBox] yMin] > [$box yMax]}] \
         "bank $other stands above bank $bank"
+    }
+    if {$other == $bank + 1 && $other % $groups != 0} {
+      judge [expr {[[$other_inst getBBox] xMin] > [$box xMax]}] "bank $other stands east of bank $bank"
     }
   }
 }
@@ -260,6 +285,11 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+set chain_clocks {}
+dict for {clock count} $scan_clock_chains {
+  lappend chain_clocks {*}[lrepeat $count $clock]
+}
+set lengths [dict create]
 set chains 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -288,11 +318,20 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     }
     set loads [chain_loads [[$load findITerm QN] getNet]]
   }
-  set ok [expr {$end eq "scan_out\[$chain\]" && [llength $clocks] == 1 && [lindex $clocks 0] ne ""}]
-  judge $ok "chain $chain runs from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : $end}] through $length flops on [join $clocks {, }]"
+  set wanted [lindex $chain_clocks $chain]
+  set ok [expr {$end eq "scan_out\[$chain\]" && [llength $clocks] == 1 && [lindex $clocks 0] eq $wanted}]
+  judge $ok "chain $chain runs from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : $end}] through $length flops on [join $clocks {, }] (wanted $wanted)"
   incr chains $ok
+  dict lappend lengths $wanted $length
 }
 judge [expr {[dict size $on_chain] == $scan_flops}] "[dict size $on_chain] of $scan_flops scan flops are on a chain"
+
+# Check that each clock's flops are shared out evenly
+dict for {clock counts} $lengths {
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set longest [tcl::mathfunc::max {*}$counts]
+  judge [expr {$longest - $shortest <= 1}] "the $clock chains hold $shortest to $longest flops"
+}
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

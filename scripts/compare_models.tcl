@@ -178,7 +178,7 @@ if {[catch {
   say "$run: model $model_lib"
 
   # Take the libraries from the flow's settings
-  foreach {name value} [list PLATFORM_DIR /opt/orfs/flow/platforms/asap7 SRAM_VIEWS $repo_dir/views \
+  foreach {name value} [list TOP $design PLATFORM_DIR /opt/orfs/flow/platforms/asap7 SRAM_VIEWS $repo_dir/views \
                           SYNTH_NETLIST $netlist FLOW_SDC $handoff_sdc] {
     if {![info exists ::env($name)]} {
       set ::env($name) $value

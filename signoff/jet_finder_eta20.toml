@@ -101,3 +101,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement, so the RTL has the scan ports but no chains"
+
+# The derivative's power target on its own workload: the ten SRAMs' locked
+# 28.30 mW and at most 19.1 mW of the block's own cells
+[[goal]]
+figure = "power_mw"
+max = 47.4
+
+# Feed points where the chip's bumps land on the M9 straps, 43.2 um apart for
+# each net, as written by make TOP=jet_finder_eta20 feed_points from the power
+# grid of the present outline
+[power]
+mode = "func"
+workload = "test=workload"
+sources.VDD = [["M9", 11.360, 13.980], ["M9", 11.360, 19.980], ["M9", 11.360, 25.980], ["M9", 54.560, 13.980], ["M9", 54.560, 19.980], ["M9", 54.560, 25.980], ["M9", 97.760, 13.980], ["M9", 97.760, 19.980], ["M9", 97.760, 25.980], ["M9", 140.960, 13.980], ["M9", 140.960, 19.980], ["M9", 140.960, 25.980], ["M9", 184.160, 13.980], ["M9", 184.160, 19.980], ["M9", 184.160, 25.980], ["M9", 11.360, 57.180], ["M9", 11.360, 63.180], ["M9", 11.360, 69.180], ["M9", 54.560, 57.180], ["M9", 54.560, 63.180], ["M9", 54.560, 69.180], ["M9", 97.760, 57.180], ["M9", 97.760, 63.180], ["M9", 97.760, 69.180], ["M9", 140.960, 57.180], ["M9", 140.960, 63.180], ["M9", 140.960, 69.180], ["M9", 184.160, 57.180], ["M9", 184.160, 63.180], ["M9", 184.160, 69.180], ["M9", 11.360, 100.380], ["M9", 11.360, 106.380], ["M9", 11.360, 112.380], ["M9", 54.560, 100.380], ["M9", 54.560, 106.380], ["M9", 54.560, 112.380], ["M9", 97.760, 100.380], ["M9", 97.760, 106.380], ["M9", 97.760, 112.380], ["M9", 140.960, 100.380], ["M9", 140.960, 106.380], ["M9", 140.960, 112.380], ["M9", 184.160, 100.380], ["M9", 184.160, 106.380], ["M9", 184.160, 112.380]]
+sources.VSS = [["M9", 29.760, 35.580], ["M9", 29.760, 41.580], ["M9", 29.760, 47.580], ["M9", 72.960, 35.580], ["M9", 72.960, 41.580], ["M9", 72.960, 47.580], ["M9", 116.160, 35.580], ["M9", 116.160, 41.580], ["M9", 116.160, 47.580], ["M9", 159.360, 35.580], ["M9", 159.360, 41.580], ["M9", 159.360, 47.580], ["M9", 202.560, 35.580], ["M9", 202.560, 41.580], ["M9", 202.560, 47.580], ["M9", 29.760, 78.780], ["M9", 29.760, 84.780], ["M9", 29.760, 90.780], ["M9", 72.960, 78.780], ["M9", 72.960, 84.780], ["M9", 72.960, 90.780], ["M9", 116.160, 78.780], ["M9", 116.160, 84.780], ["M9", 116.160, 90.780], ["M9", 159.360, 78.780], ["M9", 159.360, 84.780], ["M9", 159.360, 90.780], ["M9", 202.560, 78.780], ["M9", 202.560, 84.780], ["M9", 202.560, 90.780], ["M9", 29.760, 121.980], ["M9", 29.760, 127.980], ["M9", 29.760, 133.980], ["M9", 72.960, 121.980], ["M9", 72.960, 127.980], ["M9", 72.960, 133.980], ["M9", 116.160, 121.980], ["M9", 116.160, 127.980], ["M9", 116.160, 133.980], ["M9", 159.360, 121.980], ["M9", 159.360, 127.980], ["M9", 159.360, 133.980], ["M9", 202.560, 121.980], ["M9", 202.560, 127.980], ["M9", 202.560, 133.980]]
