@@ -147,7 +147,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(LAYOUT_FLOW)/handoff_sdc.tcl $(FINAL_DIR)/$(TOP).odb constraints/$(TOP)_%.sdc \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(LAYOUT_FLOW)/handoff_sdc.tcl $(FINAL_DIR)/$(TOP).odb constraints/$(SOURCE_NAME)_%.sdc \
   $(LAYOUT_CONSTRAINTS) $(BACKEND_COMMON)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) INPUT_DB=$(word 2,$^) FLOW_SDC=$(word 3,$^) OUTPUT_SDC=$@ \
