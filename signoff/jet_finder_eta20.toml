@@ -26,6 +26,63 @@ reason = "the simulation model of the SRAM macro, kept whole so that its read an
 committed = "views/sram_1r1w_128x64*"
 built = "build/jet_finder_eta20/views/sram_1r1w_128x64*"
 
+# Bad inputs that each own check must fail on, planted again at a release
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_slice_register.py build/jet_finder_eta20/final/jet_finder_eta20.def"
+command = "make TOP=jet_finder_eta20 check-final-slice"
+says = "slice_report: FAIL: worst distance 14.580 um is over 2.0 um"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.def", "build/jet_finder_eta20/layout/reports/slice_registers.rpt"]
+release = true
+
+[[fault]]
+name = "layout_all_slvt"
+build = "python3 tests/faults/make_all_slvt.py build/jet_finder_eta20/final/jet_finder_eta20.def"
+command = "make TOP=jet_finder_eta20 check-final-layout"
+says = "check_layout: FAIL: SLVT share 100.0 %"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.def"]
+release = true
+
+[[fault]]
+name = "clock_gate_test_enable_low"
+build = "python3 tests/faults/tie_scan_enable_low.py build/jet_finder_eta20/final/jet_finder_eta20.v"
+command = "make TOP=jet_finder_eta20 check-final-scan"
+says = "scan_shift: FAIL"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.v"]
+release = true
+
+[[fault]]
+name = "pass_pins_swapped"
+build = "python3 tests/faults/swap_pass_pins.py build/jet_finder_eta20/handoff/jet_finder_eta20_pass_pins.csv"
+command = "make TOP=jet_finder_eta20 check-final-layout"
+says = "check_layout: FAIL: pass bus pins in ascending bit order west to east, 2 out of order"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.def", "build/jet_finder_eta20/handoff/jet_finder_eta20_pass_pins.csv"]
+release = true
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/jet_finder_eta20/handoff/jet_finder_eta20.lef"
+command = "make TOP=jet_finder_eta20 check-lef"
+says = "check_lef: FAIL: pin shapes in die coordinates"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.def", "build/jet_finder_eta20/handoff/jet_finder_eta20.lef"]
+release = true
+
+[[fault]]
+name = "model_arc_edited"
+build = "python3 tests/faults/edit_model_arc.py build/jet_finder_eta20/handoff/jet_finder_eta20_func_ss.lib"
+command = "make TOP=jet_finder_eta20 check-model-func-ss"
+says = "compare_models: outside: track0_valid     setup rise"
+needs = ["build/jet_finder_eta20/handoff/jet_finder_eta20_func_ss.lib", "build/jet_finder_eta20/handoff/jet_finder_eta20.v", "build/jet_finder_eta20/handoff/jet_finder_eta20.spef"]
+release = true
+
+[[fault]]
+name = "spare_cell_moved"
+build = "python3 tests/faults/move_spare_cell.py build/jet_finder_eta20/final/jet_finder_eta20.def"
+command = "make TOP=jet_finder_eta20 check-spares"
+says = "spare_cells: FAIL: 1 moved"
+needs = ["build/jet_finder_eta20/final/jet_finder_eta20.def", "build/jet_finder_eta20/layout/spare_cells.tsv"]
+release = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jet_finder_func.sdc"]
