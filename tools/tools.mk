@@ -106,8 +106,8 @@ BENCH_LIST := $(BUILD)/bench_sim.f
 
 bench-sim: $(CHECKS_CELL_MODELS) $(RTL_FILES)
 	@mkdir -p $(BUILD)
-	printf '%s\n' $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/$(TOP)_tb.sv > $(BENCH_LIST)
-	$(POPPY) sim -f $(BENCH_LIST) --top $(TOP)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.833 \
+	printf '%s\n' $(CHECKS_CELL_MODELS) $(RTL_FILES) tb/$(SOURCE_NAME)_tb.sv > $(BENCH_LIST)
+	$(POPPY) sim $(addprefix -D ,$(RTL_DEFINES)) -f $(BENCH_LIST) --top $(SOURCE_NAME)_tb --seed $(BENCH_SEED) --threads $(THREADS) +test=$(BENCH_TEST) +period_ns=0.833 \
 	  | tee $(BUILD)/bench_sim_$(BENCH_TEST).log
 	tail -n 1 $(BUILD)/bench_sim_$(BENCH_TEST).log | grep -qx 'BENCH PASS'
 
@@ -117,9 +117,9 @@ bench-sim: $(CHECKS_CELL_MODELS) $(RTL_FILES)
 BENCH_RUNS_DIR := $(BUILD)/tb/runs
 
 bench-runs:
-	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) bash tests/run_bench.sh
+	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) bash tests/run_bench.sh $(TOP)
 
 period-sweep:
-	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) SWEEP_JOBS=4 bash tests/period_sweep.sh
+	BENCH_VERILATOR="$(POPPY) verilate" BENCH_BUILD=$(BENCH_RUNS_DIR) SWEEP_JOBS=4 bash tests/period_sweep.sh $(TOP)
 
 .PHONY: bench-runs period-sweep
