@@ -12,7 +12,7 @@ ifeq ($(filter $(TOP),$(LEVELS)),)
 $(error TOP must be one of $(LEVELS))
 endif
 LEVEL_DEFINES_jet_finder :=
-LEVEL_DEFINES_jet_finder_eta20 := JET_FINDER_ETA_BINS=20 JET_FINDER_TOP=jet_finder_eta20
+LEVEL_DEFINES_jet_finder_eta20 := JET_FINDER_ETA20
 RTL_DEFINES := $(LEVEL_DEFINES_$(TOP))
 LEVEL_CASES_jet_finder := tests/cases
 LEVEL_CASES_jet_finder_eta20 := tests/cases/eta20

@@ -24,8 +24,7 @@
   ],
   "inc": [],
   "defines": {
-    "JET_FINDER_ETA_BINS": "20",
-    "JET_FINDER_TOP": "jet_finder_eta20"
+    "JET_FINDER_ETA20": "1"
   },
   "clocks": [
     {

@@ -1,12 +1,12 @@
 // Track-jet and MET finder
 
-// A derivative names its top by the define JET_FINDER_TOP, so that every
-// name below the top, which the layout scripts query, is the same at each size.
-`ifndef JET_FINDER_TOP
-`define JET_FINDER_TOP jet_finder
+// The derivative's top takes its own name, and every name below the top,
+// which the layout scripts query, is the same at each size.
+`ifndef JET_FINDER_ETA20
+module jet_finder
+`else
+module jet_finder_eta20
 `endif
-
-module `JET_FINDER_TOP
   import jet_finder_pkg::*;
 (
   input  logic clk_core,

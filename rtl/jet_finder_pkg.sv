@@ -3,11 +3,11 @@
 package jet_finder_pkg;
 
   // size parameter
-  // A derivative sets the eta-bin count by the define JET_FINDER_ETA_BINS (12, 16 or 20).
-`ifdef JET_FINDER_ETA_BINS
-  localparam int ETA_BINS = `JET_FINDER_ETA_BINS;
-`else
+  // The define JET_FINDER_ETA20 builds the derivative at 20 eta bins.
+`ifndef JET_FINDER_ETA20
   localparam int ETA_BINS = 16;
+`else
+  localparam int ETA_BINS = 20;
 `endif
   localparam int ETA_GROUPS = ETA_BINS / 4;
   localparam int BANKS = 2 * ETA_GROUPS;
