@@ -353,6 +353,9 @@ a + 2 to a + 5   MET table lookup, two partial products, truncation and sign,
 444              the CORDIC is done (17 cycles)
 ===============  ==========================================================
 
+At 20 bins the scan has one stage more and the last three rows move by one
+cycle ("Derivative at 20 eta bins").
+
 The configuration set of an event is fixed from the cycle the opening word
 is in the input registers (spec cycle 1), since the binners compare that
 word's fields in the same cycle. Outside events the core's active copy follows
@@ -445,6 +448,101 @@ loads the transfer register four fabric cycles after the drop (two with
 twice the ``clk_core`` frequency, about 2.1 GHz, or up to the ``clk_core``
 frequency with ``test_mode`` high. After such a reset, STATUS bit 0 can read 1
 for a few fabric cycles while the cancelled handshake closes.
+
+Derivative at 20 eta bins
+=========================
+
+``jet_finder_eta20`` is ``jet_finder`` built from the same sources with
+``ETA_BINS`` = 20. You select it with the define ``JET_FINDER_ETA20``, which
+sets ``ETA_BINS`` in the package and gives the top module its name. Below the
+top every name of ``jet_finder`` stands at both sizes, and the stages of
+"Latency and pipeline" add their own. By the formulas of
+"Size parameter" the derivative has 5 eta groups, 10 banks and ten
+``sram_1r1w_128x64``, a 5-bit eta index, a 320-bit scan row and 19 eta
+boundary registers. Ports, clocks, modes, the four schedule numbers of "Event
+schedule" and the budgets are those of ``jet_finder``, and so is every rule
+that this section does not name.
+
+Banks
+-----
+
+The eta group of a track is ``eta_bin[4:2]`` (0 to 4). Its bank is
+``phi_bin[0] * 5 + eta_bin[4:2]``, which is not a concatenation of the two
+fields. The lane in a word is ``eta_bin[1:0]`` and the address
+``{z, phi_bin[4:1]}``, as at 16 bins.
+
+==========  ==========  =================  ================
+eta bins    eta group   bank, even phi     bank, odd phi
+==========  ==========  =================  ================
+0 to 3      0           0                  5
+4 to 7      1           1                  6
+8 to 11     2           2                  7
+12 to 15    3           3                  8
+16 to 19    4           4                  9
+==========  ==========  =================  ================
+
+The scan reads one word from each of the five banks of a row's parity and
+places group g in bits ``64g + 63`` to ``64g`` of the row, so cell e of the
+row is bin e.
+
+Registers
+---------
+
+The register map of *jet_finder interface*, section "Register map", holds
+with two changes. ID reads ``0x4A46_0114``. The 19 registers ETA_BOUND[0] to
+ETA_BOUND[18] start at the same base, 0x040, and end at 0x088, so 0x08C to
+0x0FC are unmapped.
+
+=============  ==================  =====  ======  ===========================
+address        name                acc.   field   reset value
+=============  ==================  =====  ======  ===========================
+0x000          ID                  R      [31:0]  0x4A46_0114
+0x040 + 4i     ETA_BOUND[i], i<19  RW     [11:0]  ``floor(4096 * (i + 1) / 20)``
+=============  ==================  =====  ======  ===========================
+
+The reset values of ETA_BOUND[0] to ETA_BOUND[18] are therefore 204, 409,
+614, 819, 1024, 1228, 1433, 1638, 1843, 2048, 2252, 2457, 2662, 2867, 3072,
+3276, 3481, 3686 and 3891.
+
+Jets and result words
+---------------------
+
+At most ten jets finish in one step, and the sorter merges a step's ten jet
+slots into the 16-entry list by the rules of "Jet lists and HT". The jet word
+of "Result words" carries the 5-bit eta position (0 to 19) in bits 28:24.
+Every other field is unchanged.
+
+Latency and pipeline
+--------------------
+
+The first result word stays at L = 440 for every event, and the 18 words
+take cycles 440 to 457 as at 16 bins. Two stages exist only at 20 bins.
+
+* The scan registers the pairs of positions before their add. Each jet slot
+  keeps its three operands reduced to two carry-save terms, and the next
+  stage adds them. The jets therefore leave the scan one cycle later.
+* The sorter compares a step's jets with the list one stage ahead of the
+  merge, so it adds no cycle. While the list merges step n, the stage before
+  compares each jet of step n + 1 with every list entry and with every jet of
+  step n, and sorts these results with the jets. The merge records where each
+  entry of the new list came from, and step n + 1 takes its compare results
+  by that source. This is right only while the steps of a slice follow each
+  other in consecutive cycles, which the scan guarantees and an assertion
+  checks. The first step of a slice treats the list as empty and uses no
+  compare result.
+
+The schedule of "Pipeline timing" then moves in these rows:
+
+===============  ==========================================================
+spec cycle       step
+===============  ==========================================================
+168 + r          row r's finished jets leave the scan (slice 7's wrap at 424)
+428              best slice known; the CORDIC starts
+445              the CORDIC is done
+===============  ==========================================================
+
+The jet words read the best slice from cycle 439 and the MET word reads the
+CORDIC from cycle 456, so both keep 11 cycles to spare.
 
 Clocks, resets and test
 =======================
@@ -891,6 +989,106 @@ rows, where each macro draws 3.6 mA a rail, sparse elsewhere), M7 straps that
 join M6 to the M8 and M9 mesh, and the block's supply pins on M9. Signals
 route on M2 to M7. Static IR is analysed with 2.5 mW for each SRAM.
 
+Floorplan at 20 eta bins
+------------------------
+
+``jet_finder_eta20`` keeps the plan above: a 1.5:1 outline, wider east-west,
+sized for 53% starting utilization of its own standard-cell, scan-flop and
+SRAM area, two rows of banks whose pins face a channel of sliced registers,
+and release 2.1's pins, grid, scan and spare cells. Its outline is not frozen.
+The floorplan stage sizes it from each synthesis until the RTL freeze, which
+fixes it in the flow's settings as the level's frozen core. The sizes below
+are those of the synthesis in run r15, and the SRAM area is an estimate from
+the SRAM views.
+
+====================  ======================  =====================================
+item                  size                    from
+====================  ======================  =====================================
+cell area             16,410.5 um2            8,238.7 um2 of cells, 933.3 um2 more
+                                              as scan flops, 7,238.5 um2 of SRAM
+core                  215.514 x 143.640 um    16,410.5 um2 / 0.53 at 1.5:1, on the
+                                              site grid and 532 rows (53.0%)
+die                   219.834 x 147.960 um    2.16 um margin on each side
+SRAM column pitch     41.148 um               40.014 um SRAM and 1.08 um gap on the
+                                              0.108 um grid of sites and M3 tracks
+SRAM rows             y = 56.970 um (R0),     south row at 59% of the free height
+                      89.640 um (MX)
+channel               46 rows, 14.58 um       2,080 sliced registers (758.2 um2)
+                      between the rows        at 30% of its rows, and two 1.08 um
+                                              halos
+south band            54.81 um                59% of the 92.88 um outside the
+                                              banks and channel
+north band            38.07 um                the other 41%
+====================  ======================  =====================================
+
+The ten SRAMs stand in two rows of five. Banks 0 to 4 (parity 0) are in the
+south row at R0 and banks 5 to 9 (parity 1) in the north row at MX, so that
+every pin faces the channel. The two banks of an eta group share a column,
+groups 0 to 4 from west to east, at x = 7.668 + 41.148g um. An SRAM is never
+turned by 90 degrees, since the FinFET devices of ASAP7 take one gate
+direction.
+
+Five SRAMs take 200.07 um of the 215.5 um core, so ``jet_finder``'s 3.24 um
+gaps and 1.62 um side halos (216.27 um in all) don't fit. The gaps carry no
+pins, because every pin is on the long edge that faces the channel, so they
+need no cells and no routes on M1 to M4, which the SRAM obstructs anyway. The
+side halo is therefore 0.54 um, the halo of the SRAM grid, so that the rows
+beside a bank begin where the core straps do. The gap is two halos, and no
+row lies between the banks. Above and below, the halo stays 1.08 um. The
+array spans 204.606 um and leaves about 5 um of rows at each end of the SRAM
+rows.
+
+The channel is sized by the rule of ``jet_finder``, so that the sliced
+registers fill 30% of its rows. The rows outside the banks and channel are not
+shared evenly. The south band takes 59% of them, since it holds the block's
+widest data flow, from the scan's cluster logic through the sorter to the
+formatter and the result pins. With an even share the sorter's list logic
+filled the south band and left a global route with the router's layer
+adjustments one track over its capacity. Cells then filled 50% of the south
+band and 35% of the north band, and at 59% they fill 44% and 39%. Placement
+puts the scan's cluster logic in the west of the south band and the sorter and
+formatter in its east half. The router stands along the north row, the
+configuration, AHB registers and counters in the west of the north band, and
+the MET datapath and CORDIC in its east. No region or padding holds a unit in
+place.
+
+Pins follow ``jet_finder``'s edges, order and layers:
+
+=====  =========================================================  =====  =====
+edge   ports                                                      pins   layer
+=====  =========================================================  =====  =====
+west   track inputs, ``clk_core``, ``rst_core_n``                 198    M4
+east   result, AHB, scan, ``test_mode``, ``clk_fab``,             187    M4
+       ``rst_fab_n``
+south  ``pass_in_data``, ``pass_in_valid``                        385    M5
+north  ``pass_out_data``, ``pass_out_valid``                      385    M5
+=====  =========================================================  =====  =====
+
+Each edge's pins are spread evenly from 4 um inside its corners, and each
+pass-bus output pin stands straight above its input pin. Pass-bus stage 1
+lies along the south edge and stage 2 along the north edge.
+
+The power grid is release 2.1's, with the dense M5 and M6 straps over each
+SRAM. The supply pins are ten VDD straps on M9 centred at x = 11.36 + 21.6i um
+and ten VSS straps at x = 8.16 + 21.6i um (i = 0 to 9), 1.6 um wide, from
+y = 2.151 to 145.809 um. Sign-off feeds each net from 16 um pads every 43.2 um
+in x and y, laid as a checkerboard with the other net's pads half a pitch away
+in both directions. The VDD pads are centred at x = 11.36 + 43.2i um and
+y = 19.98 + 43.2j um, the VSS pads at x = 29.76 + 43.2i um and
+y = 41.58 + 43.2j um (i = 0 to 4, j = 0 to 2), and each is fed at three points
+6 um apart along its strap. The rows stand symmetric about the middle of the
+die (y = 73.98 um), VDD just south of it, and the columns start at the
+westmost VDD strap that holds a whole pad. The same rule gives back
+``jet_finder``'s sign-off points from its own grid. ``make TOP=jet_finder_eta20
+feed_points`` writes the points from the power grid, so you must write them
+again into the sign-off's ``[power]`` table whenever the outline changes.
+
+The 11,821 ``clk_core`` and 981 ``clk_fab`` scan flops give chains of at most
+845 and 491 flops in the sixteen chains of "Scan". The spare grid has 9
+columns and 8 rows, a point every 23.95 x 17.95 um. The two rows of points
+that fall on the SRAM rows are dropped, which leaves 54 clusters, 1,296 cells
+and 151.2 um2, 1.5% of the placed cell area.
+
 Spare cells
 ===========
 
@@ -1057,3 +1255,74 @@ transfer bit set again with no commit since it read clear", in 2, 1, 5 and 6
 of its 36 steps. On the RTL as it is, 6 commits completed at the fabric edge
 where the core left reset at each of those four periods, and between 3 and 7
 at every 5 ps step, against 6 for the earlier case at 0.941 ns.
+
+20 eta bins
+-----------
+
+The derivative ``jet_finder_eta20`` has twelve bench runs of its own, named
+as the 16-bin runs, in ``tests/cases/eta20/``. ``python3 model/make_cases.py
+--eta-bins 20`` writes them. The reference model takes its eta-bin count from
+``JET_FINDER_ETA_BINS`` in the environment, or from ``set_eta_bins``, and
+otherwise from the package default of 16. The 16-bin cases are locked with
+release 2.1, so the sections that the generator adds for the derivative run
+only at other sizes, and it writes the 16-bin cases unchanged.
+
+The testbench takes its level from the define that builds the RTL. With
+``JET_FINDER_ETA20`` defined it instantiates ``jet_finder_eta20`` and reads
+its cases from ``tests/cases/eta20/``, and otherwise it instantiates
+``jet_finder`` and reads ``tests/cases/``. Run
+``bash tests/run_bench.sh jet_finder_eta20`` (or ``tests/period_sweep.sh``
+with the same argument) to build the bench with the level's defines, which
+come from its design file unless ``BENCH_DEFINES`` gives them, in a build
+folder of the level's own. The scan shift and reset benches also instantiate
+the level's top by the same define.
+
+====================  =====================================================
+run                   what it adds at 20 eta bins
+====================  =====================================================
+``workload``          13 full events with tracks over all 20 eta bins, so
+                      that jets at eta 16 to 19 set bit 4 of the eta field
+``hot_bank``          banks 4, 9, 5 and 0, the first and last of each
+                      parity, filled from both lanes past cycle A, then
+                      one event with a cluster in each of the ten banks and
+                      one with clusters across each group boundary and at
+                      the end of the row
+``sparse``            track eta drawn over all 20 bins, a track in bin 19
+``lane_skew``         the 16-bin sequence on the wider rows
+``reset_release``     a one-cycle core reset with a full queue in each of
+                      the ten banks
+``config_transfer``   ID 0x4A460114, each of the 19 ETA_BOUND registers
+                      written with a pattern and then its complement and
+                      read back, 0x08C unmapped, and cancelled transfers
+                      with events whose words tell the two sets apart
+``core_reset``        19 boundaries written and committed during a long
+                      reset, and the commit sweep at the end of a core
+                      reset over eight reset lengths (144 steps)
+``fabric_reset``      the 16-bin sequence on the wider rows
+``saturation``        256 isolated peaks at full pT, ten in a row, and the
+                      largest clusters also at eta 15 to 19
+``merge``             merges at the end of the row, across the group
+                      boundaries and over the wrap at eta 19, ten peaks in
+                      each of 25 rows, phi-0 clusters held at ten positions,
+                      up to ten new jets a step placed in the list, and
+                      jets in steps that follow each other, with ties and
+                      one-count margins between the steps
+``random_configs``    random sets of 19 boundaries, sorted, unsorted and at
+                      the extremes
+``early_hold``        the 16-bin sequence on the wider rows
+====================  =====================================================
+
+At 20 bins the sorter compares a step's jets with the list while it merges
+the step before, so a compare takes its result by where each list entry came
+from in that step. ``merge`` therefore plays 106 slices whose jets finish
+in neighbouring steps. They show 551 of the 576 compare sources that the
+generator aims at: each rank reached from each order of new jet up to 8 and
+from each move down by up to 9, beaten or not, and each jet slot meeting a
+fresh entry of each order at a tie and one count above it. The 25 left out
+are of order 7 or 8, which need eight or nine jets in one step and leave
+room for at most two in the next.
+
+The 36 steps of the commit sweep catch the transfer-start fault described
+above at 16 bins but not at 20, where the two clocks meet the edge at other
+phases. With 144 steps the derivative's ``core_reset`` fails in 2 of them at
+833 ps.

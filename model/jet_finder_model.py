@@ -1,10 +1,12 @@
 # Jet finder reference model
 
+import os
 import re
 from collections import deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+ETA_BIN_CHOICES = (12, 16, 20)
 
 
 def read_eta_bins():
@@ -15,11 +17,21 @@ def read_eta_bins():
     return int(match.group(1))
 
 
+def set_eta_bins(count):
+    """Set the size parameter and every size that follows from it."""
+    global ETA_BINS, ETA_GROUPS, BANKS, ETA_BOUNDS, ID_VALUE
+    if count not in ETA_BIN_CHOICES:
+        raise ValueError(f"eta-bin count {count} is not one of {ETA_BIN_CHOICES}")
+    ETA_BINS = count
+    ETA_GROUPS = ETA_BINS // 4
+    BANKS = 2 * ETA_GROUPS
+    ETA_BOUNDS = ETA_BINS - 1
+    ID_VALUE = 0x4A460100 + ETA_BINS
+
+
 # size parameter
-ETA_BINS = read_eta_bins()
-ETA_GROUPS = ETA_BINS // 4
-BANKS = 2 * ETA_GROUPS
-ETA_BOUNDS = ETA_BINS - 1
+# A level other than the package default names its count in JET_FINDER_ETA_BINS.
+set_eta_bins(int(os.environ.get("JET_FINDER_ETA_BINS") or read_eta_bins()))
 
 # fixed sizes
 Z_SLICES = 8
@@ -55,7 +67,6 @@ ADDR_JET_MIN = 0x01C
 ADDR_Z_BOUND = 0x020
 ADDR_ETA_BOUND = 0x040
 ADDR_COUNTERS = 0x100
-ID_VALUE = 0x4A460100 + ETA_BINS
 
 EVENT_COUNT = 0
 TRACK_COUNT = 1

@@ -18,6 +18,15 @@ module jet_finder_tb;
   localparam int EVENT_CYCLES = 478;
   localparam real FABRIC_PERIOD_NS = 2.0;
 
+  // level, from the define that builds the RTL
+`ifndef JET_FINDER_ETA20
+`define JET_FINDER_TOP jet_finder
+  localparam int ETA_BINS = 16;
+`else
+`define JET_FINDER_TOP jet_finder_eta20
+  localparam int ETA_BINS = 20;
+`endif
+
   // A counter read shows the dropped words sampled 3 to 20 fabric cycles before its address phase,
   // since the snapshot is held from the synchronized request until the fabric has loaded it.
   localparam int COUNT_AGE_MIN = 3;
@@ -89,7 +98,7 @@ module jet_finder_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  jet_finder dut (
+  `JET_FINDER_TOP dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .track0_data(track0_data),
@@ -298,7 +307,7 @@ module jet_finder_tb;
     // over 200 ps from either core clock edge, and after the bench has driven the core inputs.
     lock_phase = (period_ps * 18 / 25) * 1ps;
 
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {"tests/cases/", ETA_BINS == 16 ? "" : $sformatf("eta%0d/", ETA_BINS), test_name, "/"};
     file_exists({folder, "stimulus.hex"}, ok);
     if (!ok) begin
       $fatal(1, "BENCH FAIL cannot open %sstimulus.hex", folder);

@@ -4,8 +4,12 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-# SWEEP_FIRST, SWEEP_LAST and SWEEP_STEP in ps, or SWEEP_PERIODS in ns; SWEEP_JOBS periods at a time
-build=${BENCH_BUILD:-build/tb/sweep}
+# SWEEP_FIRST, SWEEP_LAST and SWEEP_STEP in ps, or SWEEP_PERIODS in ns; SWEEP_JOBS periods at a time.
+# The argument names the level, as for tests/run_bench.sh, which also takes BENCH_DEFINES.
+level=${1:-jet_finder}
+default_build=build/tb/sweep
+[ "$level" = jet_finder ] || default_build=build/tb/sweep_$level
+build=${BENCH_BUILD:-$default_build}
 first=${SWEEP_FIRST:-750}
 last=${SWEEP_LAST:-1000}
 step=${SWEEP_STEP:-5}
@@ -13,19 +17,17 @@ jobs=${SWEEP_JOBS:-4}
 logs="$build/sweep"
 
 # Build the bench and run it once at the sign-off period
-BENCH_BUILD="$build" bash tests/run_bench.sh || exit 1
+BENCH_BUILD="$build" bash tests/run_bench.sh "$level" || exit 1
 rm -rf "$logs"
 mkdir -p "$logs"
 
 # Run every case at one period; a line a run
 run_period() {
   local period_ns=$1
-  local folder run log status last edges verdict
-  for folder in tests/cases/*/; do
-    run=$(basename "$folder")
-    [ -f "$folder/stimulus.hex" ] || continue
+  local run log status last edges verdict
+  while read -r run; do
     log="$logs/${run}_${period_ns}.log"
-    "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" > "$log" 2>&1
+    "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" < /dev/null > "$log" 2>&1
     status=$?
     last=$(grep -v '^- ' "$log" | tail -n 1)
     edges=$(grep -c 'commit at the fabric edge where the core left reset, fabric cycle' "$log")
@@ -34,7 +36,7 @@ run_period() {
       verdict=pass
     fi
     printf "%s %s %s %s\n" "$period_ns" "$run" "$verdict" "$edges"
-  done
+  done < "$build/runs.txt"
 }
 export -f run_period
 export build logs
@@ -50,7 +52,7 @@ else
 fi
 echo "period_sweep: core periods ${periods[*]:0:1} to ${periods[*]: -1} ns, ${#periods[@]} in all, $jobs at a time"
 printf '%s\n' "${periods[@]}" | xargs -P "$jobs" -I{} bash -c 'run_period {}' | sort > "$logs/table.txt"
-expected=$(( ${#periods[@]} * $(ls -d tests/cases/*/stimulus.hex | wc -l) ))
+expected=$(( ${#periods[@]} * $(wc -l < "$build/runs.txt") ))
 if [ "$(wc -l < "$logs/table.txt")" -ne "$expected" ]; then
   echo "period_sweep: FAIL: $(wc -l < "$logs/table.txt") runs recorded, $expected expected"
   exit 1

@@ -4,9 +4,48 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_BUILD names another build folder, BENCH_RTL another RTL folder, and
-# BENCH_VERILATOR another command that takes Verilator's options
-build=${BENCH_BUILD:-build/tb/verilator}
+# The argument names the level (jet_finder by default), whose defines come
+# from its design file unless BENCH_DEFINES gives them (NAME=VALUE, space
+# separated). BENCH_BUILD names another build folder, BENCH_RTL another RTL
+# folder, and BENCH_VERILATOR another command that takes Verilator's options.
+level=${1:-jet_finder}
+if [ -n "${BENCH_DEFINES+set}" ]; then
+  define_text=$BENCH_DEFINES
+else
+  design=designs/$level.json
+  [ "$level" = jet_finder ] && design=design.json
+  if [ ! -f "$design" ]; then
+    echo "run_bench: FAIL: no design file $design for level $level"
+    exit 1
+  fi
+  define_text=$(python3 -c 'import json, sys
+defines = json.load(open(sys.argv[1])).get("defines") or {}
+print(" ".join(f"{name}={value}" for name, value in defines.items()))' "$design") || exit 1
+fi
+
+# find the level's top and eta-bin count among its defines
+read -r -a defines <<< "$define_text"
+define_options=()
+eta_bins=16
+for define in "${defines[@]}"; do
+  define_options+=("+define+$define")
+  case $define in
+    JET_FINDER_ETA20|JET_FINDER_ETA20=*)
+      eta_bins=20
+      level=jet_finder_eta20
+      ;;
+  esac
+done
+cases=tests/cases
+[ "$eta_bins" = 16 ] || cases=tests/cases/eta$eta_bins
+if [ ! -d "$cases" ]; then
+  echo "run_bench: FAIL: no case folder $cases for $eta_bins eta bins"
+  exit 1
+fi
+
+default_build=build/tb/verilator
+[ "$level" = jet_finder ] || default_build=build/tb/verilator_$level
+build=${BENCH_BUILD:-$default_build}
 read -r -a compiler <<< "${BENCH_VERILATOR:-verilator}"
 rtl=${BENCH_RTL:-rtl}
 period_ns=0.833
@@ -31,9 +70,10 @@ endmodule
 EOF
 done
 sources+=("$build/kit_cells.sv")
+echo "run_bench: level $level, defines ${defines[*]:-none}, cases from $cases"
 echo "run_bench: building the bench from ${#sources[@]} files, the RTL from $rtl, with ${compiler[*]}"
 if ! "${compiler[@]}" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module jet_finder_tb -j 2 -Mdir "$build" -o jet_finder_tb "${sources[@]}" \
+    --top-module jet_finder_tb -j 2 -Mdir "$build" -o jet_finder_tb "${define_options[@]}" "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "run_bench: the build failed, see $build/build.log"
@@ -46,11 +86,13 @@ failed=0
 misses=0
 known_misses=$(grep -v '^#' tests/known_misses.txt | awk '{print $1}')
 total_start=$(date +%s%N)
-for folder in tests/cases/*/; do
+: > "$build/runs.txt"
+for folder in "$cases"/*/; do
   run=$(basename "$folder")
 
-  # Some case folders hold inputs of other tests, not bench stimulus
+  # Some case folders hold inputs of other tests, or another level's cases
   [ -f "$folder/stimulus.hex" ] || continue
+  echo "$run" >> "$build/runs.txt"
   log="$build/$run.log"
   start=$(date +%s%N)
   "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" > "$log" 2>&1

@@ -1,6 +1,13 @@
 // Four-state reset bench
 `timescale 1ns / 1ps
 
+// the level's top, from the define that builds the RTL
+`ifndef JET_FINDER_ETA20
+`define JET_FINDER_TOP jet_finder
+`else
+`define JET_FINDER_TOP jet_finder_eta20
+`endif
+
 module reset_tb;
 
   localparam real CORE_PERIOD_NS = 0.941;
@@ -24,7 +31,7 @@ module reset_tb;
   wire [15:0] scan_out;
 
   // Hold every other input at its idle value
-  jet_finder dut (
+  `JET_FINDER_TOP dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .track0_data    (96'd0),

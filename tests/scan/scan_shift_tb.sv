@@ -1,6 +1,13 @@
 // Scan shift bench
 `timescale 1ns / 1ps
 
+// the level's top, from the define that builds the RTL
+`ifndef JET_FINDER_ETA20
+`define JET_FINDER_TOP jet_finder
+`else
+`define JET_FINDER_TOP jet_finder_eta20
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -24,7 +31,7 @@ module scan_shift_tb;
   wire ahb_hreadyout;
   wire ahb_hresp;
 
-  jet_finder dut (
+  `JET_FINDER_TOP dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .track0_data    (96'd0),
