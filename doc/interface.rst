@@ -513,6 +513,50 @@ place of wrapping: a flag, set by the increment that reaches the top, holds
 the counter's clock gate off. It took 39 gates and one flop from 8 clusters,
 and no cell was added, removed, resized or moved (run r09b).
 
+Derivative at 20 eta bins
+-------------------------
+
+``jet_finder_eta20`` (release 3.0) has the ports, pin sides, pin order
+rules, budgets, modes and cycle counts of ``jet_finder``, and its own
+outline, so the two take different places in the chip's floorplan. Every
+hand-off file carries the level's name (``jet_finder_eta20.gds``, ``.lef``,
+``.v``, ``.spef``, ``_func.sdc``, ``_shift.sdc``, ``_func_ss.lib`` and so on)
+in ``build/jet_finder_eta20/handoff/``, and so do the GDS top cell, the LEF
+macro, the netlist module and the Liberty cell, so both levels can stand in
+one library. Software tells them apart by ID (0x4A46_0114) and finds 19
+ETA_BOUND registers, 0x040 to 0x088 (*jet_finder design specification*,
+"Derivative at 20 eta bins").
+
+=====================  =================================================
+figure                 ``jet_finder_eta20``
+=====================  =================================================
+die                    219.834 x 147.960 um (core 215.514 x 143.640 um,
+                       2.16 um margin)
+SRAMs                  ten ``sram_1r1w_128x64`` in two rows of five
+west and east pins     M4, y 6.49 to 141.47 um, 198 and 187 pins
+south and north pins   M5, x 6.44 to 213.42 um, 385 pins each, each
+                       output straight above its input
+``clk_core``           mean insertion 277 ps SS, 167 ps FF; port
+                       register skew 34.9 ps SS, 19.2 ps FF
+``clk_fab``            mean insertion 239 ps SS, 148 ps FF
+scan chains 0 to 13    ``clk_core``, 844 or 845 flops (the 845-flop
+                       chains 2, 5, 8, 11 and 13 shift out inverted)
+scan chains 14, 15     ``clk_fab``, 490 and 491 flops (chain 15 inverted)
+spare cells            1,296 in 54 clusters,
+                       ``build/jet_finder_eta20/layout/spare_cells.tsv``
+power on the workload  47.1 mW at TT and 833 ps, of which 28.3 mW is the
+                       SRAMs' estimate; 18.8 nJ an event
+static IR drop         1.80% VDD, 1.19% VSS (sign-off, an estimate)
+=====================  =================================================
+
+The M9 straps run from y = 2.151 to 145.809 um, VDD centred at
+x = 11.36 + 21.6i um and VSS at x = 8.16 + 21.6i um, i = 0 to 9, and the M8
+straps repeat every 21.6 um from y = 9.36 (VDD) and 6.16 um (VSS). Feed the
+derivative by the rule above, pads of each net no farther than 43.2 um
+apart: sign-off feeds VDD at x = 11.36 + 43.2i um, y = 19.98 + 43.2j um and
+VSS at x = 29.76 + 43.2i um, y = 41.58 + 43.2j um, in die coordinates. The
+figures come from the sign-off run r16a and the checks of the same layout.
+
 Start-up and configuration
 --------------------------
 

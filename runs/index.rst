@@ -521,3 +521,27 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r14_release.rst`
+   * - r15
+     - a8d1db8, working tree
+     - ``jet_finder_eta20`` through placement and repair (ideal clocks),
+       trials r15a to r15g of the band share, channel, padding and density;
+       r15g kept
+     - +56.6
+     - 0
+     - not run
+     - 0 (global route estimate, tightest 111%)
+     - not run
+     - die 32,527 um2, 55.3% utilization
+     - `r15_eta20_placement.rst`
+   * - r16a
+     - 6cc9ec9 to bef74ac, working tree
+     - ``jet_finder_eta20`` to GDS and hand-off views; a whole ``--record``
+       sign-off: SIGNOFF PASS, 29 passed; ``make checks`` passed; power
+       47.08 mW, 1,857 hold cells
+     - +42.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - die 32,527 um2, 57.0% utilization
+     - `r16_release.rst`

@@ -136,6 +136,7 @@ of points on the SRAM rows and holds 54 clusters, 1,296 cells and 151.2 um2
 Checks
 ======
 
+The floorplan check and this placement cover review finding D1.
 ``make TOP=jet_finder_eta20 check_floorplan`` passed all 86 items, and the
 same check on ``jet_finder``'s scratch build passed its 76, the frozen
 outline among them. On a copy of the placed DEF with bank 3 turned to R90 it
@@ -162,8 +163,9 @@ Not run or not judged
 
 * The clock tree, hold, routing and sign-off were not run. No IR drop was
   computed at the new feed points.
-* The outline is not frozen. The feed points follow it and must be written
-  again into the sign-off's ``[power]`` table when it changes.
+* The outline was not frozen in this run. It was frozen afterwards at the
+  same 215.514 x 143.640 um, from the same netlist (the RTL freeze of the
+  derivative), so the feed points stand.
 * The 981 ``clk_fab`` flops stand in the west of the north band, their
   centre about 240 um (along x plus along y) from the ``clk_fab`` pin on the
   east edge, against about 130 um in ``jet_finder``. No path at placement
