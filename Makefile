@@ -105,6 +105,13 @@ $(BUILD)/views.stamp: scripts/sram_views.py
 clean:
 	rm -rf $(BUILD)
 
+# Cells, area and flops of the synthesized netlist by unit
+synth-units: $(SYNTH_NETLIST)
+	python3 scripts/synth_units.py $< --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	  | tee $(SYNTH_DIR)/units.txt
+
+.PHONY: synth-units
+
 # Continuous integration
 # For each level: the bench with its coverage and mutants, the flow through
 # placement with its checks, the placed netlist's equivalence with the RTL, and

@@ -1209,6 +1209,116 @@ changes added two flops and a few gates, and the design was taken through the
 whole flow again inside the frozen outline, as an RTL revision rather than an
 ECO.
 
+The derivative ``jet_finder_eta20`` has an RTL freeze and an outline of its
+own. Its RTL is frozen at commit a8d1db8, with the pipelining of
+"Derivative at 20 eta bins", and ``jet_finder``'s netlist is the same as
+before. ``make synth-units`` counts the synthesized cells by unit, each logic
+cell in the unit whose registers it feeds, with the areas of the Liberty
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, 16 bins
+     - cells, 20 bins
+     - um2, 16 bins
+     - um2, 20 bins
+     - flops, 16 bins
+     - flops, 20 bins
+   * - ``bank_update``, every bank
+     - 4,897
+     - 6,043
+     - 905
+     - 1,128
+     - 2,224
+     - 2,780
+   * - ``cluster_scan``
+     - 7,789
+     - 9,021
+     - 1,190
+     - 1,459
+     - 1,761
+     - 2,633
+   * - ``jet_sorter``
+     - 11,034
+     - 19,206
+     - 1,604
+     - 2,758
+     - 1,648
+     - 2,303
+   * - ``bank_router``
+     - 2,755
+     - 3,432
+     - 447
+     - 559
+     - 841
+     - 1,049
+   * - ``track_binner``, both
+     - 984
+     - 1,095
+     - 154
+     - 170
+     - 200
+     - 204
+   * - ``met_accumulator``
+     - 4,865
+     - 4,737
+     - 706
+     - 699
+     - 765
+     - 765
+   * - ``met_cordic``
+     - 1,090
+     - 1,113
+     - 141
+     - 143
+     - 73
+     - 73
+   * - AHB, configuration and counters
+     - 4,465
+     - 4,907
+     - 801
+     - 883
+     - 1,925
+     - 2,117
+   * - ``pass_pipe``
+     - 1,156
+     - 1,156
+     - 242
+     - 242
+     - 770
+     - 770
+   * - other
+     - 2,249
+     - 2,470
+     - 183
+     - 198
+     - 117
+     - 117
+   * - standard cells
+     - 41,284
+     - 53,180
+     - 6,373
+     - 8,238
+     - 10,324
+     - 12,811
+   * - SRAMs
+     - 8
+     - 10
+     - 5,791
+     - 7,239
+     - 0
+     - 0
+
+The growth is in area. The sorter grows most, since at 20 bins it compares
+a step's ten jets with the list and with each other a stage ahead of the
+merge. The outline is 53% starting utilization at 1.5:1 of 8,238.7 um2 of
+standard cells, 933.3 um2 more once the flops are swapped for scan flops and
+7,238.5 um2 of SRAM (an estimate from the SRAM views): a core of
+215.514 x 143.640 um (30,956 um2) in a die of 219.834 x 147.960 um
+(32,527 um2). It stays fixed for every later change of the derivative.
+
 
 Verification
 ============
