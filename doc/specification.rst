@@ -1211,8 +1211,9 @@ ECO.
 
 The derivative ``jet_finder_eta20`` has an RTL freeze and an outline of its
 own. Its RTL is frozen at commit a8d1db8, with the pipelining of
-"Derivative at 20 eta bins", and ``jet_finder``'s netlist is the same as
-before. ``make synth-units`` counts the synthesized cells by unit, each logic
+"Derivative at 20 eta bins"; commit 342e439 then changed only the define that
+selects the level, and both levels' netlists stayed the same (md5 83eb3ad5
+and 795403a4). ``make synth-units`` counts the synthesized cells by unit, each logic
 cell in the unit whose registers it feeds, with the areas of the Liberty
 views:
 
