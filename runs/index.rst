@@ -545,3 +545,16 @@ something.
      - 0
      - die 32,527 um2, 57.0% utilization
      - `r16_release.rst`
+   * - r16
+     - dfb33ae
+     - release 3.0 from a clean clone under ``--release``: SIGNOFF PASS for
+       ``jet_finder`` (32 passed, final DEF f70754f6, release 2.1's) and for
+       ``jet_finder_eta20`` (31 passed, final DEF 378f81ed); make checks
+       passed at both; ``make release-2.1`` gave f70754f6
+     - +42.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - die 32,527 um2, 57.0% utilization
+     - `r16_release.rst`
