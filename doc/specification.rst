@@ -995,11 +995,11 @@ Floorplan at 20 eta bins
 ``jet_finder_eta20`` keeps the plan above: a 1.5:1 outline, wider east-west,
 sized for 53% starting utilization of its own standard-cell, scan-flop and
 SRAM area, two rows of banks whose pins face a channel of sliced registers,
-and release 2.1's pins, grid, scan and spare cells. Its outline is not frozen.
-The floorplan stage sizes it from each synthesis until the RTL freeze, which
-fixes it in the flow's settings as the level's frozen core. The sizes below
-are those of the synthesis in run r15, and the SRAM area is an estimate from
-the SRAM views.
+and release 2.1's pins, grid, scan and spare cells. The floorplan stage sized
+the outline from each synthesis until the derivative's RTL freeze ("RTL
+freeze"), which fixed it in the flow's settings as the level's frozen core.
+The sizes below are those of the frozen RTL's synthesis, and the SRAM area is
+an estimate from the SRAM views.
 
 ====================  ======================  =====================================
 item                  size                    from
