@@ -533,6 +533,18 @@ something.
      - not run
      - die 32,527 um2, 55.3% utilization
      - `r15_eta20_placement.rst`
+   * - r16p
+     - fd80b1f, working tree
+     - ``jet_finder_eta20`` to GDS and its first whole sign-off: SIGNOFF
+       FAIL, 27 passed; mutants 0 of 30 (the mutant build did not find a
+       top named by a define), views not written, no record row
+     - +42.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - die 32,527 um2, 57.0% utilization
+     - `r16_release.rst`
    * - r16a
      - 6cc9ec9 to bef74ac, working tree
      - ``jet_finder_eta20`` to GDS and hand-off views; a whole ``--record``

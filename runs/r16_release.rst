@@ -112,6 +112,37 @@ passed; 35.4 minutes) and wrote its 17 figures into ``runs/signoff.csv``
 POWER_REFERENCE_MW=47.078`` (+0.84% from sign-off's power) and ``make
 clock-tree-report`` ran on the same layout.
 
+First sign-off of the derivative (r16p)
+=======================================
+
+The first whole sign-off of ``jet_finder_eta20`` ran on its first layout to
+GDS, at commit fd80b1f with the 20-bin cases of the working tree. It failed
+three checks:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 3 items passed, 2192 s
+           fail all: 0 % (at least 85), 0 of 30 caught (2 others proved equivalent)
+           fail control: 0 % (at least 70), 0 of 20 caught (3 others proved equivalent, 2 set aside)
+   ERROR rebuilt      0 of 1 items passed, 0 s
+           error run: rebuilt.built: there is no file build/jet_finder_eta20/views/sram_1r1w_128x64*
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for jet_finder_eta20
+   SIGNOFF FAIL jet_finder_eta20 (not signed off): 27 passed; failed: mutants, rebuilt, record
+
+No mutant was caught because no mutant was simulated. The top's module line
+then read ``module `JET_FINDER_TOP``, a name given by a define, and the
+sign-off's mutant build, which replaces the top's own file by a renamed copy,
+did not find the top in it. It compiled the original ``rtl/jet_finder.sv``
+beside the mutated design, so every run simulated the unmutated RTL. The
+same RTL gave 0 of 30 for ``jet_finder`` as well. Commit 342e439 names each
+level's top literally under one define, ``JET_FINDER_ETA20``, which also sets
+``ETA_BINS``, and both netlists stayed the same. Both levels then gave 29 of
+30 and 20 of 20. The views were missing because the run was started by hand
+without ``make signoff``, which writes them first, and the record row came
+from r16a. Everything else passed: setup +42.7 ps, hold +3.5 ps, 47.08 mW,
+IR 1.80%, DRC and LVS clean.
+
 The derivative beside release 2.1
 =================================
 
