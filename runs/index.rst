@@ -546,7 +546,7 @@ something.
      - die 32,527 um2, 57.0% utilization
      - `r16_release.rst`
    * - r16a
-     - 6cc9ec9 to bef74ac, working tree
+     - bef74ac
      - ``jet_finder_eta20`` to GDS and hand-off views; a whole ``--record``
        sign-off: SIGNOFF PASS, 29 passed; ``make checks`` passed; power
        47.08 mW, 1,857 hold cells
