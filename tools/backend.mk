@@ -23,12 +23,12 @@ CLOCK_REPORT := scripts/clock_report.tcl
 CHANNEL_REPORT := scripts/channel_usage.tcl
 
 # Split the back-end settings by section
-BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|power analysis
+BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|engineering change|power analysis
 backend_section_corners := corners
 backend_section_cts := clock tree|timing repair
 backend_section_route := timing repair|routing
 backend_section_finish := finishing
-backend_section_eco := timing repair|routing|finishing
+backend_section_eco := timing repair|routing|finishing|engineering change
 backend_section_ir := corners|power analysis
 
 $(LAYOUT_DIR)/settings/backend_%.tcl: $(LAYOUT_FLOW)/backend_settings.tcl
@@ -58,7 +58,7 @@ $(LAYOUT_DIR)/13_eco.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/13_eco.def
 $(LAYOUT_DIR)/13_eco.odb: private export ECO_EDITS := $(ECO_EDITS)
 $(LAYOUT_DIR)/13_eco.odb: private export ECO_SPEF := $(ECO_SPEF)
 $(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/settings/backend_eco.tcl \
-  $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS)
+  $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS) $(filter %.spef,$(ECO_SPEF))
 	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to the edit file"; exit 2; }
 	$(call layout_stage,$<,$(word 2,$^),$@)
 
@@ -211,7 +211,7 @@ slack-bands: $(SLACK_BANDS) $(SLACK_BANDS_1_3)
 # TREE_VCD, a workload dump of that layout's netlist, adds the power of each
 # level at TT.
 TREE_LAYOUT ?= $(LAYOUT_DIR)
-TREE_STAGE ?= 12_finish
+TREE_STAGE ?= $(FINAL_STAGE)
 TREE_OUT ?= $(BUILD)/tree_reports/$(subst /,_,$(TREE_LAYOUT))
 TREE_VCD ?=
 
