@@ -31,6 +31,21 @@ RTL_LIST := $(BUILD)/rtl.f
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(SOURCE_NAME)_flow.sdc
 
+# Stage that each level hands off
+# jet_finder hands off its finished layout, as in release 2.1. The derivative's
+# last fix is an engineering change on its finished layout, a hold repair timed
+# on sign-off's own parasitics of that layout.
+LEVEL_FINAL_STAGE_jet_finder := 12_finish
+LEVEL_FINAL_STAGE_jet_finder_eta20 := 13_eco
+FINAL_STAGE := $(LEVEL_FINAL_STAGE_$(TOP))
+LEVEL_ECO_EDITS_jet_finder := flow/eco_edits.tcl
+LEVEL_ECO_EDITS_jet_finder_eta20 := flow/eco_edits_jet_finder_eta20.tcl
+ECO_EDITS := $(LEVEL_ECO_EDITS_$(TOP))
+ECO_SIGNOFF_DIR := build/$(TOP)/eco_signoff
+LEVEL_ECO_SPEF_jet_finder :=
+LEVEL_ECO_SPEF_jet_finder_eta20 := ss $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef ff $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
+ECO_SPEF := $(LEVEL_ECO_SPEF_$(TOP))
+
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
 all: final handoff picture
@@ -178,6 +193,19 @@ check-release-2.1:
 	@echo "release_2.1: PASS, the netlist and the final layout are release 2.1's"
 
 .PHONY: signoff signoff-level check-release-2.1
+
+# Sign-off's parasitics of the finished layout, for the engineering change
+# stage. Sign-off reads the layout folder that the variable layout names; the
+# run of the parasitics check alone ends PARTIAL, so the files are tested too.
+$(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef &: $(LAYOUT_DIR)/12_finish.odb \
+  signoff/$(TOP).toml
+	rm -rf $(ECO_SIGNOFF_DIR)
+	mkdir -p $(ECO_SIGNOFF_DIR)/finished
+	cp $(LAYOUT_DIR)/12_finish.def $(ECO_SIGNOFF_DIR)/finished/$(TOP).def
+	signoff run signoff/$(TOP).toml -D layout=$(ECO_SIGNOFF_DIR)/finished --only parasitics \
+	  --out $(ECO_SIGNOFF_DIR)/run -j $(SIGNOFF_JOBS)
+	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef
+	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
 
 # Spare cells of the final layout
 # The check holds every spare to the table that the spare stage wrote: same

@@ -96,6 +96,16 @@ set supply_nets {VDD VSS}
 # to the place that the patch gives the cell.
 set eco_fill_window_um 2.0
 
+# engineering change
+# The change pads only the hold ends that miss its margin. It times them on
+# sign-off's own parasitics of the finished layout where the level gives them,
+# because the flow's extraction read hold at FF up to 3.7 ps better than
+# sign-off's on the derivative. Routing the change then took up to 0.4 ps
+# from the track inputs' hold in sign-off, so the margin is 0.5 ps above the
+# flow's.
+lappend hold_repair_missed_stages eco
+set eco_hold_margin [expr {$repair_hold_margin + 0.5}]
+
 # power analysis
 # Each net's bumps stand on a square grid over its supply-pin straps and feed
 # them at points along the strap under the pad.

@@ -63,10 +63,20 @@ proc eco_buffer {pins master} {
 
 # Repair what is left with the timer
 proc eco_repair {kind} {
-  global repair_setup_margin repair_hold_margin
+  global repair_setup_margin eco_hold_margin
+
+  # Take out the fill first, since the repair places its cells only on free
+  # sites; the rows are filled again after routing. Locked fill stays, so it
+  # is unlocked.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  remove_fillers
   switch $kind {
     setup {repair_setup_failing $repair_setup_margin 1}
-    hold {repair_hold $repair_hold_margin eco}
+    hold {repair_hold $eco_hold_margin eco}
     design {repair_design}
     default {utl::error FLW 171 "eco_repair: no repair of kind $kind."}
   }

@@ -4,10 +4,16 @@ include = "signoff/jet_finder_eta20.limits.toml"
 design = "designs/jet_finder_eta20.json"
 patience = 3
 
+# The folder of the layout that sign-off reads. The engineering change stage
+# times its repair on sign-off's parasitics of the finished layout, which a run
+# of the parasitics check alone gives with layout set to that layout's folder.
+[vars]
+layout = "build/jet_finder_eta20/final"
+
 [files]
 synth = "build/jet_finder_eta20/synth/jet_finder_eta20.v"
-def = "build/jet_finder_eta20/final/jet_finder_eta20.def"
-gds = "build/jet_finder_eta20/final/jet_finder_eta20.gds"
+def = "$layout/jet_finder_eta20.def"
+gds = "$layout/jet_finder_eta20.gds"
 
 # Bank SRAM, views from scripts/sram_views.py
 [[macro]]
