@@ -951,6 +951,24 @@ area                                404 um2      154 um2
 power on the workload, TT           1.42 mW      0.25 mW
 ==================================  ===========  ===========
 
+Hold at 20 eta bins
+-------------------
+
+The derivative keeps the hold repairs above, and its last fix is an
+engineering change on its finished layout (stage ``13_eco``). The flow's
+extraction reads hold at FF up to 3.7 ps better than sign-off's own
+extraction of the same layout, and a median 0.4 ps better. The finished
+layout therefore held 23 ends between +3.5 and +6 ps in sign-off, the worst
+six of them track inputs into one binner, where the flow saw +4.6 ps at
+worst. The stage reads sign-off's parasitics of the finished layout, which
+make gets from a run of the sign-off command's parasitics check alone, pads
+each end under 6.5 ps and routes the new cells. In a trial at 6 ps, the
+routing of the change took up to 0.4 ps from other track inputs, so the
+stage's margin is 0.5 ps above the flow's. It adds 49 buffers, and sign-off
+then reads +6.6 ps at FF, against +3.5 ps before (run r17a).
+
+``jet_finder`` hands off its finished layout, which is release 2.1's.
+
 Floorplan
 =========
 

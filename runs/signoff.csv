@@ -20,16 +20,16 @@ jet_finder_eta20,bench_cycles,6842
 jet_finder_eta20,bench_event_interval_cycles,478
 jet_finder_eta20,bench_pass_latency_cycles,2
 jet_finder_eta20,bench_result_latency_cycles,440
-jet_finder_eta20,cell_area_um2,10317.5
+jet_finder_eta20,cell_area_um2,10321.1
 jet_finder_eta20,core_area_um2,30956.4
 jet_finder_eta20,die_area_um2,32526.6
 jet_finder_eta20,excepted_endpoints,2288
 jet_finder_eta20,exceptions,12
-jet_finder_eta20,hold_slack_ns,0.003494
+jet_finder_eta20,hold_slack_ns,0.006572
 jet_finder_eta20,max_delays_ns,0.833
 jet_finder_eta20,period_ns,0.833
-jet_finder_eta20,power_mw,47.0782
+jet_finder_eta20,power_mw,47.0835
 jet_finder_eta20,setup_slack_ns,0.042655
 jet_finder_eta20,synth_cells,53190
 jet_finder_eta20,timed_endpoints,54674
-jet_finder_eta20,wire_length_um,563228
+jet_finder_eta20,wire_length_um,563274
