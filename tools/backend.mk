@@ -134,9 +134,12 @@ $(HANDOFF_DIR)/$(TOP).v $(ABSTRACT_LEF) &: $(LAYOUT_FLOW)/handoff.tcl \
 $(HANDOFF_DIR)/$(TOP).lef: scripts/abstract_lef.py scripts/check_lef.py $(ABSTRACT_LEF) $(FINAL_DIR)/$(TOP).def
 	python3 $< $(ABSTRACT_LEF) $(FINAL_DIR)/$(TOP).def $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stage
+# The hand-off parasitics are the file that the Makefile names in
+# HANDOFF_SPEF_SOURCE, sign-off's extraction of the final layout.
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_SPEF_SOURCE)
+	@test -n "$(HANDOFF_SPEF_SOURCE)" || { echo "handoff: set HANDOFF_SPEF_SOURCE"; exit 2; }
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/$(FINAL_STAGE).spef $@
+	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
