@@ -46,6 +46,13 @@ LEVEL_ECO_SPEF_jet_finder :=
 LEVEL_ECO_SPEF_jet_finder_eta20 := ss $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef ff $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
 ECO_SPEF := $(LEVEL_ECO_SPEF_$(TOP))
 
+# Hand-off parasitics
+# The SPEF and the timing views take sign-off's own extraction of the final
+# layout. The flow's extraction put the derivative's FF hold arcs up to 8.8 ps
+# below those that sign-off's parasitics give, on the AHB inputs.
+HANDOFF_SIGNOFF_DIR := build/$(TOP)/handoff_signoff
+HANDOFF_SPEF_SOURCE := $(HANDOFF_SIGNOFF_DIR)/parasitics/SS.spef
+
 .PHONY: all synth equivalence equivalence-placed views views-check clean FORCE
 
 all: final handoff picture
@@ -206,6 +213,11 @@ $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.s
 	  --out $(ECO_SIGNOFF_DIR)/run -j $(SIGNOFF_JOBS)
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
+
+# Sign-off's parasitics of the final layout, for the hand-off
+$(HANDOFF_SPEF_SOURCE): $(FINAL_DIR)/$(TOP).def signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --only parasitics --out $(HANDOFF_SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+	test -s $@
 
 # Spare cells of the final layout
 # The check holds every spare to the table that the spare stage wrote: same

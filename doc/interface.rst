@@ -244,7 +244,8 @@ file                               use
                                    is an empty cell of its name
 ``jet_finder.lef``                 abstract for placement and routing at the top
 ``jet_finder.v``                   final netlist, without fill and tap cells
-``jet_finder.spef``                final parasitics, for flat timing at the top
+``jet_finder.spef``                parasitics of the final layout as sign-off
+                                   extracts them, for flat timing at the top
 ``jet_finder_func.sdc``            constraints of mode ``func``, as sign-off reads
                                    them, without port drivers
 ``jet_finder_shift.sdc``           the same for mode ``shift``
@@ -258,7 +259,11 @@ file                               use
 Each constraint file writes the port budgets against a register clock pin of
 this layout that stands at the mean clock arrival (``-reference_pin``), so it
 reads as written on the block's netlist. Each model was written in a session
-of its own from its mode's constraints and the final parasitics. Take the
+of its own from its mode's constraints and the hand-off parasitics, which
+are sign-off's own extraction of the final layout. The flow's extraction,
+which the stages use, had put the derivative's FF hold arcs on the AHB
+inputs up to 8.8 ps lower, and its clock-to-output arcs up to 6 ps
+apart. Take the
 mode's own model: the ``func`` model has no scan arcs, and the ``shift`` model
 holds ``scan_en`` and ``test_mode`` high.
 
@@ -290,9 +295,10 @@ launching edge with the clock latency left out, is 648.6 ps (release) and
 netlist and its parasitics, port by port, within the larger of 2% of the
 period and 5 ps (16.7 ps for ``clk_core`` at 833 ps). All four views were
 within it in the release run. In ``func`` the largest difference is the
-``clk_fab`` insertion delay at SS (-9.6 ps, against 40 ps), whose clock-tree
-arcs carry no derate, and the ``clk_core`` insertion differs by -8.0 ps at
-SS and -4.9 ps at FF (against 16.7 ps). A trial tree that clocked the SRAMs 40 ps
+``clk_fab`` insertion delay at SS (-9.5 ps, against 40 ps), whose clock-tree
+arcs carry no derate, and the ``clk_core`` insertion differs by -7.8 ps at
+SS and -4.6 ps at FF (against 16.7 ps), on the hand-off parasitics of run
+r17. A trial tree that clocked the SRAMs 40 ps
 ahead of the registers at SS, against 25, put the SS view's earliest
 ``clk_core`` insertion 18 ps below flat timing's at the port registers, and
 was not kept. The views' delay arcs are written without
@@ -547,6 +553,8 @@ spare cells            1,296 in 54 clusters,
 power on the workload  47.1 mW at TT and 833 ps, of which 28.3 mW is the
                        SRAMs' estimate; 18.8 nJ an event
 static IR drop         1.80% VDD, 1.19% VSS (sign-off, an estimate)
+hold inside the block  +6.6 ps at FF and +14.7 ps at SS in sign-off, on
+                       sign-off's own extraction
 =====================  =================================================
 
 The M9 straps run from y = 2.151 to 145.809 um, VDD centred at
@@ -555,7 +563,11 @@ straps repeat every 21.6 um from y = 9.36 (VDD) and 6.16 um (VSS). Feed the
 derivative by the rule above, pads of each net no farther than 43.2 um
 apart: sign-off feeds VDD at x = 11.36 + 43.2i um, y = 19.98 + 43.2j um and
 VSS at x = 29.76 + 43.2i um, y = 41.58 + 43.2j um, in die coordinates. The
-figures come from the sign-off run r16a and the checks of the same layout.
+flow's own drop analysis of the final layout (``make ir-feed``) reads 1.13%
+at that feed, 2.36% with pads 64.8 um apart, 2.63% at 86.4 um and 3.09%
+fed only at the straps' ends, so the 43.2 um rule leaves most of the 3%
+to the chip's grid. The figures come from the sign-off run r17a and the
+checks of the same layout.
 
 Start-up and configuration
 --------------------------
