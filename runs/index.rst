@@ -570,3 +570,50 @@ something.
      - 0
      - die 32,527 um2, 57.0% utilization
      - `r16_release.rst`
+   * - r17t1
+     - fd1805e, working tree
+     - ``jet_finder_eta20``: engineering change on the finished layout, hold
+       repair at 6 ps on sign-off's parasitics; no free site, 0 buffers
+     - +35.6 (flow)
+     - 0
+     - +4.6 (flow)
+     - 0
+     - 0 (router)
+     - die 32,527 um2
+     - `r17_release.rst`
+   * - r17t2
+     - fd1805e, working tree
+     - the same with the fill taken out first: 26 buffers; sign-off slack
+       alone
+     - +42.7
+     - 0
+     - +5.8
+     - 0
+     - 0 (router)
+     - die 32,527 um2
+     - `r17_release.rst`
+   * - r17a
+     - fd1805e
+     - ``jet_finder_eta20`` through make with the change at 6.5 ps (49
+       buffers); a whole ``--record`` sign-off: SIGNOFF PASS, 29 passed;
+       ``make checks`` passed; 47.08 mW, 1,906 hold cells
+     - +42.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - die 32,527 um2, 57.0% utilization
+     - `r17_release.rst`
+   * - r17
+     - 09df42a
+     - release 3.0 from a clean clone under ``--release``: SIGNOFF PASS for
+       ``jet_finder`` (32 passed, final DEF f70754f6, release 2.1's) and for
+       ``jet_finder_eta20`` (31 passed, final DEF 0e02a665) in 77 minutes;
+       make checks passed at both; ``make release-2.1`` gave f70754f6
+     - +42.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - die 32,527 um2, 57.0% utilization
+     - `r17_release.rst`
