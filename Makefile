@@ -32,19 +32,19 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(SOURCE_NAME)_flow.sdc
 
 # Stage that each level hands off
-# jet_finder hands off its finished layout, as in release 2.1. The derivative's
-# last fix is an engineering change on its finished layout, a hold repair timed
-# on sign-off's own parasitics of that layout.
-LEVEL_FINAL_STAGE_jet_finder := 12_finish
+# jet_finder's finished layout is release 2.1's, and its last fix is a
+# metal-only change on those base layers: spares in front of the hold ends
+# that miss the margin on sign-off's own parasitics (release 2.2). The
+# derivative's last fix is an engineering change on its finished layout, a
+# hold repair timed on sign-off's own parasitics of that layout.
+LEVEL_FINAL_STAGE_jet_finder := 13_metal_hold
 LEVEL_FINAL_STAGE_jet_finder_eta20 := 13_eco
 FINAL_STAGE := $(LEVEL_FINAL_STAGE_$(TOP))
 LEVEL_ECO_EDITS_jet_finder := flow/eco_edits.tcl
 LEVEL_ECO_EDITS_jet_finder_eta20 := flow/eco_edits_jet_finder_eta20.tcl
 ECO_EDITS := $(LEVEL_ECO_EDITS_$(TOP))
 ECO_SIGNOFF_DIR := build/$(TOP)/eco_signoff
-LEVEL_ECO_SPEF_jet_finder :=
-LEVEL_ECO_SPEF_jet_finder_eta20 := ss $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef ff $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
-ECO_SPEF := $(LEVEL_ECO_SPEF_$(TOP))
+ECO_SPEF := ss $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef ff $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
 
 # Hand-off parasitics
 # The SPEF and the timing views take sign-off's own extraction of the final
@@ -165,12 +165,13 @@ SIGNOFF_DIR := build/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
-# jet_finder's frozen check starts from release 2.0, and its layout must stay
-# release 2.1's
-LEVEL_SIGNOFF_INPUTS_jet_finder := $(RELEASE_2_0_DEF) $(RELEASE_1_3_DEF)
+# jet_finder's frozen check starts from release 2.1's final layout, built
+# from its own commit, and the head must build that layout as the base of the
+# metal-only change. The derivative must stay release 3.0.
+LEVEL_SIGNOFF_INPUTS_jet_finder := $(RELEASE_2_1_DEF) $(RELEASE_1_3_DEF)
 LEVEL_CHECKS_jet_finder := check-release-2.1
 LEVEL_SIGNOFF_INPUTS_jet_finder_eta20 :=
-LEVEL_CHECKS_jet_finder_eta20 :=
+LEVEL_CHECKS_jet_finder_eta20 := check-release-3.0
 
 signoff:
 	@mkdir -p build/signoff
@@ -185,21 +186,35 @@ signoff-level: final handoff picture $(BUILD)/views.stamp $(LEVEL_SIGNOFF_INPUTS
 	$(MAKE) -k checks $(LEVEL_CHECKS_$(TOP)) || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
-# Hold jet_finder at release 2.1: the synthesized netlist and the final layout
-# must be release 2.1's byte for byte. make release-2.1 builds them from that
-# release's commit; these are their md5 sums.
+# Hold the base of each level's last fix: jet_finder's synthesized netlist and
+# finished layout must be release 2.1's byte for byte, the base layers of the
+# metal-only change, and the derivative's netlist and final layout release
+# 3.0's. make release-2.1 builds release 2.1 from its commit; these are the
+# md5 sums of the releases.
 RELEASE_2_1_NETLIST_MD5 := 795403a4fb0207fe3f72881296ce3b76
 RELEASE_2_1_DEF_MD5 := f70754f6f3e9065bfdee523d6d858cfa
+RELEASE_3_0_NETLIST_MD5 := 83eb3ad545dbca5de76b6b2d4f0aefc5
+RELEASE_3_0_DEF_MD5 := 0e02a66599bbe37f45881cd77ca1e453
 
-check-release-2.1:
-	@test "$(TOP)" = "$(SOURCE_NAME)" || { echo "release_2.1: FAIL: only $(SOURCE_NAME) has release 2.1"; exit 2; }
-	@echo "$(RELEASE_2_1_NETLIST_MD5)  $(SYNTH_NETLIST)" | md5sum --check --quiet \
-	  || { echo "release_2.1: FAIL: $(SYNTH_NETLIST) is not release 2.1's netlist"; exit 1; }
-	@echo "$(RELEASE_2_1_DEF_MD5)  $(FINAL_DIR)/$(TOP).def" | md5sum --check --quiet \
-	  || { echo "release_2.1: FAIL: $(FINAL_DIR)/$(TOP).def is not release 2.1's layout"; exit 1; }
-	@echo "release_2.1: PASS, the netlist and the final layout are release 2.1's"
+# Check one file against its release's md5: release, level, file, md5, what it is
+define check_release_file
+	@test "$(TOP)" = "$(2)" || { echo "release_$(1): FAIL: only $(2) has release $(1)"; exit 2; }
+	@test -e $(3) || { echo "release_$(1): FAIL: $(3) is missing"; exit 1; }
+	@echo "$(4)  $(3)" | md5sum --check --quiet \
+	  || { echo "release_$(1): FAIL: $(3) is not release $(1)'s $(5)"; exit 1; }
+endef
 
-.PHONY: signoff signoff-level check-release-2.1
+check-release-2.1: $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_finish.odb
+	$(call check_release_file,2.1,$(SOURCE_NAME),$(SYNTH_NETLIST),$(RELEASE_2_1_NETLIST_MD5),netlist)
+	$(call check_release_file,2.1,$(SOURCE_NAME),$(LAYOUT_DIR)/12_finish.def,$(RELEASE_2_1_DEF_MD5),final layout)
+	@echo "release_2.1: PASS, the netlist and the finished layout, the base of the metal-only change, are release 2.1's"
+
+check-release-3.0: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def
+	$(call check_release_file,3.0,$(SOURCE_NAME)_eta20,$(SYNTH_NETLIST),$(RELEASE_3_0_NETLIST_MD5),netlist)
+	$(call check_release_file,3.0,$(SOURCE_NAME)_eta20,$(FINAL_DIR)/$(TOP).def,$(RELEASE_3_0_DEF_MD5),final layout)
+	@echo "release_3.0: PASS, the netlist and the final layout are release 3.0's"
+
+.PHONY: signoff signoff-level check-release-2.1 check-release-3.0
 
 # Sign-off's parasitics of the finished layout, for the engineering change
 # stage. Sign-off reads the layout folder that the variable layout names; the
@@ -214,10 +229,11 @@ $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.s
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
 
-# Sign-off's parasitics of the final layout, for the hand-off
-$(HANDOFF_SPEF_SOURCE): $(FINAL_DIR)/$(TOP).def signoff/$(TOP).toml
+# Sign-off's parasitics of the final layout, for the hand-off and the hold table
+$(HANDOFF_SPEF_SOURCE) $(HANDOFF_SIGNOFF_DIR)/parasitics/FF.spef &: $(FINAL_DIR)/$(TOP).def signoff/$(TOP).toml
 	signoff run signoff/$(TOP).toml --only parasitics --out $(HANDOFF_SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
-	test -s $@
+	test -s $(HANDOFF_SPEF_SOURCE)
+	test -s $(HANDOFF_SIGNOFF_DIR)/parasitics/FF.spef
 
 # Spare cells of the final layout
 # The check holds every spare to the table that the spare stage wrote: same
@@ -225,18 +241,31 @@ $(HANDOFF_SPEF_SOURCE): $(FINAL_DIR)/$(TOP).def signoff/$(TOP).toml
 SPARE_REPORT ?= $(CHECKS_DIR)/final/spare_cells.rpt
 SPARE_PICTURE ?= $(BUILD)/$(TOP)_spare_cells.png
 
+# jet_finder's metal-only hold change uses some spares: the check holds those
+# to the change's table and every other one to the unused state.
+SPARE_USED := $(if $(filter 13_metal_hold,$(FINAL_STAGE)),$(METAL_HOLD_TABLE))
+SPARE_USED_REPORT ?= $(CHECKS_DIR)/final/spares_used.rpt
+
 check-spares:
-	python3 scripts/spare_cells.py check --unused $(SPARE_TABLE) $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+	python3 scripts/spare_cells.py check --unused $(SPARE_TABLE) $(CHECKS_DEF) $(addprefix --lef ,$(CHECKS_LEFS)) \
+	  $(addprefix --used ,$(SPARE_USED))
 
 $(SPARE_REPORT): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF)
 	@mkdir -p $(@D)
 	python3 $< table $(SPARE_TABLE) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS))
 
-$(SPARE_PICTURE): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF)
-	python3 $< picture $(SPARE_TABLE) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS))
+$(SPARE_PICTURE): scripts/spare_cells.py $(SPARE_TABLE) $(CHECKS_DEF) $(SPARE_USED)
+	python3 $< picture $(SPARE_TABLE) $(CHECKS_DEF) $@ $(addprefix --lef ,$(CHECKS_LEFS)) $(addprefix --used ,$(SPARE_USED))
 
-spare-cells: $(SPARE_REPORT) $(SPARE_PICTURE)
+# Each used spare with its kind, the end it serves and the wire it added, and
+# the nets and layers that the change touched against the finished layout
+$(SPARE_USED_REPORT): scripts/spare_cells.py $(SPARE_USED) $(CHECKS_DEF) $(LAYOUT_DIR)/12_finish.odb
+	@mkdir -p $(@D)
+	python3 $< used $(SPARE_USED) $(LAYOUT_DIR)/12_finish.def $(CHECKS_DEF) $@
+
+spare-cells: $(SPARE_REPORT) $(SPARE_PICTURE) $(if $(SPARE_USED),$(SPARE_USED_REPORT))
 	@sed -n '/^clusters/,$$p' $(SPARE_REPORT)
+	$(if $(SPARE_USED),@sed -n '/^ends served/$(comma)$$p' $(SPARE_USED_REPORT))
 
 picture: $(SPARE_PICTURE)
 

@@ -106,6 +106,23 @@ set eco_fill_window_um 2.0
 lappend hold_repair_missed_stages eco
 set eco_hold_margin [expr {$repair_hold_margin + 0.5}]
 
+# metal-only hold change
+# jet_finder's last fix puts free spare buffers, or spare inverter pairs, in
+# front of the hold ends that miss the margin on sign-off's parasitics of the
+# finished layout, with new wires alone. On the base layout sign-off read the
+# ends under 8 ps up to 2.0 ps worse than the flow (median 0.8 ps), so the
+# ends are picked on its parasitics. Routing new wires took up to 0.4 ps from
+# nearby ends on the derivative, so the margin is 0.5 ps above the flow's. A
+# spare comes from the clusters within reach of the end, and an end must have
+# room for the spare's delay at SS.
+set metal_hold_margin [expr {$repair_hold_margin + 0.5}]
+set metal_hold_reach 40.0
+set metal_hold_setup_room 60
+set metal_hold_buffer_preference 4.0
+set metal_hold_buffer BUFx2_ASAP7_75t_L
+set metal_hold_inverter INVx2_ASAP7_75t_L
+set metal_hold_prefix metal_hold_net_
+
 # power analysis
 # Each net's bumps stand on a square grid over its supply-pin straps and feed
 # them at points along the strap under the pad.

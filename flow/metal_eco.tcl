@@ -2,7 +2,12 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] backend_setup.tcl]
-check_tree_constraints metal_eco
+# The stage's name heads its reports: the trial's, or the hold change's
+set metal_stage metal_eco
+if {[info exists ::env(METAL_STAGE)] && $::env(METAL_STAGE) ne ""} {
+  set metal_stage $::env(METAL_STAGE)
+}
+check_tree_constraints $metal_stage
 
 # Note each cell's master and place, and each net's pins
 proc layout_state {} {
@@ -77,8 +82,8 @@ set spef [file rootname $::env(OUTPUT_DB)]_before.spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
-read_constraints_on_wires metal_eco_before
-timing_summary metal_eco_before
+read_constraints_on_wires ${metal_stage}_before
+timing_summary ${metal_stage}_before
 
 # Apply the edits
 set metal_spares {}
@@ -130,16 +135,16 @@ global_route -end_incremental
 
 # Route the change
 # Antennas are mended by jumpers alone, since a diode would be a new cell.
-detailed_route -output_drc $report_dir/metal_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+detailed_route -output_drc $report_dir/${metal_stage}_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -droute_end_iter $route_iterations -verbose 1
-set antennas [check_antennas -report_file $report_dir/metal_eco_antennas.rpt]
+set antennas [check_antennas -report_file $report_dir/${metal_stage}_antennas.rpt]
 if {$antennas > 0} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $report_dir/metal_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  detailed_route -output_drc $report_dir/${metal_stage}_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -droute_end_iter $route_iterations -verbose 1
-  set antennas [check_antennas -report_file $report_dir/metal_eco_antennas.rpt]
+  set antennas [check_antennas -report_file $report_dir/${metal_stage}_antennas.rpt]
 }
-set violations [drc_count $report_dir/metal_eco_drc.rpt]
+set violations [drc_count $report_dir/${metal_stage}_drc.rpt]
 
 # Check the base layers once more, and the routing
 lassign [layout_state] cells_routed nets_routed
@@ -147,8 +152,8 @@ if {$cells_routed ne $cells_before} {
   utl::error FLW 185 "Routing changed the cells of the layout."
 }
 check_placement -verbose
-drt::check_drc -output_file $report_dir/metal_eco_check_drc.rpt
-incr violations [drc_count $report_dir/metal_eco_check_drc.rpt]
+drt::check_drc -output_file $report_dir/${metal_stage}_check_drc.rpt
+incr violations [drc_count $report_dir/${metal_stage}_check_drc.rpt]
 puts "Metal ECO: $violations DRC violations, $antennas antenna violations."
 if {$violations > 0 || $antennas > 0} {
   utl::error FLW 186 "The changed layout has $violations DRC and $antennas antenna violations."
@@ -163,11 +168,11 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 read_spef $spef
-read_constraints_on_wires metal_eco
-timing_summary metal_eco
+read_constraints_on_wires $metal_stage
+timing_summary $metal_stage
 
 # Report the paths through the spares and into each moved input
-set report [open $report_dir/metal_eco_paths.rpt w]
+set report [open $report_dir/${metal_stage}_paths.rpt w]
 foreach endpoint $metal_endpoints {
   foreach {scene delay} {ss max ff min} {
     lassign [slack_figures $scene $delay [list -to [get_pins $endpoint]]] worst
@@ -194,8 +199,8 @@ set lines [list "spares used           [llength $metal_spares]" \
   "cells added, removed, resized or moved   0" \
   "DRC violations        $violations" \
   "antenna violations    $antennas"]
-set channel [open $report_dir/metal_eco.rpt w]
+set channel [open $report_dir/${metal_stage}.rpt w]
 puts $channel [join $lines \n]
 close $channel
 puts "Metal ECO:\n[join $lines \n]"
-record_usage metal_eco
+record_usage $metal_stage

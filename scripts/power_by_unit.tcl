@@ -508,7 +508,27 @@ foreach name [dict keys $insts] {
   }
   dict set hold_class $name $class
 }
-note "[dict size $hold_class] hold buffers sorted into classes"
+
+# Count the spares that a metal-only change put in front of hold ends as a
+# class of their own. A spare is in use once an input has left its cluster's
+# tie nets.
+set spare_class "spares of the metal-only change"
+lappend hold_classes $spare_class
+foreach name [dict keys $insts] {
+  set inst [dict get $insts $name]
+  set master [$inst getMaster]
+  if {![string match spare_* [plain_name $inst]] || [$master isSequential] || [string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ni {POWER GROUND} && ![$iterm isOutputSignal] && $net ne "NULL"
+        && ![string match spare_* [$net getName]]} {
+      dict set hold_class $name $spare_class
+    }
+  }
+}
+note "[dict size $hold_class] hold buffers and used spares sorted into classes"
 
 # Add up each instance's power
 # A physical-only cell has no pin activity, so each master's power is read once.
@@ -661,7 +681,7 @@ if {$unnamed_endpoints > 0} {
   lappend lines "  registers or macros without a hierarchical name         [format %6d $unnamed_endpoints]"
 }
 lappend lines ""
-lappend lines "Hold buffers by the paths they delay:"
+lappend lines "Hold buffers by the paths they delay, and the spares in front of hold ends:"
 lappend lines [format "  %-32s %6s %10s %10s %10s" class cells "area um2" "power mW" "leakage uW"]
 set hold_sums [list 0 0.0 0.0 0.0]
 foreach key $hold_classes {
@@ -673,7 +693,7 @@ foreach key $hold_classes {
 lassign $hold_sums count area power leakage
 lappend lines [format "  %-32s %6d %10.1f %10.3f %10.3f" total $count $area [expr {$power * 1e3}] [expr {$leakage * 1e6}]]
 if {$count != [dict size $hold_class]} {
-  lappend failures "the hold buffer table counts $count of [dict size $hold_class] hold buffers"
+  lappend failures "the hold buffer table counts $count of [dict size $hold_class] hold buffers and used spares"
 }
 lappend lines ""
 lappend lines [format "Total %.3f mW against the reference %.3f mW: %+.2f %% (limit %.1f %%)" \

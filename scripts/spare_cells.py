@@ -15,7 +15,7 @@ PLACEMENTS = ("PLACED", "FIXED", "FIRM", "COVER", "UNPLACED")
 NUMBER = r"-?\d+(\.\d+)?"
 TABLE_COLUMNS = ["name", "master", "x_um", "y_um", "orient", "cluster"]
 DETAIL_LIMIT = 10
-COUNTED = ("untied input", "loaded output", "tie net fault")
+COUNTED = ("untied input", "loaded output", "tie net fault", "used spare fault")
 
 BACKGROUND = (24, 24, 24)
 DIE = (160, 160, 160)
@@ -24,6 +24,7 @@ SRAM_TEXT = (170, 170, 190)
 TEXT = (230, 230, 230)
 SHADOW = (0, 0, 0)
 OTHER_LOGIC = (120, 120, 120)
+USED = (255, 255, 255)
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (70, 130, 255), (245, 130, 48), (180, 90, 230),
     (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 170, 160), (220, 190, 255),
@@ -118,6 +119,42 @@ def read_table(path, prefix):
     if not spares:
         fail(f"{path} lists no spare cells")
     return spares
+
+
+# Read the table of the spares that a metal-only change used
+USED_COLUMNS = ["spares", "kind", "cluster", "end", "net", "new_net"]
+
+
+def read_used(path):
+    with open_input(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t")[:len(USED_COLUMNS)] != USED_COLUMNS:
+        fail(f"{path}: the first line does not begin with {' '.join(USED_COLUMNS)}")
+    header = lines[0].split("\t")
+    used = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"{path}:{number}: cannot read '{line}' ({len(fields)} columns, not {len(header)})")
+        row = dict(zip(header, fields))
+        row["spares"] = row["spares"].split(",")
+        if row["kind"] not in ("buffer", "inverter pair") or len(row["spares"]) != (1 if row["kind"] == "buffer" else 2):
+            fail(f"{path}:{number}: cannot read '{line}' (a buffer or an inverter pair)")
+        used.append(row)
+    return used
+
+
+# Expected nets of each used spare's input and output
+def used_pins(used):
+    pins = {}
+    for row in used:
+        if row["kind"] == "buffer":
+            pins[row["spares"][0]] = (row["net"], row["new_net"])
+        else:
+            middle = row["new_net"] + "_middle"
+            pins[row["spares"][0]] = (row["net"], middle)
+            pins[row["spares"][1]] = (middle, row["new_net"])
+    return pins
 
 
 # Read the macro classes, sizes and pins
@@ -406,8 +443,9 @@ def base_problems(spares, layout, prefix):
 # Check that every spare stands unused
 # Inputs go to the cluster's tie nets, the flops' clocks to a clock net, and
 # the tie cells drive their own cluster's nets alone.
-def unused_problems(spares, layout, macros, prefix):
-    problems = {"untied input": [], "loaded output": [], "tie net fault": []}
+def unused_problems(spares, layout, macros, prefix, used=None):
+    problems = {"untied input": [], "loaded output": [], "tie net fault": [], "used spare fault": []}
+    expected = used_pins(used or [])
     nets = layout["nets"]
     pin_nets = {}
     for net in nets.values():
@@ -423,6 +461,18 @@ def unused_problems(spares, layout, macros, prefix):
         macro = macros.get(component["master"])
         if macro is None:
             fail(f"no LEF macro {component['master']} for {spare['name']}")
+        if spare["name"] in expected:
+            input_net, output_net = expected[spare["name"]]
+            for pin, direction, use in macro["pins"].values():
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = pin_nets.get((spare["name"], pin))
+                net_name = net["name"] if net else "no net"
+                wanted = input_net if direction == "INPUT" else output_net
+                if net_name != wanted:
+                    problems["used spare fault"].append(f"{spare['name']}/{pin} is on {net_name}, the change "
+                                                        f"lists {wanted}")
+            continue
         ties = {f"{prefix}{spare['cluster']}_low", f"{prefix}{spare['cluster']}_high"}
         for pin, direction, use in macro["pins"].values():
             if use in ("POWER", "GROUND"):
@@ -453,6 +503,8 @@ def unused_problems(spares, layout, macros, prefix):
                 problems["tie net fault"].append(f"{name} is not in the layout")
                 continue
             strangers = [cell for cell, _ in nets[name]["pins"] if cell not in names]
+            if not nets[name]["pins"]:
+                continue
             if strangers:
                 problems["tie net fault"].append(f"{name} reaches {plural(len(strangers), 'pin')} outside {cluster} "
                                                  f"({', '.join(strangers[:3])})")
@@ -468,9 +520,12 @@ def check_command(args):
     note(f"{len(spares)} spares in the table, "
          f"{sum(name.startswith(args.prefix) for name in layout['components'])} in the layout")
     problems = base_problems(spares, layout, args.prefix)
+    used = read_used(args.used) if args.used else []
+    if used:
+        note(f"{len(used_pins(used))} spares used by the change in {args.used}, each checked on its listed nets")
     if args.unused:
         note(f"{len(layout['nets'])} nets reach a spare")
-        problems.update(unused_problems(spares, layout, macros, args.prefix))
+        problems.update(unused_problems(spares, layout, macros, args.prefix, used))
     failures = []
     for kind, entries in problems.items():
         for entry in entries[:DETAIL_LIMIT]:
@@ -482,7 +537,154 @@ def check_command(args):
     if failures:
         fail(f"{', '.join(failures)}, with {len(spares)} spares in the table")
     extra = ", every input tied and every output unloaded" if args.unused else ""
+    if used and args.unused:
+        extra = f", {len(used_pins(used))} used as the change lists them, every other input tied and output unloaded"
     print(f"spare_cells: PASS: {len(spares)} spares in place{extra}")
+
+
+# Read the signal routing of every net: the text of its wiring, and its
+# length on each layer in microns. A wire counts on the layer that its segment
+# names, and a via on the layer of its name.
+def read_routes(path):
+    routes = {}
+    section = False
+    statement = []
+    with open_input(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not section:
+                if words[0] == "NETS":
+                    section = True
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            statement.extend(words)
+            if statement[-1] == ";":
+                name, route = net_route(statement)
+                routes[name] = route
+                statement = []
+    if not section:
+        fail(f"{path} has no NETS section")
+    return routes
+
+
+def net_route(words):
+    name = words[1].replace("\\", "")
+    lengths = {}
+    wiring = []
+    index = 0
+    while index < len(words) and words[index] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+        index += 1
+    layer = None
+    last = None
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW"):
+            layer = words[index + 1]
+            last = None
+            wiring.append(f"{word} {layer}")
+            index += 2
+            continue
+        if word in ("RECT", "VIRTUAL"):
+            close = words.index(")", index)
+            wiring.append(" ".join(words[index:close + 1]))
+            index = close + 1
+            last = None
+            continue
+        if word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            point = [last[axis] if last and values[axis] == "*" else int(values[axis]) for axis in (0, 1)]
+            if last is not None:
+                lengths[layer] = lengths.get(layer, 0) + abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+            wiring.append(" ".join(words[index:close + 1]))
+            index = close + 1
+            continue
+        if word == "+" or word == ";":
+            if word == "+" and index + 1 < len(words) and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                index += 1
+                continue
+            if word == ";":
+                break
+            index += 2
+            continue
+        if layer is not None and re.match(r"[A-Za-z]", word):
+            via_layer = re.match(r"(?i)via(\d+)", word)
+            key = f"V{via_layer.group(1)}" if via_layer else word
+            lengths[key] = lengths.get(key, 0) + 1
+            wiring.append(word)
+        index += 1
+    return name, {"wiring": " ".join(wiring), "lengths": lengths}
+
+
+def route_length(route, units):
+    return sum(value for key, value in route["lengths"].items() if key.startswith("M")) / units
+
+
+# Report the spares that a metal-only change used, the nets that it changed
+# and the wire that it added, against the layout it started from
+def used_command(args):
+    note(f"reading {args.used}")
+    used = read_used(args.used)
+    note(f"reading {args.base} and {args.layout}")
+    base_units = read_def(args.base)["units"]
+    units = read_def(args.layout)["units"]
+    if base_units != units:
+        fail(f"{args.base} and {args.layout} have different units")
+    base = read_routes(args.base)
+    final = read_routes(args.layout)
+    changed = sorted(name for name in set(base) | set(final)
+                     if name not in base or name not in final or base[name]["wiring"] != final[name]["wiring"])
+    layers = {}
+    for name in changed:
+        for route, sign in ((final.get(name), 1), (base.get(name), -1)):
+            if route is None:
+                continue
+            for key, value in route["lengths"].items():
+                layers[key] = layers.get(key, 0) + sign * value
+    touched = sorted((key for key, value in layers.items() if value != 0), key=natural)
+    empty = {"wiring": "", "lengths": {}}
+    lines = [f"Spares used by the metal-only change of {args.layout}", "",
+             f"{'end':<44}{'kind':<15}{'spares':<34}{'wire um':>8}{'moved um':>9}"]
+    total = 0.0
+    kinds = {}
+    clusters = {}
+    for row in used:
+        nets = [row["new_net"]] + ([row["new_net"] + "_middle"] if row["kind"] == "inverter pair" else [])
+        missing = [net for net in nets if net not in final]
+        if missing:
+            fail(f"{', '.join(missing)} of {args.used} is not in {args.layout}")
+        added = sum(route_length(final[net], units) for net in nets)
+        added += route_length(final.get(row["net"], empty), units) - route_length(base.get(row["net"], empty), units)
+        total += added
+        kinds[row["kind"]] = kinds.get(row["kind"], 0) + 1
+        clusters[row["cluster"]] = clusters.get(row["cluster"], 0) + 1
+        lines.append(f"{row['end']:<44}{row['kind']:<15}{','.join(row['spares']):<34}{added:>8.1f}"
+                     f"{float(row['distance_um']):>9.1f}")
+    wire = sum(value for key, value in layers.items() if key.startswith("M")) / units
+    summary = [f"ends served       {len(used)}",
+               f"spares used       {', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}",
+               f"clusters          {', '.join(f'{cluster} {count}' for cluster, count in sorted(clusters.items()))}",
+               f"nets changed      {len(changed)}",
+               f"wire added        {wire:.1f} um in all changed nets, {total:.1f} um on the served nets",
+               f"layers touched    {' '.join(touched) if touched else 'none'}"]
+    lines += ["", "The wire counts each end's new nets and the change of its first net's wire; the",
+              "distance runs from the end's pin to its spare, along x plus along y.", ""] + summary
+    lines += ["", "Wire by layer, um (vias by count)", ""]
+    for key in touched:
+        value = layers[key] / units if key.startswith("M") else layers[key]
+        lines.append(f"{key:<8}{value:>10.1f}" if key.startswith("M") else f"{key:<8}{value:>10d}")
+    try:
+        with open(args.output, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    except OSError as error:
+        fail(f"cannot write {args.output}: {error}")
+    for line in summary:
+        note(line)
+    note(f"wrote {args.output}")
 
 
 class Canvas:
@@ -601,7 +803,7 @@ def picture_command(args):
     # Size the panels
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     scale = (args.width - LEGEND_WIDTH - 3 * MARGIN) / die_width
-    legend_height = (len(unit_names) + 10) * LINE_HEIGHT
+    legend_height = (len(unit_names) + 11) * LINE_HEIGHT
     height = max(int(die_height * scale) + 2 * MARGIN, legend_height + 2 * MARGIN)
     canvas = Canvas(args.width, height)
 
@@ -640,6 +842,19 @@ def picture_command(args):
         canvas.box(label_left - 2, label_top - 2, label_left + 12 * len(cluster), label_top + 15, SHADOW)
         canvas.text(label_left, label_top, cluster, TEXT)
 
+    # Mark the spares that a metal-only change used
+    used_names = set(used_pins(read_used(args.used))) if args.used else set()
+    for spare in placed:
+        if spare["name"] not in used_names:
+            continue
+        macro = macros[spare["master"]]
+        width, height = cell_size(macro, spare["orient"])
+        left, top = place(spare["x"], spare["y"] + height)
+        right, bottom = place(spare["x"] + width, spare["y"])
+        middle_x, middle_y = (left + right) / 2, (top + bottom) / 2
+        canvas.box(middle_x - 5, middle_y - 5, middle_x + 5, middle_y + 5, SHADOW)
+        canvas.box(middle_x - 4, middle_y - 4, middle_x + 4, middle_y + 4, USED)
+
     # Write the legend
     left = args.width - LEGEND_WIDTH - MARGIN + 6
     row = MARGIN
@@ -661,6 +876,11 @@ def picture_command(args):
     row += LINE_HEIGHT
     cluster_marker(canvas, left + 4, row + 5, left + 10, row + 8)
     canvas.text(left + 24, row, "spare cluster", TEXT)
+    if used_names:
+        row += LINE_HEIGHT
+        canvas.box(left + 1, row + 1, left + 11, row + 11, SHADOW)
+        canvas.box(left + 2, row + 2, left + 10, row + 10, USED)
+        canvas.text(left + 24, row, f"used spare ({len(used_names)})", TEXT)
 
     canvas.write(args.output)
     note(f"wrote {args.output}, {canvas.width} x {canvas.height}, {len(clusters)} clusters")
@@ -683,7 +903,15 @@ def main():
     check.add_argument("layout", help="DEF of the layout")
     check.add_argument("--unused", action="store_true", help="check also that every spare is tied off and unloaded")
     check.add_argument("--lef", action="append", default=[], help="LEF with macro pins, once a file (with --unused)")
+    check.add_argument("--used", help="table of the spares that a metal-only change used (with --unused)")
     check.set_defaults(run=check_command)
+
+    report = commands.add_parser("used", help="report the spares that a metal-only change used")
+    report.add_argument("used", help="table of the spares that the change used")
+    report.add_argument("base", help="DEF of the layout before the change")
+    report.add_argument("layout", help="DEF of the changed layout")
+    report.add_argument("output", help="report to write")
+    report.set_defaults(run=used_command)
 
     picture = commands.add_parser("picture", help="draw the spare clusters on the die")
     picture.add_argument("table", help="spare table of the flow")
@@ -691,6 +919,7 @@ def main():
     picture.add_argument("output", help="PNG to write")
     picture.add_argument("--lef", action="append", default=[], help="LEF with macro sizes, once a file")
     picture.add_argument("--width", type=int, default=1000, help="picture width in pixels, 600 to 1200")
+    picture.add_argument("--used", help="table of the spares that a metal-only change used, marked in white")
     picture.set_defaults(run=picture_command)
 
     args = parser.parse_args()

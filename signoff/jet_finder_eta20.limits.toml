@@ -100,3 +100,9 @@ max = 448
 figure = "bench_pass_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at the derivative's RTL freeze: 53% starting utilization of
+# its cell and macro area at 1.5:1, a die of 219.834 x 147.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 32527
