@@ -6,6 +6,7 @@ LAYOUT_FLOW ?= flow
 LAYOUT_SDC ?= constraints/jet_finder_flow.sdc
 LAYOUT_VIEWS ?= views
 FINAL_DIR ?= $(BUILD)/final
+SPARE_TABLE ?= $(LAYOUT_DIR)/spare_cells.tsv
 HANDOFF_DIR ?= $(BUILD)/handoff
 PICTURE ?= $(BUILD)/$(TOP)_layout.png
 KLAYOUT ?= klayout
@@ -23,12 +24,13 @@ CLOCK_REPORT := scripts/clock_report.tcl
 CHANNEL_REPORT := scripts/channel_usage.tcl
 
 # Split the back-end settings by section
-BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|engineering change|power analysis
+BACKEND_SECTIONS := corners|clock tree|timing repair|routing|finishing|engineering change|metal-only hold change|power analysis
 backend_section_corners := corners
 backend_section_cts := clock tree|timing repair
 backend_section_route := timing repair|routing
 backend_section_finish := finishing
 backend_section_eco := timing repair|routing|finishing|engineering change
+backend_section_metal_hold := timing repair|routing|metal-only hold change
 backend_section_ir := corners|power analysis
 
 $(LAYOUT_DIR)/settings/backend_%.tcl: $(LAYOUT_FLOW)/backend_settings.tcl
@@ -61,6 +63,35 @@ $(LAYOUT_DIR)/13_eco.odb: $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_DIR)/12_finish.odb $(L
   $(CLOCK_REPORT) $(BACKEND_COMMON) $(ECO_EDITS) $(filter %.spef,$(ECO_SPEF))
 	@test -n "$(ECO_EDITS)" || { echo "eco: set ECO_EDITS to the edit file"; exit 2; }
 	$(call layout_stage,$<,$(word 2,$^),$@)
+
+# Metal-only hold change on the finished layout
+# The first step times the finished layout on sign-off's parasitics (ECO_SPEF)
+# and writes the spare edits and their table; it fails on an end that no free
+# spare can mend. METAL_HOLD_ALONE=1 runs it on the files as they stand. The
+# second step makes the edits with new wires alone.
+METAL_HOLD_EDITS := $(LAYOUT_DIR)/metal_hold_edits.tcl
+METAL_HOLD_TABLE := $(LAYOUT_DIR)/reports/metal_hold_spares.tsv
+
+$(METAL_HOLD_EDITS) $(METAL_HOLD_TABLE) &: $(LAYOUT_FLOW)/metal_hold.tcl $(if $(METAL_HOLD_ALONE),,$(LAYOUT_DIR)/12_finish.odb \
+  $(SPARE_TABLE) $(filter %.spef,$(ECO_SPEF)) $(LAYOUT_DIR)/settings/backend_metal_hold.tcl $(BACKEND_COMMON))
+	@test -n "$(ECO_SPEF)" || { echo "metal hold: set ECO_SPEF to sign-off's parasitics"; exit 2; }
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	rm -f $(METAL_HOLD_EDITS) $(METAL_HOLD_TABLE)
+	$(LAYOUT_ENV) INPUT_DB=$(LAYOUT_DIR)/12_finish.odb ECO_SPEF="$(ECO_SPEF)" SPARE_TABLE=$(SPARE_TABLE) \
+	  METAL_EDITS=$(METAL_HOLD_EDITS) METAL_HOLD_TABLE=$(METAL_HOLD_TABLE) \
+	  $(LAYPNR) -exit -no_init -threads $(LAYPNR_THREADS) -log $(LAYOUT_DIR)/logs/metal_hold.log $<
+
+$(LAYOUT_DIR)/13_metal_hold.odb: private export OUTPUT_DEF = $(LAYOUT_DIR)/13_metal_hold.def
+$(LAYOUT_DIR)/13_metal_hold.odb: private export METAL_EDITS = $(METAL_HOLD_EDITS)
+$(LAYOUT_DIR)/13_metal_hold.odb: private export METAL_STAGE = metal_hold
+$(LAYOUT_DIR)/13_metal_hold.odb: $(LAYOUT_FLOW)/metal_eco.tcl $(LAYOUT_DIR)/12_finish.odb $(METAL_HOLD_EDITS) \
+  $(LAYOUT_DIR)/settings/backend_metal_hold.tcl $(BACKEND_COMMON)
+	$(call layout_stage,$<,$(word 2,$^),$@)
+
+metal-hold-picks: $(METAL_HOLD_EDITS)
+metal-hold: $(LAYOUT_DIR)/13_metal_hold.odb
+
+.PHONY: metal-hold-picks metal-hold
 
 # Netlist of the clock-tree layout
 # The workload dump of this netlist, made by the checks' rules, gives the IR
@@ -207,6 +238,31 @@ slack-bands: $(SLACK_BANDS) $(SLACK_BANDS_1_3)
 	@for report in $^; do echo "== $$report"; sed -n '1,11p' $$report; done
 
 .PHONY: slack-bands
+
+# Hold ends under 8 ps by class, in each mode at SS and FF
+# The ends come from sign-off's parasitics of the layout and are timed on the
+# flow's extraction beside them, with the nearest free spares. hold-ends times
+# the final layout, hold-ends-base the finished layout that the last fix starts
+# from.
+HOLD_OUT := $(BUILD)/hold_ends
+
+define hold_ends_rule
+$(1): $(2) $(3)/SS.spef $(3)/FF.spef scripts/hold_ends.tcl scripts/hold_ends.py $$(SPARE_TABLE)
+	@mkdir -p $$(HOLD_OUT)/$(4)
+	for mode in func shift; do \
+	  $$(LAYOUT_ENV) LAYOUT_DIR=$$(HOLD_OUT)/$(4) FLOW_SDC=constraints/$$(SOURCE_NAME)_$$$$mode.sdc INPUT_DB=$(2) \
+	    HOLD_MODE=$$$$mode HOLD_SPEF_SS=$(3)/SS.spef HOLD_SPEF_FF=$(3)/FF.spef HOLD_FLOW_SPEF=$$(basename $(2)).spef \
+	    HOLD_LIMIT=8 SPARE_TABLE=$$(SPARE_TABLE) HOLD_TABLE=$$(HOLD_OUT)/$(4)/$$$$mode.tsv \
+	    $$(LAYPNR) -exit -no_init -threads $$(LAYPNR_THREADS) -log $$(HOLD_OUT)/$(4)/$$$$mode.log scripts/hold_ends.tcl \
+	    || exit 1; \
+	done
+	python3 scripts/hold_ends.py $$(HOLD_OUT)/$(4)/func.tsv $$(HOLD_OUT)/$(4)/shift.tsv \
+	  --title "$$(TOP), $(5)" --output $$(HOLD_OUT)/$(4)/hold_ends.rpt
+endef
+$(eval $(call hold_ends_rule,hold-ends,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,$(HANDOFF_SIGNOFF_DIR)/parasitics,final,the final layout))
+$(eval $(call hold_ends_rule,hold-ends-base,$(LAYOUT_DIR)/12_finish.odb,$(ECO_SIGNOFF_DIR)/run/parasitics,base,the finished layout))
+
+.PHONY: hold-ends hold-ends-base
 
 # Clock trees by level and the hold at the core inputs
 # TREE_LAYOUT names a layout folder, this build's by default, or a release's
