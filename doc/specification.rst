@@ -967,7 +967,37 @@ routing of the change took up to 0.4 ps from other track inputs, so the
 stage's margin is 0.5 ps above the flow's. It adds 49 buffers, and sign-off
 then reads +6.6 ps at FF, against +3.5 ps before (run r17a).
 
-``jet_finder`` hands off its finished layout, which is release 2.1's.
+Hold in metal alone (release 2.2)
+---------------------------------
+
+``jet_finder``'s finished layout is release 2.1's, and its base layers are
+treated as taped out. Sign-off's extraction of that layout reads hold at FF
+up to 2.0 ps worse than the flow's (median 0.8 ps, over the ends under 8 ps),
+so five ends stood under 6 ps in sign-off, the worst +4.6 ps on
+``u_scan.held_pt_q[11]``. Its last fix is therefore a metal-only change on
+the spare cells (stage ``13_metal_hold``):
+
+1. Make runs the sign-off command's parasitics check alone on the finished
+   layout.
+2. ``flow/metal_hold.tcl`` times the layout on those parasitics and lists
+   every hold end under 6.5 ps at SS or FF, worst first. Each end takes the
+   nearest free spare BUFx2, or two INVx2 of one cluster where those stand
+   more than 4 um nearer, within 40 um of its pin. An end that finds no free
+   spare within reach, or that has under 60 ps of setup slack at SS, stops the
+   stage. The step writes the edits and the table of spares used
+   (``build/jet_finder/layout/reports/metal_hold_spares.tsv``).
+3. ``flow/metal_eco.tcl``, the metal-only stage of the trial, takes each spare
+   off its tie net, cuts the end's net in front of the end, clears the wires
+   of the changed nets and routes them. No cell is added, moved or resized,
+   and no fill is removed.
+
+The margin is 0.5 ps above the flow's 6 ps, because routing new wires took up
+to 0.4 ps from nearby ends on the derivative. On this layout the ``func``
+and ``shift`` modes list the same hold ends under 8 ps with the same slack,
+and the flow's constraints, which leave ``scan_en`` free, time both kinds of
+path, so the stage reads those. ``make hold-ends`` and ``make hold-ends-base``
+list the ends by class in each mode for the final and the finished layout,
+with the flow's slack beside sign-off's and the nearest free spares.
 
 Floorplan
 =========

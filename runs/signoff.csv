@@ -8,14 +8,14 @@ jet_finder,core_area_um2,24282.3
 jet_finder,die_area_um2,25675.3
 jet_finder,excepted_endpoints,2096
 jet_finder,exceptions,12
-jet_finder,hold_slack_ns,0.004642
+jet_finder,hold_slack_ns,0.006537
 jet_finder,max_delays_ns,0.833
 jet_finder,period_ns,0.833
-jet_finder,power_mw,38.301
+jet_finder,power_mw,38.3055
 jet_finder,setup_slack_ns,0.035726
 jet_finder,synth_cells,41292
 jet_finder,timed_endpoints,44218
-jet_finder,wire_length_um,426415
+jet_finder,wire_length_um,426841
 jet_finder_eta20,bench_cycles,6842
 jet_finder_eta20,bench_event_interval_cycles,478
 jet_finder_eta20,bench_pass_latency_cycles,2
