@@ -9,6 +9,7 @@ import sys
 CLASSES = ["pass bus", "other ports", "SRAM inputs", "scan paths",
            "register to register, one unit", "register to register, two units"]
 BANDS = [("under 6.0", None, 6.0), ("6.0 to 6.5", 6.0, 6.5), ("6.5 to 8.0", 6.5, 8.0)]
+TOUCHED_COLUMNS = ["mode", "end", "hold_ss_ps", "hold_ff_ps", "setup_ss_ps", "net", "net_setup_ss_ps"]
 COLUMNS = ["mode", "scene", "end", "class", "x_um", "y_um", "signoff_ps", "flow_ps", "setup_ss_ps",
            "buffer", "buffer_um", "inverters", "inverters_um"]
 
@@ -45,6 +46,8 @@ def in_band(value, low, high):
 def main():
     parser = argparse.ArgumentParser(description="Sum up the hold ends near the margin by class and band.")
     parser.add_argument("tables", nargs="+", help="tables of scripts/hold_ends.tcl, one a mode")
+    parser.add_argument("--touched", action="append", default=[],
+                        help="table of the ends that a metal-only change served, one a mode")
     parser.add_argument("--title", required=True, help="the layout that the tables time")
     parser.add_argument("--output", required=True, help="report to write")
     args = parser.parse_args()
@@ -83,6 +86,28 @@ def main():
             lines.append(f"  {row['end']:<48}{row['mode']:>6}{row['scene']:>6}{row['signoff_ps']:>9.2f}"
                          f"{row['flow_ps']:>7.2f}{row['setup_ss_ps']:>8.1f}  {row['buffer']:<18}"
                          f"{row['buffer_um']:>6}  {row['inverters']:<9}{row['inverters_um']:>6}")
+    touched = []
+    for path in args.touched:
+        try:
+            with open(path) as handle:
+                reader = csv.DictReader(handle, delimiter="\t")
+                if reader.fieldnames != TOUCHED_COLUMNS:
+                    fail(f"{path}: the header is not {' '.join(TOUCHED_COLUMNS)}")
+                touched += list(reader)
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+    if args.touched:
+        if not touched:
+            fail("the tables of served ends are empty")
+        lines += ["", f"Ends that the metal-only change served: {len({row['end'] for row in touched})}",
+                  f"  {'end':<48}{'mode':>6}{'hold ss':>9}{'hold ff':>9}{'setup ss':>10}{'net setup ss':>14}"]
+        for row in touched:
+            lines.append(f"  {row['end']:<48}{row['mode']:>6}{float(row['hold_ss_ps']):>9.2f}"
+                         f"{float(row['hold_ff_ps']):>9.2f}{float(row['setup_ss_ps']):>10.1f}"
+                         f"{float(row['net_setup_ss_ps']):>14.1f}")
+        worst = min(min(float(row["setup_ss_ps"]), float(row["net_setup_ss_ps"])) for row in touched)
+        lines.append(f"  worst setup at SS of a served end or of a path through its first net: {worst:+.1f} ps")
+        lines.append(f"  worst hold at FF of a served end: {min(float(row['hold_ff_ps']) for row in touched):+.2f} ps")
     try:
         with open(args.output, "w") as handle:
             handle.write("\n".join(lines) + "\n")

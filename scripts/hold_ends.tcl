@@ -129,6 +129,35 @@ foreach scene {ss ff} {
   }
 }
 
+# Time each end that a metal-only change served, and the worst setup path
+# through the net that now also drives its spare, on sign-off's parasitics
+if {[info exists ::env(HOLD_USED)] && $::env(HOLD_USED) ne ""} {
+  set channel [open $::env(HOLD_USED)]
+  set used_rows [lrange [split [string trim [read $channel]] \n] 1 end]
+  close $channel
+  set touched [open [file rootname $::env(HOLD_TABLE)]_touched.tsv w]
+  puts $touched [join {mode end hold_ss_ps hold_ff_ps setup_ss_ps net net_setup_ss_ps} \t]
+  foreach row $used_rows {
+    lassign [split $row \t] spares kind cluster end net new_net
+    set pin [get_pins $end]
+    set figures {}
+    foreach {scene delay} {ss min ff min ss max} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pin] 0]
+      if {$path eq ""} {
+        utl::error FLW 222 "No $delay path to $end at $scene."
+      }
+      lappend figures [format %.2f [get_property $path slack]]
+    }
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -through [get_nets $net]] 0]
+    if {$path eq ""} {
+      utl::error FLW 223 "No setup path through $net at ss."
+    }
+    puts $touched [join [list $mode $end {*}$figures $net [format %.2f [get_property $path slack]]] \t]
+  }
+  close $touched
+  puts "hold_ends: [llength $used_rows] served ends of mode $mode in [file rootname $::env(HOLD_TABLE)]_touched.tsv"
+}
+
 # Time the same ends on the flow's own extraction
 read_spef $::env(HOLD_FLOW_SPEF)
 read_constraints_on_wires hold_ends_flow
