@@ -252,14 +252,15 @@ $(1): $(2) $(3)/SS.spef $(3)/FF.spef scripts/hold_ends.tcl scripts/hold_ends.py 
 	for mode in func shift; do \
 	  $$(LAYOUT_ENV) LAYOUT_DIR=$$(HOLD_OUT)/$(4) FLOW_SDC=constraints/$$(SOURCE_NAME)_$$$$mode.sdc INPUT_DB=$(2) \
 	    HOLD_MODE=$$$$mode HOLD_SPEF_SS=$(3)/SS.spef HOLD_SPEF_FF=$(3)/FF.spef HOLD_FLOW_SPEF=$$(basename $(2)).spef \
-	    HOLD_LIMIT=8 SPARE_TABLE=$$(SPARE_TABLE) HOLD_TABLE=$$(HOLD_OUT)/$(4)/$$$$mode.tsv \
+	    HOLD_LIMIT=8 SPARE_TABLE=$$(SPARE_TABLE) HOLD_TABLE=$$(HOLD_OUT)/$(4)/$$$$mode.tsv HOLD_USED=$(6) \
 	    $$(LAYPNR) -exit -no_init -threads $$(LAYPNR_THREADS) -log $$(HOLD_OUT)/$(4)/$$$$mode.log scripts/hold_ends.tcl \
 	    || exit 1; \
 	done
 	python3 scripts/hold_ends.py $$(HOLD_OUT)/$(4)/func.tsv $$(HOLD_OUT)/$(4)/shift.tsv \
+	  $(if $(6),--touched $$(HOLD_OUT)/$(4)/func_touched.tsv --touched $$(HOLD_OUT)/$(4)/shift_touched.tsv) \
 	  --title "$$(TOP), $(5)" --output $$(HOLD_OUT)/$(4)/hold_ends.rpt
 endef
-$(eval $(call hold_ends_rule,hold-ends,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,$(HANDOFF_SIGNOFF_DIR)/parasitics,final,the final layout))
+$(eval $(call hold_ends_rule,hold-ends,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,$(HANDOFF_SIGNOFF_DIR)/parasitics,final,the final layout,$$(SPARE_USED)))
 $(eval $(call hold_ends_rule,hold-ends-base,$(LAYOUT_DIR)/12_finish.odb,$(ECO_SIGNOFF_DIR)/run/parasitics,base,the finished layout))
 
 .PHONY: hold-ends hold-ends-base
