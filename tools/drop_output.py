@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--physical", action="append", default=[], help="a cell without pins, once a cell")
     parser.add_argument("--spare-prefix", default=None, help="name prefix of spare cells, which are left out")
     parser.add_argument("--spare-output", action="append", default=[], help="an output pin of the spare cells")
+    parser.add_argument("--spare-used", default=None,
+                        help="table of the spares that a metal-only change used, which are kept as logic")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -52,15 +54,29 @@ def main():
     # Leave out the spare cells
     # A spare whose output net reaches any other cell is refused rather than dropped.
     if args.spare_prefix:
+        used = set()
+        if args.spare_used:
+            with open(args.spare_used) as handle:
+                rows = handle.read().splitlines()
+            if not rows or rows[0].split("\t")[0] != "spares":
+                sys.exit(f"drop_output: {args.spare_used} does not begin with a spares column")
+            for row in rows[1:]:
+                used.update(row.split("\t")[0].split(","))
         instance = re.compile(r"^\s*[A-Za-z_][\w$]*\s+(" + re.escape(args.spare_prefix) + r"[\w$]*)\s*\((.*?)\);[ \t]*\n?",
                               re.M | re.S)
-        spares = list(instance.finditer(text))
+        kept_spares = {match.group(1) for match in instance.finditer(text)} & used
+        if kept_spares != used:
+            sys.exit(f"drop_output: {len(used - kept_spares)} used spares are not in {args.netlist}, "
+                     f"such as {sorted(used - kept_spares)[0]}")
+        if used:
+            print(f"drop_output: kept {len(used)} spares that the metal-only change used, as logic")
+        spares = [match for match in instance.finditer(text) if match.group(1) not in used]
         outputs = set()
         for match in spares:
             for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", match.group(2)):
                 if pin in args.spare_output and net:
                     outputs.add(net)
-        text = instance.sub("", text)
+        text = instance.sub(lambda match: match.group(0) if match.group(1) in used else "", text)
         for net in sorted(outputs):
             if re.search(r"\(\s*" + re.escape(net) + r"\s*\)", text):
                 sys.exit(f"drop_output: the spare output net {net} reaches another cell")

@@ -40,6 +40,15 @@ EQCHECK_SPARE_OUTPUTS := Y QN H L
 
 equivalence: $(EQCHECK_DIR)/passed
 
+# Check the final netlist, whose spares used by a metal-only change are logic
+EQCHECK_SPARE_USED ?=
+
+equivalence-final: $(FINAL_DIR)/$(TOP).v
+	$(MAKE) equivalence EQCHECK_NETLIST=$(FINAL_DIR)/$(TOP).v EQCHECK_DIR=$(BUILD)/eqcheck_final \
+	  EQCHECK_SPARE_USED=$(SPARE_USED)
+
+.PHONY: equivalence-final
+
 # Check the placed netlist
 # The placed DEF is a prerequisite, so make first brings synthesis and the layout up to date with
 # the RTL. The netlist of a layout from an older synthesis holds other registers, and the checker
@@ -63,7 +72,8 @@ equivalence-placed: $(CHECKS_PLACED_DEF)
 # - The tap cells, which have no pins, are left out of the netlist copy. no_guess then stops the
 #   check at any other cell that the libraries lack, which the checker would otherwise drop.
 # - The spare cells are left out too, and their registers out of the match. drop_output.py refuses
-#   a spare whose output reaches another cell, and check-spares holds them tied and unloaded.
+#   a spare whose output reaches another cell, and check-spares holds them tied and unloaded. The
+#   spares that a metal-only change used (EQCHECK_SPARE_USED, its table) stay in as logic.
 $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py tools/match_registers.py
 	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
 	rm -rf $(EQCHECK_DIR)
@@ -75,6 +85,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/drop_output.py 
 	  -o $(EQCHECK_DIR)/reference/$(TOP).v -f $(RTL_LIST)
 	python3 tools/drop_output.py --top $(TOP) --port scan_out $(addprefix --physical ,$(EQCHECK_PHYSICAL_CELLS)) \
 	  --spare-prefix $(EQCHECK_SPARE_PREFIX) $(addprefix --spare-output ,$(EQCHECK_SPARE_OUTPUTS)) \
+	  $(addprefix --spare-used ,$(EQCHECK_SPARE_USED)) \
 	  $(EQCHECK_NETLIST) $(EQCHECK_DIR)/netlist/$(TOP).v
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/hints
 	{ echo "input_paths:"; \
