@@ -44,7 +44,7 @@ LEVEL_ECO_EDITS_jet_finder := flow/eco_edits.tcl
 LEVEL_ECO_EDITS_jet_finder_eta20 := flow/eco_edits_jet_finder_eta20.tcl
 ECO_EDITS := $(LEVEL_ECO_EDITS_$(TOP))
 ECO_SIGNOFF_DIR := build/$(TOP)/eco_signoff
-ECO_SPEF := ss $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef ff $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
+ECO_SPEF := ss $(ECO_SIGNOFF_DIR)/SS.spef ff $(ECO_SIGNOFF_DIR)/FF.spef
 
 # Hand-off parasitics
 # The SPEF and the timing views take sign-off's own extraction of the final
@@ -216,11 +216,12 @@ check-release-3.0: $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).def
 
 .PHONY: signoff signoff-level check-release-2.1 check-release-3.0
 
-# Sign-off's parasitics of the finished layout, for the engineering change
-# stage. Sign-off reads the layout folder that the variable layout names; the
-# run of the parasitics check alone ends PARTIAL, so the files are tested too.
-$(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef &: $(LAYOUT_DIR)/12_finish.odb \
-  signoff/$(TOP).toml
+# Sign-off's parasitics of the finished layout, for the last fix's stage.
+# Sign-off reads the layout folder that the variable layout names; the run of
+# the parasitics check alone ends PARTIAL, so the files are tested too. They
+# are copied out of the run's folder, which sign-off leaves out of the project
+# copies that its faults run in.
+$(ECO_SIGNOFF_DIR)/SS.spef $(ECO_SIGNOFF_DIR)/FF.spef &: $(LAYOUT_DIR)/12_finish.odb signoff/$(TOP).toml
 	rm -rf $(ECO_SIGNOFF_DIR)
 	mkdir -p $(ECO_SIGNOFF_DIR)/finished
 	cp $(LAYOUT_DIR)/12_finish.def $(ECO_SIGNOFF_DIR)/finished/$(TOP).def
@@ -228,6 +229,7 @@ $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.s
 	  --out $(ECO_SIGNOFF_DIR)/run -j $(SIGNOFF_JOBS)
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef
 	test -s $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef
+	cp $(ECO_SIGNOFF_DIR)/run/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/run/parasitics/FF.spef $(ECO_SIGNOFF_DIR)/
 
 # Sign-off's parasitics of the final layout, for the hand-off and the hold table
 $(HANDOFF_SPEF_SOURCE) $(HANDOFF_SIGNOFF_DIR)/parasitics/FF.spef &: $(FINAL_DIR)/$(TOP).def signoff/$(TOP).toml

@@ -108,7 +108,7 @@ name = "metal_hold_no_free_spare"
 build = "python3 tests/faults/drop_spare_buffers.py build/jet_finder/layout/spare_cells.tsv"
 command = "make -B metal-hold-picks METAL_HOLD_ALONE=1"
 says = "cannot be mended by a free spare"
-needs = ["build/jet_finder/layout/12_finish.odb", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/eco_signoff/run/parasitics/SS.spef", "build/jet_finder/eco_signoff/run/parasitics/FF.spef"]
+needs = ["build/jet_finder/layout/12_finish.odb", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/eco_signoff/SS.spef", "build/jet_finder/eco_signoff/FF.spef"]
 release = true
 
 [[mode]]
