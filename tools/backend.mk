@@ -261,7 +261,7 @@ $(1): $(2) $(3)/SS.spef $(3)/FF.spef scripts/hold_ends.tcl scripts/hold_ends.py 
 	  --title "$$(TOP), $(5)" --output $$(HOLD_OUT)/$(4)/hold_ends.rpt
 endef
 $(eval $(call hold_ends_rule,hold-ends,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,$(HANDOFF_SIGNOFF_DIR)/parasitics,final,the final layout,$$(SPARE_USED)))
-$(eval $(call hold_ends_rule,hold-ends-base,$(LAYOUT_DIR)/12_finish.odb,$(ECO_SIGNOFF_DIR)/run/parasitics,base,the finished layout))
+$(eval $(call hold_ends_rule,hold-ends-base,$(LAYOUT_DIR)/12_finish.odb,$(ECO_SIGNOFF_DIR),base,the finished layout))
 
 .PHONY: hold-ends hold-ends-base
 
