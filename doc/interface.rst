@@ -519,6 +519,15 @@ place of wrapping: a flag, set by the increment that reaches the top, holds
 the counter's clock gate off. It took 39 gates and one flop from 8 clusters,
 and no cell was added, removed, resized or moved (run r09b).
 
+Release 2.2 has already used 17 BUFx2 and four INVx2 from 12 clusters, in
+front of 19 hold ends (*jet_finder design specification*, "Hold in metal
+alone (release 2.2)"). They are listed, with the end that each serves, in
+``build/jet_finder/layout/reports/metal_hold_spares.tsv``, and
+``make spare-cells`` marks them in the picture. A later fix has 69 BUFx2,
+65 INVx2 and every other spare of the table above, and finds a spare as
+free only while its inputs sit on its cluster's tie nets. The trial runs on
+release 2.2's changed layout with those spares (run r18t).
+
 Derivative at 20 eta bins
 -------------------------
 

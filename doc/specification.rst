@@ -1207,7 +1207,8 @@ the mark so that the tree builder reaches their clocks, and no later step
 moves, resizes, buffers or removes them. The spare stage writes a table of
 every spare, and ``make check-spares`` fails when a spare of the final layout is
 missing, moved or resized, when an input is off its tie or an output drives a
-load.
+load. A spare that release 2.2's hold change used must instead sit on the
+nets that the change's table lists for it.
 
 RTL freeze
 ==========
