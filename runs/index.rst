@@ -617,3 +617,66 @@ something.
      - 0
      - die 32,527 um2, 57.0% utilization
      - `r17_release.rst`
+   * - r18m
+     - dfc03ab, working tree
+     - release 2.1's final layout (f70754f6) built at the head; sign-off's
+       parasitics and slack alone, then the hold-end tables on them: 74
+       ends under 8 ps at FF, 5 under 6 ps, each with a free spare
+       within 20 um
+     - +35.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r18_release.rst`
+   * - r18a
+     - fec523c, working tree
+     - ``jet_finder`` through make with the metal-only hold change at
+       6.5 ps (17 spare buffers, 2 inverter pairs, 52 nets rerouted); a
+       whole ``--record`` sign-off: SIGNOFF PASS, 30 passed; ``make
+       checks`` passed; 38.31 mW
+     - +35.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - die 25,675 um2, 0 cells added, removed, resized or moved
+     - `r18_release.rst`
+   * - r18t
+     - 3dd17eb, working tree
+     - metal-only trial on release 2.2's layout: 18 sign-off checks passed,
+       frozen base layers 0 changes, 40 spares, 83 nets rerouted
+     - +32.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved
+     - `r18_release.rst`
+   * - r18f
+     - 4a98949
+     - first release run of release 2.2 from a clean clone: ``jet_finder``
+       SIGNOFF FAIL, 31 passed, faults 8 of 9 (the metal-hold fault's copy
+       lacked sign-off's parasitics); stopped in the derivative's build
+     - +35.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r18_release.rst`
+   * - r18
+     - a1bd80c
+     - release 2.2 from a clean clone under ``--release``: SIGNOFF PASS for
+       ``jet_finder`` (32 passed, final DEF 3dc026c9 on release 2.1's base
+       layers) and for ``jet_finder_eta20`` (31 passed, final DEF
+       0e02a665, release 3.0's) in 77 minutes; make checks passed at both;
+       1,706 hold cells with the 21 used spares
+     - +35.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - die 25,675 um2, 57.1% utilization
+     - `r18_release.rst`
