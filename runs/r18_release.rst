@@ -288,7 +288,10 @@ Frozen found 0 changes to the base layers, ports, pins, pin order and
 outline, with 0 cells added, removed, resized or moved, and equiv proved
 10,325 of 10,325 registers against the patched synthesis. Setup after the
 trial is +32.0 ps and hold +6.5 ps, so the block still takes a late logic fix
-after this one. The release run repeats the trial at its end.
+after this one. The release run repeated the trial at its end, in the clean
+clone: SIGNOFF PARTIAL with the same 18 checks passed, setup +32.0 ps, hold
++6.5 ps and 83 nets rerouted. Its hold-end tables of both layouts equal
+those of the working tree, line for line.
 
 Layouts and views
 =================
