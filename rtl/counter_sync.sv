@@ -134,4 +134,28 @@ module counter_sync
 
   assign fabric_counters = copy_q;
 
+`ifndef SYNTHESIS
+  // Check that the fabric loads a snapshot only once it has been stable for
+  // one core period, the bound that its crossing is timed to.
+  realtime core_edge_time;
+  realtime core_period;
+  realtime snapshot_time;
+
+  always @(posedge clk_core) begin
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+    if (take_snapshot) begin
+      snapshot_time = $realtime;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    if (load_copy && !fabric_reset && !core_in_reset) begin
+      snapshot_settled_check: assert ($realtime - snapshot_time >= core_period)
+        else $error("copy loaded %0t after its snapshot changed, within a core period of %0t",
+                    $realtime - snapshot_time, core_period);
+    end
+  end
+`endif
+
 endmodule
