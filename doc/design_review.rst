@@ -231,14 +231,16 @@ unchanged. R18 was found while the new cases were written.
    * - R18
      - low
      - A fabric reset cancels a request just after the core's synchronizer
-       has caught it, and a commit follows at once. The core takes the
-       cancelled request up to two core cycles late, and with ``clk_fab``
-       faster than about 2.1 GHz the commit loads the transfer register in
-       that time, so the core could take a mixed set.
-     - None in the RTL, because ``clk_fab`` runs at 500 MHz, four times
-       slower than the bound. The specification states the bound.
-     - No test reaches the bound. Every bench run keeps ``clk_fab`` at 2 ns,
-       except a part of ``core_reset`` at 600 ps, inside it.
+       has caught it, and a commit follows at once. The core takes and
+       acknowledges the cancelled request up to two core cycles late. With
+       ``clk_fab`` faster than 1.5 times the ``clk_core`` frequency, or 2/3
+       of it with ``test_mode`` high, the fabric takes that acknowledge for
+       the commit's own, so STATUS bit 0 reads 0 before the core has the new
+       set, and the commit can be lost.
+     - None in the RTL, because ``clk_fab`` runs at 500 MHz, below the bound
+       at either speed grade. The specification states the bound.
+     - No test reaches the bound. The bench runs ``clk_fab`` at 2 ns in
+       every fabric reset.
    * - R19
      - medium
      - A commit made while an event runs, whose set the core has loaded by

@@ -80,8 +80,9 @@ address        name                acc.   field                  reset value
 =============  ==================  =====  =====================  ==========================
 
 STATUS bit 1 is set while the core logic is in reset and for 16 core cycles
-after it, stretched so that a fabric sample cannot miss a short core reset,
-plus the two fabric cycles of its synchronizer.
+after it, stretched so that a fabric sample cannot miss a short core reset
+while ``clk_fab`` runs with a period of at most 15 ``clk_core`` periods, plus
+the two fabric cycles of its synchronizer.
 
 PT_MIN to ETA_BOUND are the configuration registers. A write changes only
 the register, which reads back the new value at once. A write of any value to
@@ -119,8 +120,11 @@ state                        outputs
 core logic in reset          ``result_valid`` low, ``result_data`` zero,
                              ``pass_out_valid`` low, ``pass_out_data`` still
                              the input two cycles earlier
-core bank clear (128 cycles  outputs idle, input words ignored and not counted
-from the first normal edge)
+core bank clear (128 cycles  outputs idle, and the first input word judged is
+from the first normal edge)  the one at the pins in the cycle that begins with
+                             the 128th rising edge, counting the first normal
+                             edge as the first. Words of earlier cycles are
+                             ignored and not counted
 fabric pin low               ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY,
                              ``ahb_hrdata`` zero
 fabric logic in reset after  a taken address phase is held with
@@ -144,9 +148,11 @@ second lane starts in cycles 1 to A    it joins; its earlier words are dropped
                                        and counted
 start on a joined lane, or after A,    refused and counted; that lane drops
 before cycle 478, except as below      its words until the event closes
-start on a lane that has not joined,   closes the event and opens the next;
-in cycles 458 to 477                   a start on the other lane in the same
-                                       cycle joins it
+start on a lane that has not joined,   closes the event and opens the next,
+in cycles 458 to 477                   and a start on the other lane in the
+                                       same cycle joins the new event, also
+                                       on a lane that had joined the event
+                                       that closes
 valid word with no open event          dropped and counted
 both lanes into one bank in one cycle  lane 0's offer enters first; if one
                                        entry is free, lane 1's is dropped and
@@ -179,12 +185,12 @@ fabric reset with a transfer open      the request is cancelled; the core
                                        keeps either the whole old set or the
                                        whole new set
 counter read while it counts           returns a snapshot 3 to 20 fabric
-                                       cycles old; once the core has been
-                                       idle for 64 fabric cycles a read is
-                                       exact
+                                       cycles old, and an exact count once
+                                       the core has been idle for 64 fabric
+                                       cycles, except as in the next row
 counter read while the core is in      returns zero without waiting
 reset, or before the first snapshot
-after it
+after a core or a fabric reset
 core reset in mid-event                the event is dropped and gives no
                                        result words; counters clear
 core load of a committed set in the    the event gets the new set; an event
@@ -589,9 +595,11 @@ Start-up and configuration
 3. Write the configuration registers (PT_MIN to ETA_BOUND), then write any
    value to COMMIT. Poll STATUS until bit 0 reads 0: the core has taken the
    set, and it applies from the first event that opens after that.
-4. Send events from the 128th ``clk_core`` cycle after the core's first
-   normal edge (the third rising edge after ``rst_core_n`` rises), once the
-   banks are clear. Words before that are ignored and not counted.
+4. Send events once the banks are clear. The first word judged is the one at
+   the pins in the cycle that begins with the 128th ``clk_core`` rising edge,
+   counting the core's first normal edge (the third rising edge after
+   ``rst_core_n`` rises) as the first. Words of earlier cycles are ignored and
+   not counted.
 
 A core reset alone drops the event in flight and clears the banks again, and
 the fabric sends the last committed set to the core when it leaves reset. A

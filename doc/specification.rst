@@ -117,14 +117,16 @@ Each valid word is judged in the cycle it arrives, lane 0 before lane 1.
   lane drops its words until the event closes.
 * In cycles 458 to 477 of an open event, a start on a lane that has not
   joined it closes the event and opens the next one. A start on the other
-  lane in the same cycle joins the new event. A start on a joined lane in
-  these cycles is refused as above.
+  lane in the same cycle joins the new event, also on a lane that had joined
+  the event that closes. Any other start on a joined lane in these cycles is
+  refused as above.
 * A word on a joined lane that has not been refused, in cycles 0 to A, is a
   track of the event, up to 256 tracks an event. The 257th and later are
   dropped.
 * Every dropped valid word counts in ``INPUT_DROPS``, and every refused start
-  also counts in ``REFUSED_STARTS``. Accepted tracks count in
-  ``TRACK_COUNT`` and opened events in ``EVENT_COUNT``.
+  also counts in ``REFUSED_STARTS``. A track counts in ``TRACK_COUNT`` and
+  towards the 256 whether or not it passes the quality cut. Opened events
+  count in ``EVENT_COUNT``.
 
 Each track is tagged with its event at the input register. No later stage
 judges a track by the event counter.
@@ -144,9 +146,9 @@ Quality cut and binning
 -----------------------
 
 A track passes the quality cut when ``pt >= PT_MIN``, ``stubs >= STUB_MIN``
-and ``chi2 <= CHI2_MAX``. A failing track is discarded without a count.
-Boundaries are compared unsigned, and a bin is the number of boundaries that
-the code reaches, so any programming gives a legal bin.
+and ``chi2 <= CHI2_MAX``. A failing track is discarded and counts in no drop
+counter. Boundaries are compared unsigned, and a bin is the number of
+boundaries that the code reaches, so any programming gives a legal bin.
 
 ==========  ============================================  ==============
 item        rule                                          range
@@ -387,8 +389,8 @@ Pass bus
 
 ``pass_out_data`` is ``pass_in_data`` two cycles earlier, always, in reset
 too. ``pass_out_valid`` is ``pass_in_valid`` two cycles earlier, and is low
-while the core logic is in reset and in the first two cycles after it leaves
-reset. The data flops have no reset.
+while the core logic is in reset and in the cycle that begins with the first
+normal edge. The data flops have no reset.
 
 Configuration and counters
 ==========================
@@ -433,21 +435,24 @@ six, the core copies them into a held register on the synchronized request
 and acknowledges, and the fabric then loads its readable copy. The core holds
 each snapshot unchanged from the synchronized request until the fabric has
 loaded it, so all six in one snapshot are from one core cycle. Snapshots
-repeat without pause, so a read returns counts from 3 to 20 fabric cycles old,
-counted from the edge that samples a word to the read's address phase.
+repeat without pause, so from the first snapshot after a core or a fabric
+reset a read returns counts from 3 to 20 fabric cycles old, counted from the
+edge that samples a word to the read's address phase.
 
 Both crossings are four-phase handshakes. The fabric raises a new request only
 after it has seen the last acknowledge fall, so they work at any ratio of the
-clock frequencies, also with ``clk_fab`` faster than ``clk_core``.
+clock frequencies within two bounds, also with ``clk_fab`` faster than
+``clk_core``. ``clk_fab`` must run with a period of at most 15 ``clk_core``
+periods, so that the fabric sees every core reset.
 
-A fabric reset that cancels a configuration request is the one case that
-depends on the ratio. The core can still take the cancelled request up to two
-core cycles after the fabric drops it, and the earliest commit after the reset
-loads the transfer register four fabric cycles after the drop (two with
-``test_mode`` high). The core therefore keeps a whole set for ``clk_fab`` up to
-twice the ``clk_core`` frequency, about 2.1 GHz, or up to the ``clk_core``
-frequency with ``test_mode`` high. After such a reset, STATUS bit 0 can read 1
-for a few fabric cycles while the cancelled handshake closes.
+A fabric reset that cancels a configuration request sets the other bound. The
+core can still take the cancelled request, and acknowledge it, up to two core
+cycles after the fabric drops it. The earliest request after the reset rises
+five fabric cycles after the drop (three with ``test_mode`` high), and the
+fabric sees an acknowledge two fabric cycles after the core gives it, so the
+core keeps every commit for ``clk_fab`` up to 1.5 times the ``clk_core``
+frequency, or 2/3 of it with ``test_mode`` high. After such a reset, STATUS
+bit 0 can read 1 for a few fabric cycles while the cancelled handshake closes.
 
 Derivative at 20 eta bins
 =========================
@@ -682,13 +687,14 @@ A core reset empties the pipelines and queues, drops the event in flight,
 clears the counters, and returns the core's configuration copies to the
 register defaults. From the first rising edge after ``rst_core_n`` falls,
 ``result_valid`` and ``pass_out_valid`` are low. After the logic leaves reset
-the core clears all bank words, one address a cycle for 128 cycles, and
-ignores every input word, without counting, until the clear ends. A start is
-accepted from the 128th cycle after the first normal edge. When the fabric
-sees the core leave reset it sends the last set committed since the fabric
-reset again, so the first event after a core reset uses it. With no commit
-since the fabric reset the core keeps the register defaults. A core reset of
-any length never holds a bus transfer (see "Configuration and counters").
+the core clears all bank words, one address a cycle for 128 cycles. The first
+input word judged is the one at the pins in the cycle that begins with the
+128th rising edge, counting the first normal edge as the first. Words of
+earlier cycles are ignored and not counted. When the fabric sees the core
+leave reset it sends the last set committed since the fabric reset again, so
+the first event after a core reset uses it. With no commit since the fabric
+reset the core keeps the register defaults. A core reset of any length never
+holds a bus transfer (see "Configuration and counters").
 
 Fabric reset alone
 ------------------
@@ -698,8 +704,9 @@ configuration it holds until the next transfer. While ``rst_fab_n`` is low the
 port drives ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires,
 and the fabric must address no transfer to the block. A transfer whose address
 phase is taken after the pin rises, while the register logic is still in
-reset, is held with wait states and then completed normally. A read of a
-counter while the core is in reset returns zero without waiting.
+reset, is held with wait states and then completed normally. A counter read
+returns zero without waiting while the core is in reset and until the first
+snapshot after a core or a fabric reset.
 
 Scan
 ----
