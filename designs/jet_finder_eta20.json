@@ -73,7 +73,10 @@
       "+test=saturation",
       "+test=merge",
       "+test=random_configs",
-      "+test=early_hold"
+      "+test=early_hold",
+      "+test=test_mode_reset",
+      "+test=fabric_reset_again",
+      "+test=counter_reset"
     ]
   },
   "spec": "doc/specification.rst",

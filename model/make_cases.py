@@ -295,6 +295,15 @@ class Case:
         self.model.fabric_reset()
         self.bus(BUS_RESET_WAITING, low_cycles)
 
+    def reset_again(self, first_low, addr, data, second_low):
+        """Reset the fabric, write a register at the first edge after the rise, and reset again in its wait state."""
+        # The register logic is still in reset at that edge, so the write waits and the pin falls again before
+        # the first normal edge. The write never completes.
+        self.fabric_reset(first_low)
+        self.write(addr, data)
+        self.model.fabric_reset()
+        self.bus(BUS_RESET_WAITING, second_low)
+
     def fabric_clock(self, period_ps):
         assert not self.in_segment()
         self.sync()
@@ -2139,6 +2148,186 @@ def build_random_configs(choice):
     return case
 
 
+def good_tracks(rng, binner, count):
+    """Tracks that pass the quality cut, in random cells."""
+    config = binner.config
+    return [binner.track(rng, rng.choice(binner.reachable_z()), rng.randrange(jf.PHI_BINS),
+                         rng.choice(binner.reachable_eta()), rng.randint(config.pt_min, 4000)) for _ in range(count)]
+
+
+def build_test_mode_reset(choice):
+    case = Case("test_mode_reset", 1014, choice)
+    rng = case.rng
+    config = jf.Config()
+    config.pt_min = 12
+    config.seed_min = 30
+    config.jet_min = 70
+    binner = Binner(config)
+    E = jf.EVENT_CYCLES
+    clear = 1 + jf.CLEAR_CYCLES + 10
+    trailing = 8
+
+    # commit a set, enter test mode and run
+    case.write_config(config)
+    case.begin()
+    case.test_mode(True)
+    case.idle(8)
+    case.play(random_event(case, binner, 200), E)
+
+    # Pull rst_core_n low across one edge while a lane sends a track in every cycle from the event's start. In
+    # test mode the logic is in reset at that edge only, so the lane stages must clear there.
+    resets = ((20, (0,)), (21, (1,)), (57, (0, 1)), (96, (1,)), (117, (0, 1)), (139, (0,)), (140, (1,)))
+    for index, (at, lanes) in enumerate(resets):
+        schedule = {}
+        for lane in lanes:
+            lane_words(schedule, lane, 0, good_tracks(rng, binner, at + trailing))
+        case.play(schedule, at, partial=True)
+        case.core_reset(1)
+        case.play(schedule, trailing, at, partial=True)
+        case.idle(1 + clear - trailing)
+
+        # read the cleared counters, then run an event
+        if index % 3 == 1:
+            case.sync()
+            case.check_counters()
+            case.begin()
+        case.play(random_event(case, binner, rng.randint(60, 256)), E)
+        case.idle(20)
+        case.sync()
+        case.check_counters()
+        case.begin()
+    case.idle(20)
+    case.end()
+    return case
+
+
+def build_fabric_reset_again(choice):
+    case = Case("fabric_reset_again", 1015, choice)
+    rng = case.rng
+    config = random_config(rng)
+    config.jet_min = 60
+    binner = Binner(config)
+    defaults = jf.Config()
+    E = jf.EVENT_CYCLES
+
+    # commit a set that the fabric resets leave in the core
+    case.write_config(config)
+    case.wait_status()
+    case.read_config()
+
+    # Reset the fabric, write a register at the first edge after the rise and reset again in its wait state,
+    # then read the registers back at once, after a wait, or after a write at the first edge after the rise,
+    # which the register logic holds for the two edges it is still in reset
+    steps = (
+        (2, jf.ADDR_PT_MIN, 3, "read"),
+        (1, jf.ADDR_SEED_MIN, 1, "write"),
+        (3, jf.ADDR_JET_MIN, 2, "wait"),
+        (4, jf.ADDR_ETA_BOUND + 8, 4, "read"),
+        (2, jf.ADDR_QUALITY, 3, "write"),
+        (1, jf.ADDR_Z_BOUND + 4, 2, "wait"),
+    )
+    for first_low, addr, second_low, order in steps:
+        other = rng.choice([jf.ADDR_PT_MIN, jf.ADDR_SEED_MIN, jf.ADDR_JET_MIN, jf.ADDR_ETA_BOUND])
+        case.write(other, rng.getrandbits(32))
+        case.write(addr, rng.getrandbits(32))
+        case.read(other)
+        case.read(addr)
+        case.reset_again(first_low, addr, rng.getrandbits(32), second_low)
+        if order == "read":
+            case.read(addr)
+        elif order == "write":
+            case.write(addr, rng.getrandbits(32), waits=2, least=2)
+            case.read(addr)
+        else:
+            case.fabric_wait(3)
+        case.read(other)
+        case.read(jf.ADDR_ID, prompt=True)
+        case.read_config()
+
+    # run an event with the committed set, and reset the fabric twice during the next
+    case.begin()
+    case.play(telling_event(rng, binner, 200, config, [defaults]), E)
+    check_event_set(case, config)
+    schedule = telling_event(rng, binner, 200, config, [defaults])
+    case.play(schedule, 40, partial=True)
+    case.write(jf.ADDR_JET_MIN, 500)
+    case.reset_again(2, jf.ADDR_JET_MIN, 900, 3)
+    case.read(jf.ADDR_JET_MIN)
+    case.play(schedule, E - 40, 40)
+    check_event_set(case, config)
+    case.idle(20)
+    case.sync()
+    case.check_counters()
+
+    # commit a new set after the resets
+    final = random_config(rng)
+    final.jet_min = 50
+    case.write_config(final)
+    case.wait_status()
+    case.read_config()
+    case.begin()
+    case.play(telling_event(rng, Binner(final), 200, final, [config, defaults]), E)
+    check_event_set(case, final)
+    case.idle(20)
+    case.end()
+    return case
+
+
+def dropped_words(rng, binner, length, both=0.5):
+    """Words without a start on lane 0 in every cycle and on lane 1 in some, which no open event takes."""
+    schedule = {}
+    for offset in range(length):
+        lane1 = (good_tracks(rng, binner, 1)[0], False) if rng.random() < both else None
+        schedule[offset] = ((good_tracks(rng, binner, 1)[0], False), lane1)
+    return schedule
+
+
+def build_counter_reset(choice):
+    case = Case("counter_reset", 1016, choice)
+    rng = case.rng
+    binner = Binner(jf.Config())
+    clear = 2 + jf.CLEAR_CYCLES + 10
+    drops = jf.ADDR_COUNTERS + 4 * jf.INPUT_DROPS
+
+    # The snapshot handshake repeats without pause, and a reset breaks it only within about a core period of
+    # one phase of it, so many resets at odd offsets in the free fabric clock are needed to meet that phase.
+    # The first reset of each group comes as tracks or dropped words are counted, and the rest fall in the
+    # bank clear, each once the fabric has seen the core-in-reset status of the one before fall, 16 core
+    # cycles and two fabric cycles after it.
+    case.begin()
+    for group in range(8):
+        at = 2 * rng.randint(8, 75) + 1
+        if group % 2:
+            schedule = lane_schedule(*split_lanes(good_tracks(rng, binner, 2 * at)))
+        else:
+            schedule = dropped_words(rng, binner, at)
+        case.play(schedule, at, partial=True)
+        for index in range(32):
+            low = 2 if rng.random() < 0.25 else 1
+            case.core_reset(low)
+            case.idle(low + 2 * rng.randint(15, 23) + 1)
+        case.idle(clear)
+
+        # read the counters aged while words are dropped, then exactly
+        case.tally(True)
+        for index in range(24):
+            case.read_aged(drops)
+        case.play(dropped_words(rng, binner, 200), 200)
+        case.idle(80)
+        case.sync()
+        case.tally(False)
+        if group % 2:
+            case.begin()
+            case.play(random_event(case, binner, rng.randint(40, 200)), jf.EVENT_CYCLES)
+            case.idle(20)
+            case.sync()
+        case.check_counters()
+        case.begin()
+    case.idle(20)
+    case.end()
+    return case
+
+
 RUNS = [
     ("workload", build_workload),
     ("hot_bank", build_hot_bank),
@@ -2152,6 +2341,9 @@ RUNS = [
     ("merge", build_merge),
     ("random_configs", build_random_configs),
     ("early_hold", build_early_hold),
+    ("test_mode_reset", build_test_mode_reset),
+    ("fabric_reset_again", build_fabric_reset_again),
+    ("counter_reset", build_counter_reset),
 ]
 CHOICE_RUNS = {"config_transfer"}
 
