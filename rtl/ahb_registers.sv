@@ -5,6 +5,7 @@ module ahb_registers
 (
   input  logic clk,
   input  logic reset,
+  input  logic released,
   input  logic scan_en,
   input  logic hsel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,12 +46,12 @@ module ahb_registers
   // Track the data phase
   logic phase_q;
   logic hreadyout_q;
-  logic took_q;
   logic write_q;
   logic [9:0] address_q;
   logic [31:0] hrdata_q;
   logic take;
   logic waiting;
+  logic held;
   logic complete;
   logic fabric_config_write;
   logic busy;
@@ -62,6 +63,7 @@ module ahb_registers
 
   assign take = hsel && htrans[1] && hready;
   assign waiting = phase_q && !hreadyout_q;
+  assign held = waiting && released;
   assign complete = phase_q && hreadyout_q;
   assign fabric_config_write = complete && write_q && config_address(address_q);
   assign commit = complete && write_q && address_q == COMMIT_INDEX;
@@ -107,11 +109,6 @@ module ahb_registers
     end
   end
 
-  // Remember a transfer taken in reset at the last edge
-  always_ff @(posedge clk) begin
-    took_q <= take && reset;
-  end
-
   // Take the address phase
   always_ff @(posedge clk) begin
     if (take) begin
@@ -121,13 +118,13 @@ module ahb_registers
   end
 
   // Hold a transfer taken in reset until the first normal edge
-  // In reset the phase follows only the last edge's take, never itself, so an unknown power-up value clears
-  // after one edge, and a pin that falls again drops a held transfer after one more edge.
+  // In reset a waiting transfer is kept only while the pin has stayed high since the last edge, so a pin
+  // that falls again drops it at the next edge, and an unknown power-up value clears at the first edge.
   always_ff @(posedge clk) begin
     if (take) begin
       phase_q <= 1'b1;
     end else if (reset) begin
-      phase_q <= took_q;
+      phase_q <= held;
     end else begin
       phase_q <= waiting;
     end
@@ -142,7 +139,7 @@ module ahb_registers
       hreadyout_q <= !(hwrite && haddr[11:2] == COMMIT_INDEX && busy);
       hrdata_q <= hwrite ? 32'd0 : read_value;
     end else if (reset) begin
-      hreadyout_q <= !took_q;
+      hreadyout_q <= !held;
       hrdata_q <= '0;
     end else if (waiting) begin
       hreadyout_q <= !(write_q && address_q == COMMIT_INDEX && busy);

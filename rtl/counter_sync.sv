@@ -26,6 +26,7 @@ module counter_sync
 
   // core side
   logic request_seen;
+  logic armed_q;
   logic acknowledge_q;
   logic take_snapshot;
   logic snapshot_clk;
@@ -87,14 +88,25 @@ module counter_sync
     .q   (acknowledge_seen)
   );
 
+  // Take a request only once it has been seen low after the core reset. The
+  // fabric may still load the snapshot acknowledged before the reset, which
+  // must stay unchanged until then.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      armed_q <= 1'b0;
+    end else begin
+      armed_q <= armed_q || !request_seen;
+    end
+  end
+
   // acknowledge each request with a new snapshot
-  assign take_snapshot = request_seen && !acknowledge_q && !core_reset;
+  assign take_snapshot = armed_q && request_seen && !acknowledge_q && !core_reset;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       acknowledge_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_seen;
+      acknowledge_q <= armed_q && request_seen;
     end
   end
 
@@ -105,12 +117,14 @@ module counter_sync
     .gated_clk   (snapshot_clk)
   );
 
-  // request the next snapshot as soon as the last one is acknowledged
+  // Request the next snapshot as soon as the last one is acknowledged. The
+  // request stays low while the core is in reset, so that the core sees it low
+  // and takes requests again.
   always_ff @(posedge clk_fab) begin
     if (fabric_reset) begin
       request_q <= 1'b0;
     end else begin
-      request_q <= !acknowledge_seen;
+      request_q <= !core_in_reset && !acknowledge_seen;
     end
   end
 

@@ -194,10 +194,9 @@ module met_accumulator
   assign met_x = sum_x;
   assign met_y = sum_y;
 
-  // Check that a lane valid seen in reset is followed by another reset edge
-  // The lane valid register then clears before the reset ends, so no track
-  // offered as a reset begins reaches a slice sum. A functional reset lasts two
-  // edges or more, and only a one-edge reset in test mode could break this.
-  reset_clears_lanes_check: assert property (@(posedge clk) reset && track_valid != 2'b00 |=> reset);
+  // Check that every lane stage is empty after a reset edge, so that no track
+  // offered as a reset begins reaches a slice sum
+  reset_clears_lanes_check: assert property (@(posedge clk) reset |=> !g_lane[0].valid_a_q && !g_lane[1].valid_a_q
+                                               && !g_lane[0].valid_b_q && !g_lane[1].valid_b_q && valid_c_q == 2'b00);
 
 endmodule

@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic pin_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic released
 );
 
   logic stage1_q;
@@ -30,5 +31,9 @@ module reset_sync (
   assign bypass = test_mode && !pin_n;
   assign selected = bypass || (!test_mode && !stage2_q);
   assign reset = selected;
+
+  // The first stage is set only while the pin has stayed high since the last
+  // edge, so a domain in reset can tell its release from a pin that fell again.
+  assign released = stage1_q;
 
 endmodule
