@@ -41,8 +41,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 # register's early arrival, so at the mean each pass-bus bit needed about
 # 45 ps of hold delay at FF. Sign-off allows a port register 41.65 ps (5% of
 # the period) from the mean at any corner; the stage fails at the lead below.
+# The derivative's release layout gained 7.8 ps of lead from the tree to
+# sign-off, so a group that leads by more than 30 ps at SS is hung one level
+# lower.
 set early_clock_inputs {pass_in_data pass_in_valid}
 set early_clock_levels_ahead 2
+set early_clock_group_lead 30
 set early_clock_max_lead 36
 
 # The chains are stitched again leaf by leaf, and runs of this many
@@ -74,9 +78,12 @@ set routed_hold_repair 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # routing
-# M2 keeps the most capacity: the channel between the SRAM rows is the
-# tightest place, and its horizontal M2 tracks decide the overflow there.
-set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+# The horizontal layers keep the most capacity: the channel between the SRAM
+# rows is the tightest place, and its horizontal M2 and M4 tracks decide the
+# overflow there. With M4 at 0.15 the derivative's global route ended one or
+# two tracks over on single M4 edges that still had free tracks, in each of
+# five placements.
+set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set route_bottom_layer M2
 set route_top_layer M7
 set route_iterations 64

@@ -232,9 +232,11 @@ foreach inst [dict values $early_registers] {
 }
 set old_leaves {}
 set early_buffers {}
+set early_lower_nets [dict create]
 dict for {leaf_name insts} $early_groups {
   set upper [$block findNet $leaf_name]
   for {set level 0} {$level < $early_clock_levels_ahead} {incr level} {
+    set lower $upper
     set upper [tree_parent $upper]
     if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} {
       utl::error FLW 121 "The leaf $leaf_name has fewer than $early_clock_levels_ahead buffer levels above it."
@@ -269,6 +271,7 @@ dict for {leaf_name insts} $early_groups {
       $new_buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
       $new_buffer setPlacementStatus PLACED
       lappend early_buffers [$new_buffer getName]
+      dict set early_lower_nets [$new_buffer getName] [$lower getName]
     }
   }
 }
@@ -469,26 +472,66 @@ proc midway_arrival {scene pin} {
   return [expr {($early + $late) / 2}]
 }
 
-set lead_lines {}
-set worst_lead 0.0
-foreach scene [expr {[dict size $early_registers] > 0 ? {ss ff} : {}}] {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![get_property $cell is_clock_gate]} {
-      set sum [expr {$sum + [midway_arrival $scene $pin]}]
-      incr count
+# Measure the leads, each early register's and the worst of each group
+proc measure_leads {} {
+  global early_registers lead_lines worst_lead group_leads
+  set block [ord::get_db_block]
+  set lead_lines {}
+  set worst_lead 0.0
+  set group_leads [dict create]
+  foreach scene [expr {[dict size $early_registers] > 0 ? {ss ff} : {}}] {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $cell is_macro] && ![get_property $cell is_clock_gate]} {
+        set sum [expr {$sum + [midway_arrival $scene $pin]}]
+        incr count
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set leads {}
+    dict for {name inst} $early_registers {
+      set lead [expr {$mean - [midway_arrival $scene [get_pins "[string map {\\ {}} $name]/CLK"]]}]
+      lappend leads $lead
+      if {$scene eq "ss"} {
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [[$iterm getInst] getName]
+            if {![dict exists $group_leads $buffer] || [dict get $group_leads $buffer] < $lead} {
+              dict set group_leads $buffer $lead
+            }
+          }
+        }
+      }
+    }
+    set worst_lead [expr {max($worst_lead, [tcl::mathfunc::max {*}$leads])}]
+    lappend lead_lines [format "%s: mean midway arrival %.1f ps; early registers lead it by %.1f to %.1f ps, %.1f on average" \
+      $scene $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+  }
+}
+measure_leads
+
+# Hang a group that leads by more than its bound one level lower
+# The lead is the delay of the tree levels that the group skips, which is
+# larger where those levels drive long wires, so one group can lead the others
+# by 10 ps or more.
+set lowered 0
+dict for {buffer lead} $group_leads {
+  if {$lead > $early_clock_group_lead && [dict exists $early_lower_nets $buffer]} {
+    set lower_net [$block findNet [dict get $early_lower_nets $buffer]]
+    if {$lower_net ne "NULL"} {
+      set input [[$block findInst $buffer] findITerm A]
+      $input disconnect
+      $input connect $lower_net
+      puts [format "Clock tree: %s led by %.1f ps at SS, now one level lower on %s." $buffer $lead [$lower_net getName]]
+      incr lowered
     }
   }
-  set mean [expr {$sum / $count}]
-  set leads {}
-  foreach name [dict keys $early_registers] {
-    lappend leads [expr {$mean - [midway_arrival $scene [get_pins "[string map {\\ {}} $name]/CLK"]]}]
-  }
-  set worst_lead [expr {max($worst_lead, [tcl::mathfunc::max {*}$leads])}]
-  lappend lead_lines [format "%s: mean midway arrival %.1f ps; early registers lead it by %.1f to %.1f ps, %.1f on average" \
-    $scene $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+}
+if {$lowered > 0} {
+  estimate_parasitics -placement
+  measure_leads
 }
 set channel [open $report_dir/cts_early_clocks.rpt w]
 puts $channel [join $lead_lines \n]
