@@ -32,17 +32,12 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SDC := constraints/$(SOURCE_NAME)_flow.sdc
 
 # Stage that each level hands off
-# jet_finder's finished layout is release 2.1's, and its last fix is a
-# metal-only change on those base layers: spares in front of the hold ends
-# that miss the margin on sign-off's own parasitics (release 2.2). The
-# derivative's last fix is an engineering change on its finished layout, a
-# hold repair timed on sign-off's own parasitics of that layout.
-LEVEL_FINAL_STAGE_jet_finder := 13_metal_hold
-LEVEL_FINAL_STAGE_jet_finder_eta20 := 13_eco
-FINAL_STAGE := $(LEVEL_FINAL_STAGE_$(TOP))
-LEVEL_ECO_EDITS_jet_finder := flow/eco_edits.tcl
-LEVEL_ECO_EDITS_jet_finder_eta20 := flow/eco_edits_jet_finder_eta20.tcl
-ECO_EDITS := $(LEVEL_ECO_EDITS_$(TOP))
+# The last fix of each level is an engineering change on its finished layout,
+# a hold repair timed on sign-off's own parasitics of that layout. The
+# metal-only hold change of release 2.2 (stage 13_metal_hold) stays in the
+# flow, outside the build.
+FINAL_STAGE := 13_eco
+ECO_EDITS := flow/eco_edits.tcl
 ECO_SIGNOFF_DIR := build/$(TOP)/eco_signoff
 ECO_SPEF := ss $(ECO_SIGNOFF_DIR)/SS.spef ff $(ECO_SIGNOFF_DIR)/FF.spef
 
@@ -166,12 +161,9 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
 # jet_finder's frozen check starts from release 2.1's final layout, built
-# from its own commit, and the head must build that layout as the base of the
-# metal-only change. The derivative must stay release 3.0.
+# from its own commit, whose ports, pins and outline every later release keeps.
 LEVEL_SIGNOFF_INPUTS_jet_finder := $(RELEASE_2_1_DEF) $(RELEASE_1_3_DEF)
-LEVEL_CHECKS_jet_finder := check-release-2.1
 LEVEL_SIGNOFF_INPUTS_jet_finder_eta20 :=
-LEVEL_CHECKS_jet_finder_eta20 := check-release-3.0
 
 signoff:
 	@mkdir -p build/signoff
@@ -183,14 +175,14 @@ signoff:
 signoff-level: final handoff picture $(BUILD)/views.stamp $(LEVEL_SIGNOFF_INPUTS_$(TOP))
 	rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_DIR).failed
-	$(MAKE) -k checks $(LEVEL_CHECKS_$(TOP)) || touch $(SIGNOFF_DIR).failed
+	$(MAKE) -k checks || touch $(SIGNOFF_DIR).failed
 	test ! -e $(SIGNOFF_DIR).failed
 
-# Hold the base of each level's last fix: jet_finder's synthesized netlist and
-# finished layout must be release 2.1's byte for byte, the base layers of the
-# metal-only change, and the derivative's netlist and final layout release
-# 3.0's. make release-2.1 builds release 2.1 from its commit; these are the
-# md5 sums of the releases.
+# Hold a build to a release: jet_finder's synthesized netlist and finished
+# layout to release 2.1's, the base layers of release 2.2, and the
+# derivative's netlist and final layout to release 3.0's. They hold at the
+# commits of releases 2.2 and 3.0 (a1bd80c), outside the build; make
+# release-2.1 builds release 2.1 from its commit.
 RELEASE_2_1_NETLIST_MD5 := 795403a4fb0207fe3f72881296ce3b76
 RELEASE_2_1_DEF_MD5 := f70754f6f3e9065bfdee523d6d858cfa
 RELEASE_3_0_NETLIST_MD5 := 83eb3ad545dbca5de76b6b2d4f0aefc5

@@ -4,8 +4,8 @@ include = "signoff/jet_finder.limits.toml"
 design = "design.json"
 patience = 3
 
-# The folder of the layout that sign-off reads. The metal-only hold change
-# picks its ends on sign-off's parasitics of the finished layout, which a run
+# The folder of the layout that sign-off reads. The engineering change stage
+# times its repair on sign-off's parasitics of the finished layout, which a run
 # of the parasitics check alone gives with layout set to that layout's folder.
 [vars]
 layout = "build/jet_finder/final"
@@ -15,11 +15,11 @@ synth = "build/jet_finder/synth/jet_finder.v"
 def = "$layout/jet_finder.def"
 gds = "$layout/jet_finder.gds"
 
-# Release 2.2 is a metal-only change on the base layers of release 2.1, whose
-# final layout make builds from its own commit
+# A new layout in the ports, pins, pin order and outline of releases 2.1 and
+# 2.2, against release 2.1's final layout, which make builds from its own commit
 [frozen]
 start = "build/releases/2.1/build/jet_finder/final/jet_finder.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Bank SRAM, views from scripts/sram_views.py
 [[macro]]
@@ -101,14 +101,6 @@ build = "cp tests/cases/metal_eco/falling_edge_flag.patch eco/metal_trial.patch"
 command = "make metal-eco-cone METAL_CONE_ALONE=1 METAL_DIR=build/jet_finder/metal_check"
 says = "and no spare offers that kind"
 needs = ["build/jet_finder/final/jet_finder.def", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/synth/jet_finder.v"]
-release = true
-
-[[fault]]
-name = "metal_hold_no_free_spare"
-build = "python3 tests/faults/drop_spare_buffers.py build/jet_finder/layout/spare_cells.tsv"
-command = "make -B metal-hold-picks METAL_HOLD_ALONE=1"
-says = "cannot be mended by a free spare"
-needs = ["build/jet_finder/layout/12_finish.odb", "build/jet_finder/layout/spare_cells.tsv", "build/jet_finder/eco_signoff/SS.spef", "build/jet_finder/eco_signoff/FF.spef"]
 release = true
 
 [[mode]]
