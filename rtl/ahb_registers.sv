@@ -5,7 +5,7 @@ module ahb_registers
 (
   input  logic clk,
   input  logic reset,
-  input  logic released,
+  input  logic pin_n,
   input  logic scan_en,
   input  logic hsel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -51,7 +51,6 @@ module ahb_registers
   logic [31:0] hrdata_q;
   logic take;
   logic waiting;
-  logic held;
   logic complete;
   logic fabric_config_write;
   logic busy;
@@ -63,7 +62,6 @@ module ahb_registers
 
   assign take = hsel && htrans[1] && hready;
   assign waiting = phase_q && !hreadyout_q;
-  assign held = waiting && released;
   assign complete = phase_q && hreadyout_q;
   assign fabric_config_write = complete && write_q && config_address(address_q);
   assign commit = complete && write_q && address_q == COMMIT_INDEX;
@@ -118,34 +116,45 @@ module ahb_registers
   end
 
   // Hold a transfer taken in reset until the first normal edge
-  // In reset a waiting transfer is kept only while the pin has stayed high since the last edge, so a pin
-  // that falls again drops it at the next edge, and an unknown power-up value clears at the first edge.
+  // A transfer stops waiting when the pin sets the ready register, so one held after the pin rises is
+  // dropped if the pin falls again, and an unknown power-up value clears at the first edge.
   always_ff @(posedge clk) begin
     if (take) begin
       phase_q <= 1'b1;
     end else if (reset) begin
-      phase_q <= held;
+      phase_q <= waiting;
     end else begin
       phase_q <= waiting;
     end
   end
 
   // Time the response
-  always_ff @(posedge clk) begin
-    if (take && reset) begin
+  // The pin sets the ready register at once, since AHB-Lite asks a subordinate in reset to drive HREADYOUT
+  // high. The other registers of the port follow the synchronized reset.
+  always_ff @(posedge clk or negedge pin_n) begin
+    if (!pin_n) begin
+      hreadyout_q <= 1'b1;
+    end else if (take && reset) begin
       hreadyout_q <= 1'b0;
-      hrdata_q <= '0;
     end else if (take) begin
       hreadyout_q <= !(hwrite && haddr[11:2] == COMMIT_INDEX && busy);
-      hrdata_q <= hwrite ? 32'd0 : read_value;
     end else if (reset) begin
-      hreadyout_q <= !held;
-      hrdata_q <= '0;
+      hreadyout_q <= !waiting;
     end else if (waiting) begin
       hreadyout_q <= !(write_q && address_q == COMMIT_INDEX && busy);
-      hrdata_q <= write_q ? 32'd0 : read_value;
     end else begin
       hreadyout_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hrdata_q <= '0;
+    end else if (take) begin
+      hrdata_q <= hwrite ? 32'd0 : read_value;
+    end else if (waiting) begin
+      hrdata_q <= write_q ? 32'd0 : read_value;
+    end else begin
       hrdata_q <= '0;
     end
   end

@@ -51,22 +51,19 @@ module jet_finder_eta20
   // Synchronize the resets
   logic core_reset;
   logic fabric_reset;
-  logic fabric_released;
 
   reset_sync u_core_reset (
     .clk(clk_core),
     .pin_n(rst_core_n),
     .test_mode(test_mode),
-    .reset(core_reset),
-    .released()
+    .reset(core_reset)
   );
 
   reset_sync u_fab_reset (
     .clk(clk_fab),
     .pin_n(rst_fab_n),
     .test_mode(test_mode),
-    .reset(fabric_reset),
-    .released(fabric_released)
+    .reset(fabric_reset)
   );
 
   // Hold the scan chain output until stitching
@@ -378,7 +375,7 @@ module jet_finder_eta20
   ahb_registers u_ahb (
     .clk(clk_fab),
     .reset(fabric_reset),
-    .released(fabric_released),
+    .pin_n(rst_fab_n),
     .scan_en(scan_en),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),

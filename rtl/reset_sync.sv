@@ -4,8 +4,7 @@ module reset_sync (
   input  logic clk,
   input  logic pin_n,
   input  logic test_mode,
-  output logic reset,
-  output logic released
+  output logic reset
 );
 
   logic stage1_q;
@@ -31,9 +30,5 @@ module reset_sync (
   assign bypass = test_mode && !pin_n;
   assign selected = bypass || (!test_mode && !stage2_q);
   assign reset = selected;
-
-  // The first stage is set only while the pin has stayed high since the last
-  // edge, so a domain in reset can tell its release from a pin that fell again.
-  assign released = stage1_q;
 
 endmodule

@@ -76,6 +76,13 @@ modes = ["func"]
 reason = "the fabric reset pin clears its two-stage synchronizer at once and is released through it"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_ahb.hreadyout_q"]
+modes = ["func"]
+reason = "not a synchronizer: AHB-Lite asks a subordinate in reset to drive HREADYOUT high, so the fabric reset pin sets the ready register at once, with no stage between; in reset the register's next state is high at every edge but one that takes a transfer, which the fabric addresses only after the pin has risen, and the pin's release is timed by the reset pins' delay bound"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.request_q", "u_config.acknowledge_q", "u_config.status_q", "u_counters.request_q", "u_counters.acknowledge_q"]
 reason = "the levels of the two four-phase handshakes and the stretched core-in-reset status, each into a two-stage sync_cell"
