@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=hot_bank", "+test=sparse", "+test=lane_skew", "+test=reset_release", "+test=config_transfer", "+test=core_reset", "+test=fabric_reset", "+test=saturation", "+test=merge", "+test=random_configs", "+test=early_hold", "+test=test_mode_reset", "+test=fabric_reset_again", "+test=counter_reset"]
+    "plusargs": ["+test=workload", "+test=hot_bank", "+test=sparse", "+test=lane_skew", "+test=reset_release", "+test=config_transfer", "+test=core_reset", "+test=resets", "+test=saturation", "+test=merge", "+test=random_configs", "+test=early_hold"]
   },
   "spec": "doc/specification.rst",
   "model": "model/jet_finder_model.py",

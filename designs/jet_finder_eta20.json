@@ -69,14 +69,11 @@
       "+test=reset_release",
       "+test=config_transfer",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=resets",
       "+test=saturation",
       "+test=merge",
       "+test=random_configs",
-      "+test=early_hold",
-      "+test=test_mode_reset",
-      "+test=fabric_reset_again",
-      "+test=counter_reset"
+      "+test=early_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1495,8 +1495,8 @@ def long_reset_cases(case):
     case.idle(20)
 
 
-def build_fabric_reset(choice):
-    case = Case("fabric_reset", 1008, choice)
+def build_fabric_reset(choice, name="fabric_reset", last=True):
+    case = Case(name, 1008, choice)
     rng = case.rng
     config = random_config(rng)
     config.jet_min = 60
@@ -1533,7 +1533,8 @@ def build_fabric_reset(choice):
     case.begin()
     case.play(random_event(case, binner, 200), E)
     case.idle(20)
-    case.end()
+    if last:
+        case.end()
     return case
 
 
@@ -2155,8 +2156,10 @@ def good_tracks(rng, binner, count):
                          rng.choice(binner.reachable_eta()), rng.randint(config.pt_min, 4000)) for _ in range(count)]
 
 
-def build_test_mode_reset(choice):
-    case = Case("test_mode_reset", 1014, choice)
+def build_test_mode_reset(choice, case=None):
+    last = case is None
+    if last:
+        case = Case("test_mode_reset", 1014, choice)
     rng = case.rng
     config = jf.Config()
     config.pt_min = 12
@@ -2197,12 +2200,15 @@ def build_test_mode_reset(choice):
         case.check_counters()
         case.begin()
     case.idle(20)
-    case.end()
+    if last:
+        case.end()
     return case
 
 
-def build_fabric_reset_again(choice):
-    case = Case("fabric_reset_again", 1015, choice)
+def build_fabric_reset_again(choice, case=None):
+    last = case is None
+    if last:
+        case = Case("fabric_reset_again", 1015, choice)
     rng = case.rng
     config = random_config(rng)
     config.jet_min = 60
@@ -2269,7 +2275,8 @@ def build_fabric_reset_again(choice):
     case.play(telling_event(rng, Binner(final), 200, final, [config, defaults]), E)
     check_event_set(case, final)
     case.idle(20)
-    case.end()
+    if last:
+        case.end()
     return case
 
 
@@ -2282,8 +2289,10 @@ def dropped_words(rng, binner, length, both=0.5):
     return schedule
 
 
-def build_counter_reset(choice):
-    case = Case("counter_reset", 1016, choice)
+def build_counter_reset(choice, case=None):
+    last = case is None
+    if last:
+        case = Case("counter_reset", 1016, choice)
     rng = case.rng
     binner = Binner(jf.Config())
     clear = 2 + jf.CLEAR_CYCLES + 10
@@ -2324,6 +2333,19 @@ def build_counter_reset(choice):
         case.check_counters()
         case.begin()
     case.idle(20)
+    if last:
+        case.end()
+    return case
+
+
+def build_resets(choice):
+    """fabric_reset's sequence, then those of the three runs of reset edges, in one run."""
+    # Sign-off's bench takes twelve runs at most, and the locked runs are twelve, so it plays this run in place
+    # of fabric_reset. Test mode stays on once set, so its run comes last.
+    case = build_fabric_reset(choice, name="resets", last=False)
+    for builder in (build_fabric_reset_again, build_counter_reset, build_test_mode_reset):
+        case.sync()
+        builder(choice, case)
     case.end()
     return case
 
@@ -2344,6 +2366,7 @@ RUNS = [
     ("test_mode_reset", build_test_mode_reset),
     ("fabric_reset_again", build_fabric_reset_again),
     ("counter_reset", build_counter_reset),
+    ("resets", build_resets),
 ]
 CHOICE_RUNS = {"config_transfer"}
 
