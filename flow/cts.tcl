@@ -183,6 +183,15 @@ proc remove_loadless_buffers {names} {
   return $removed
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc tree_parent {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -416,29 +425,48 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
       $out_port disconnect
       $out_port connect $net
     } else {
-      # Follow the repair's buffers and inverter pairs back to the old flop
-      set moved 0
+      # Follow the buffers and inverters that drive the port alone back to the net that they share with
+      # the old flop's own loads, and move the first of them to the new flop. A repair may have buffered
+      # the old flop's fanout and the port together, and those cells must keep their loads.
+      set tail_input NULL
       set step $out_net
-      for {set depth 0} {$depth < 16 && !$moved} {incr depth} {
-        set driver ""
-        foreach iterm [$step getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      for {set depth 0} {$depth < 16 && $step ne $old_net} {incr depth} {
+        if {[llength [$step getITerms]] + [llength [$step getBTerms]] > 2} {
           break
         }
-        set input [$driver findITerm A]
-        if {[$input getNet] eq $old_net} {
-          $input disconnect
-          $input connect $net
-          set moved 1
+        set driver [net_driver $step]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          utl::error FLW 119 "The driver of $scan_out_port\[$index\] is not found behind [$old_last getName]."
         }
-        set step [$input getNet]
+        set tail_input [$driver findITerm A]
+        set step [$tail_input getNet]
       }
-      if {!$moved} {
+
+      # Count the shared inverters between the old flop and that net
+      set inverted 0
+      set shared $step
+      for {set depth 0} {$depth < 16 && $shared ne $old_net} {incr depth} {
+        set driver [net_driver $shared]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          break
+        }
+        if {[string match INV* [[$driver getMaster] getName]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set shared [[$driver findITerm A] getNet]
+      }
+      if {$shared ne $old_net} {
         utl::error FLW 119 "The driver of $scan_out_port\[$index\] is not found behind [$old_last getName]."
+      }
+      if {$inverted} {
+        utl::error FLW 124 "$scan_out_port\[$index\] shares an odd number of inverters with the loads of [$old_last getName]."
+      }
+      if {$tail_input eq "NULL"} {
+        $out_port disconnect
+        $out_port connect $net
+      } else {
+        $tail_input disconnect
+        $tail_input connect $net
       }
     }
   }
