@@ -62,7 +62,7 @@ module ahb_registers
 
   assign take = hsel && htrans[1] && hready;
   assign waiting = phase_q && !hreadyout_q;
-  assign complete = phase_q && hreadyout_q;
+  assign complete = phase_q && hreadyout_q && !reset;
   assign fabric_config_write = complete && write_q && config_address(address_q);
   assign commit = complete && write_q && address_q == COMMIT_INDEX;
   assign busy = commit_wait || (commit && !core_in_reset);
