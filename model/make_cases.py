@@ -1,6 +1,7 @@
 # Jet finder bench cases
 
 import argparse
+import copy
 import random
 import shutil
 import sys
@@ -2249,6 +2250,21 @@ def build_fabric_reset_again(choice, case=None):
         case.read(other)
         case.read(jf.ADDR_ID, prompt=True)
         case.read_config()
+
+    # Reset the fabric in the wait state of a commit behind an open transfer. The waiting commit never
+    # reaches the core, which keeps the committed set for the event after it.
+    dropped = copy.deepcopy(config)
+    dropped.jet_min = 4000
+    for low in (1, 2, 3, 4, 1, 2, 3, 4):
+        case.write_set(config)
+        case.commit()
+        case.reset_in_wait(jf.ADDR_JET_MIN, dropped.jet_min, low)
+        case.read_config()
+        case.begin()
+        case.play(telling_event(rng, binner, 200, config, [defaults, dropped]), E)
+        check_event_set(case, config)
+        case.idle(20)
+        case.sync()
 
     # run an event with the committed set, and reset the fabric twice during the next
     case.begin()
