@@ -84,6 +84,11 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 # two tracks over on single M4 edges that still had free tracks, in each of
 # five placements.
 set route_layer_adjustments {M2 0.1 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# Global routing weighs nets by congestion alone. By slack it drew the critical
+# nets onto the shortest ways through the channel, where the derivative ended
+# one track over on an M4 edge; on congestion alone four of its placements
+# ended with none, and the repair on global routes gave the same setup slack.
+set route_critical_nets_percentage 0
 set route_bottom_layer M2
 set route_top_layer M7
 set route_iterations 64

@@ -20,7 +20,7 @@ record_blocked_tracks
 # The router accepts a few tracks over the adjusted capacity without an error,
 # so its final congestion report is read here.
 tee -variable global_log [list global_route -congestion_report_file $report_dir/route_congestion.rpt \
-  -skip_large_fanout_nets 1000000 -verbose]
+  -skip_large_fanout_nets 1000000 -critical_nets_percentage $route_critical_nets_percentage -verbose]
 set overflow [gcell_overflow $global_log]
 if {$overflow > 0} {
   utl::error FLW 130 "Global routing left $overflow tracks of overflow; see $report_dir/route_congestion.rpt."
