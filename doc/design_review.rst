@@ -135,11 +135,14 @@ and were checked in the same way.
      - The AHB address-phase registers had no reset and settled only through
        their own feedback, so a four-state simulation kept ``ahb_hreadyout``
        and ``ahb_hrdata`` unknown through the whole reset.
-     - In reset the phase register follows only whether a transfer was taken
-       in reset at the last edge, so an unknown start clears after one edge
-       and a transfer taken after the pin rises is still held.
-     - The four-state reset simulation (``make checks``) and bench run
-       ``reset_release``.
+     - The fabric reset pin sets the ready register asynchronously, and in
+       reset the phase register keeps only a transfer that still waits, so
+       an unknown start clears at the first edge, a transfer taken after the
+       pin rises is still held, and one held when the pin falls again is
+       dropped. No transfer completes while the port is in reset.
+     - The four-state reset simulation (``make checks``) and bench runs
+       ``reset_release`` and ``fabric_reset_again`` (``resets`` in
+       sign-off).
    * - R12
      - medium
      - A core reset shorter than two fabric cycles could pass unseen by the

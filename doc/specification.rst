@@ -434,7 +434,12 @@ The six counters are 32 bits and wrap. The fabric requests a snapshot of all
 six, the core copies them into a held register on the synchronized request
 and acknowledges, and the fabric then loads its readable copy. The core holds
 each snapshot unchanged from the synchronized request until the fabric has
-loaded it, so all six in one snapshot are from one core cycle. Snapshots
+loaded it, so all six in one snapshot are from one core cycle. This holds
+across a core reset too. While the fabric sees the core in reset it keeps its
+snapshot request low and its copy at zero, and after its own reset the core
+takes a snapshot request only once it has seen the request low, so a snapshot
+acknowledged before the reset stays unchanged until the fabric has loaded it.
+Snapshots
 repeat without pause, so from the first snapshot after a core or a fabric
 reset a read returns counts from 3 to 20 fabric cycles old, counted from the
 edge that samples a word to the read's address phase.
@@ -555,7 +560,9 @@ Clocks, resets and test
 ``clk_core`` clocks everything but the AHB registers and their half of the
 synchronizers. ``rst_core_n`` and ``rst_fab_n`` are active low, asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain. The logic behind them uses the synchronized reset synchronously. The
+domain. The logic behind them uses the synchronized reset synchronously, but
+for the AHB port's ready register, which ``rst_fab_n`` sets asynchronously
+(see "Fabric reset alone"). The
 logic of a domain is held in reset at every rising edge of its clock while the
 pin is low, and at the first two rising edges after the pin rises. The third
 rising edge after the pin rises is its first normal edge.
@@ -611,8 +618,12 @@ typical bit needs 35 ps, which one delay cell behind its port buffer gives
 most 24 ps of it. The paths out of the stage, to the second stage and along
 the scan chain, lose the same lead and needed 9 hold cells. Sign-off holds
 a register on a port path within 5% of the period (41.65 ps) of the mean at
-every corner, and the clock-tree stage fails if an early register leads by
-more than 36 ps. The track inputs stay on the common tree: clocked early in
+every corner. The lead of a group is the delay of the tree levels it skips,
+which is larger where those levels drive long wires, and the derivative's
+release layout gained 7.8 ps of lead from the tree to sign-off. The
+clock-tree stage therefore hangs a group that leads by more than 30 ps at SS
+one level lower, and fails if an early register still leads by more than
+36 ps. The track inputs stay on the common tree: clocked early in
 the same way, the binners' input registers needed on their outgoing paths as
 many hold cells as their inputs saved.
 
@@ -704,16 +715,20 @@ configuration it holds until the next transfer. While ``rst_fab_n`` is low the
 port drives ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires,
 and the fabric must address no transfer to the block. A transfer whose address
 phase is taken after the pin rises, while the register logic is still in
-reset, is held with wait states and then completed normally. A counter read
+reset, is held with wait states and then completed normally. The pin sets
+the ready register of the port asynchronously, so ``ahb_hreadyout`` goes high
+as soon as the pin falls, and a transfer held after the pin rises is dropped
+if the pin falls again before the logic leaves reset. A counter read
 returns zero without waiting while the core is in reset and until the first
 snapshot after a core or a fabric reset.
 
 Scan
 ----
 
-Every flop except the reset synchronizers and the first stage of each
-clock-domain synchronizer is a scan flop (SDFH, which has no asynchronous
-reset). Sixteen chains are stitched by placement and never mix clocks.
+Every flop except the reset synchronizers, the first stage of each
+clock-domain synchronizer and the AHB port's ready register, which
+``rst_fab_n`` sets asynchronously, is a scan flop (SDFH, which has no
+asynchronous reset). Sixteen chains are stitched by placement and never mix clocks.
 Chains 0 to 13 hold the ``clk_core`` flops and chains 14 and 15 the
 ``clk_fab`` flops, and each clock's flops are shared out equally among its
 chains in bands across the die. With about 9,400 ``clk_core`` and 900
@@ -958,31 +973,28 @@ area                                404 um2      154 um2
 power on the workload, TT           1.42 mW      0.25 mW
 ==================================  ===========  ===========
 
-Hold at 20 eta bins
+Hold after routing
+------------------
+
+Each level's last fix is an engineering change on its finished layout (stage
+``13_eco``). Sign-off's own extraction reads hold at FF up to 3.7 ps worse
+than the flow's extraction of the same layout (the derivative's release 3.0
+layout, a median 0.4 ps), and up to 2.0 ps worse on release 2.1's. The stage
+therefore reads sign-off's parasitics of the finished layout, which make gets
+from a run of the sign-off command's parasitics check alone, pads each end
+under 6.5 ps and routes the new cells. In a trial at 6 ps, the routing of the
+change took up to 0.4 ps from other track inputs, so the stage's margin is
+0.5 ps above the flow's. On the layouts of release 2.3 and 3.1 it adds 21
+buffers to ``jet_finder`` and 14 to the derivative, and sign-off then reads
++6.7 ps at FF on both (run r19a).
+
+Hold in metal alone
 -------------------
 
-The derivative keeps the hold repairs above, and its last fix is an
-engineering change on its finished layout (stage ``13_eco``). The flow's
-extraction reads hold at FF up to 3.7 ps better than sign-off's own
-extraction of the same layout, and a median 0.4 ps better. The finished
-layout therefore held 23 ends between +3.5 and +6 ps in sign-off, the worst
-six of them track inputs into one binner, where the flow saw +4.6 ps at
-worst. The stage reads sign-off's parasitics of the finished layout, which
-make gets from a run of the sign-off command's parasitics check alone, pads
-each end under 6.5 ps and routes the new cells. In a trial at 6 ps, the
-routing of the change took up to 0.4 ps from other track inputs, so the
-stage's margin is 0.5 ps above the flow's. It adds 49 buffers, and sign-off
-then reads +6.6 ps at FF, against +3.5 ps before (run r17a).
-
-Hold in metal alone (release 2.2)
----------------------------------
-
-``jet_finder``'s finished layout is release 2.1's, and its base layers are
-treated as taped out. Sign-off's extraction of that layout reads hold at FF
-up to 2.0 ps worse than the flow's (median 0.8 ps, over the ends under 8 ps),
-so five ends stood under 6 ps in sign-off, the worst +4.6 ps on
-``u_scan.held_pt_q[11]``. Its last fix is therefore a metal-only change on
-the spare cells (stage ``13_metal_hold``):
+A layout whose base layers are taped out can take the same fix on its spare
+cells alone. Stage ``13_metal_hold`` does that. It was ``jet_finder``'s last
+stage in release 2.2 (commit a1bd80c), on release 2.1's base layers, and it
+stays in the flow outside the build (``make metal-hold``):
 
 1. Make runs the sign-off command's parasitics check alone on the finished
    layout.
@@ -998,13 +1010,11 @@ the spare cells (stage ``13_metal_hold``):
    of the changed nets and routes them. No cell is added, moved or resized,
    and no fill is removed.
 
-The margin is 0.5 ps above the flow's 6 ps, because routing new wires took up
-to 0.4 ps from nearby ends on the derivative. On this layout the ``func``
-and ``shift`` modes list the same hold ends under 8 ps with the same slack,
-and the flow's constraints, which leave ``scan_en`` free, time both kinds of
-path, so the stage reads those. ``make hold-ends`` and ``make hold-ends-base``
-list the ends by class in each mode for the final and the finished layout,
-with the flow's slack beside sign-off's and the nearest free spares.
+The flow's constraints, which leave ``scan_en`` free, time both modes' kinds
+of path, so the stage reads those. ``make hold-ends`` and ``make
+hold-ends-base`` list the ends under 8 ps by class in each mode for the final
+and the finished layout, with the flow's slack beside sign-off's and the
+nearest free spares.
 
 Floorplan
 =========
@@ -1106,6 +1116,13 @@ formatter in its east half. The router stands along the north row, the
 configuration, AHB registers and counters in the west of the north band, and
 the MET datapath and CORDIC in its east. No region or padding holds a unit in
 place.
+
+Global routing keeps 10% of M2 and M4, 20% of M3 and 10% of M5 to M7 for
+detailed routing, and weighs nets by congestion alone. With 15% of M4 kept,
+or with the nets weighed by their slack, which draws the critical nets onto
+the shortest ways through the channel, layouts of the final RTL ended one or
+two tracks over on single M4 edges of the channel or the south band. The
+repair on the global routes then gives the setup slack back.
 
 Pins follow ``jet_finder``'s edges, order and layers:
 
@@ -1214,7 +1231,7 @@ the mark so that the tree builder reaches their clocks, and no later step
 moves, resizes, buffers or removes them. The spare stage writes a table of
 every spare, and ``make check-spares`` fails when a spare of the final layout is
 missing, moved or resized, when an input is off its tie or an output drives a
-load. A spare that release 2.2's hold change used must instead sit on the
+load. A spare that a metal-only hold change used must instead sit on the
 nets that the change's table lists for it.
 
 RTL freeze
@@ -1264,6 +1281,14 @@ transfer before hand-off (findings R15 to R17 in *Design review*). Those RTL
 changes added two flops and a few gates, and the design was taken through the
 whole flow again inside the frozen outline, as an RTL revision rather than an
 ECO.
+
+Releases 2.3 and 3.1 are RTL revisions of both levels in the same way. They
+mend three faults at resets (the MET lanes' assertion, the AHB port in a
+fabric reset that falls again, and the counter snapshot across a short core
+reset), and each level is laid out again in its own outline, with its ports,
+pins and pin order, floorplan, SRAM places, grid, slice slots and spare grid.
+The sign-off's frozen check compares ``jet_finder`` with release 2.1's final
+layout on its ports, pins, pin order and outline.
 
 The derivative ``jet_finder_eta20`` has an RTL freeze and an outline of its
 own. Its RTL is frozen at commit a8d1db8, with the pipelining of
@@ -1423,10 +1448,34 @@ of its 36 steps. On the RTL as it is, 6 commits completed at the fabric edge
 where the core left reset at each of those four periods, and between 3 and 7
 at every 5 ps step, against 6 for the earlier case at 0.941 ns.
 
+Three runs test the resets at their edges. ``test_mode_reset`` pulls
+``rst_core_n`` low across exactly one edge with ``test_mode`` high, seven
+times, while a lane sends a track in every cycle from the start of the event.
+``fabric_reset_again`` lets ``rst_fab_n`` fall again in the wait state of a
+write addressed at the first fabric edge after the pin rises, seven times, and
+then reads and writes the registers at once or after a wait. The bench can
+pull the pin only in the wait state of a write, so a read held there is not
+given. The run also resets the fabric eight times in the wait state of a
+commit behind an open transfer, each time followed by an event whose words
+tell the committed set from the waiting commit's. ``counter_reset`` pulls
+``rst_core_n`` low for one or two cycles 257 times, at odd offsets against
+the free fabric clock, with aged and exact counter reads. The RTL assertion
+``snapshot_settled_check`` fails when the fabric loads its counter copy
+within one ``clk_core`` period of a snapshot change, the delay bound of that
+crossing, since a simulation without delays reads the right counts either
+way.
+
+Sign-off's bench takes twelve runs at most, and the locked runs are twelve.
+Its list therefore names ``resets`` in place of ``fabric_reset``: the run
+plays ``fabric_reset``'s sequence, whose stimulus records it repeats but for
+the closing counter reads, and then those of ``fabric_reset_again``,
+``counter_reset`` and ``test_mode_reset``. ``bash tests/run_bench.sh`` plays
+every folder, the separate runs included.
+
 20 eta bins
 -----------
 
-The derivative ``jet_finder_eta20`` has twelve bench runs of its own, named
+The derivative ``jet_finder_eta20`` has sixteen bench runs of its own, named
 as the 16-bin runs, in ``tests/cases/eta20/``. ``python3 model/make_cases.py
 --eta-bins 20`` writes them. The reference model takes its eta-bin count from
 ``JET_FINDER_ETA_BINS`` in the environment, or from ``set_eta_bins``, and
@@ -1444,40 +1493,44 @@ come from its design file unless ``BENCH_DEFINES`` gives them, in a build
 folder of the level's own. The scan shift and reset benches also instantiate
 the level's top by the same define.
 
-====================  =====================================================
-run                   what it adds at 20 eta bins
-====================  =====================================================
-``workload``          13 full events with tracks over all 20 eta bins, so
-                      that jets at eta 16 to 19 set bit 4 of the eta field
-``hot_bank``          banks 4, 9, 5 and 0, the first and last of each
-                      parity, filled from both lanes past cycle A, then
-                      one event with a cluster in each of the ten banks and
-                      one with clusters across each group boundary and at
-                      the end of the row
-``sparse``            track eta drawn over all 20 bins, a track in bin 19
-``lane_skew``         the 16-bin sequence on the wider rows
-``reset_release``     a one-cycle core reset with a full queue in each of
-                      the ten banks
-``config_transfer``   ID 0x4A460114, each of the 19 ETA_BOUND registers
-                      written with a pattern and then its complement and
-                      read back, 0x08C unmapped, and cancelled transfers
-                      with events whose words tell the two sets apart
-``core_reset``        19 boundaries written and committed during a long
-                      reset, and the commit sweep at the end of a core
-                      reset over eight reset lengths (144 steps)
-``fabric_reset``      the 16-bin sequence on the wider rows
-``saturation``        256 isolated peaks at full pT, ten in a row, and the
-                      largest clusters also at eta 15 to 19
-``merge``             merges at the end of the row, across the group
-                      boundaries and over the wrap at eta 19, ten peaks in
-                      each of 25 rows, phi-0 clusters held at ten positions,
-                      up to ten new jets a step placed in the list, and
-                      jets in steps that follow each other, with ties and
-                      one-count margins between the steps
-``random_configs``    random sets of 19 boundaries, sorted, unsorted and at
-                      the extremes
-``early_hold``        the 16-bin sequence on the wider rows
-====================  =====================================================
+======================  =====================================================
+run                     what it adds at 20 eta bins
+======================  =====================================================
+``workload``            13 full events with tracks over all 20 eta bins, so
+                        that jets at eta 16 to 19 set bit 4 of the eta field
+``hot_bank``            banks 4, 9, 5 and 0, the first and last of each
+                        parity, filled from both lanes past cycle A, then
+                        one event with a cluster in each of the ten banks and
+                        one with clusters across each group boundary and at
+                        the end of the row
+``sparse``              track eta drawn over all 20 bins, a track in bin 19
+``lane_skew``           the 16-bin sequence on the wider rows
+``reset_release``       a one-cycle core reset with a full queue in each of
+                        the ten banks
+``config_transfer``     ID 0x4A460114, each of the 19 ETA_BOUND registers
+                        written with a pattern and then its complement and
+                        read back, 0x08C unmapped, and cancelled transfers
+                        with events whose words tell the two sets apart
+``core_reset``          19 boundaries written and committed during a long
+                        reset, and the commit sweep at the end of a core
+                        reset over eight reset lengths (144 steps)
+``fabric_reset``        the 16-bin sequence on the wider rows
+``saturation``          256 isolated peaks at full pT, ten in a row, and the
+                        largest clusters also at eta 15 to 19
+``merge``               merges at the end of the row, across the group
+                        boundaries and over the wrap at eta 19, ten peaks in
+                        each of 25 rows, phi-0 clusters held at ten positions,
+                        up to ten new jets a step placed in the list, and
+                        jets in steps that follow each other, with ties and
+                        one-count margins between the steps
+``random_configs``      random sets of 19 boundaries, sorted, unsorted and at
+                        the extremes
+``early_hold``          the 16-bin sequence on the wider rows
+``test_mode_reset``     the 16-bin sequence on the wider rows
+``fabric_reset_again``  the 16-bin sequence on the wider rows
+``counter_reset``       the 16-bin sequence on the wider rows
+``resets``              the 16-bin sequence on the wider rows
+======================  =====================================================
 
 At 20 bins the sorter compares a step's jets with the list while it merges
 the step before, so a compare takes its result by where each list entry came
