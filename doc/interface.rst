@@ -125,11 +125,14 @@ from the first normal edge)  the one at the pins in the cycle that begins with
                              the 128th rising edge, counting the first normal
                              edge as the first. Words of earlier cycles are
                              ignored and not counted
-fabric pin low               ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY,
+fabric pin low               ``ahb_hreadyout`` high at once (the pin sets
+                             its register), ``ahb_hresp`` OKAY,
                              ``ahb_hrdata`` zero
 fabric logic in reset after  a taken address phase is held with
 the pin rises                ``ahb_hreadyout`` low until the first normal edge,
-                             then completed normally
+                             then completed normally. If the pin falls again
+                             first, the transfer is dropped and the outputs
+                             are those of the pin low from the next edge
 ===========================  ==================================================
 
 Collisions and order
@@ -191,6 +194,10 @@ counter read while it counts           returns a snapshot 3 to 20 fabric
 counter read while the core is in      returns zero without waiting
 reset, or before the first snapshot
 after a core or a fabric reset
+core reset while a counter snapshot    the core keeps the snapshot until the
+is in flight                           fabric has loaded it, so a read returns
+                                       a count taken before the reset, or
+                                       zero as in the row above
 core reset in mid-event                the event is dropped and gives no
                                        result words; counters clear
 core load of a committed set in the    the event gets the new set; an event
@@ -212,20 +219,22 @@ Integration notes
 
 The block is handed over as the files below, written by ``make handoff`` into
 ``build/jet_finder/handoff/`` from the signed-off layout. The figures in these
-notes come from the release run named in the README.
+notes come from run r19a, the record run of the layouts of releases 2.3
+and 3.1, except where another run is named.
 
 Speed grade
 -----------
 
-Release 2.1 is the 1.2 GHz part. It takes release 2.0's place with the same
-function, cycle counts, outline, pins and pin order, new timing views (see
-"Clocks") and less power (see "Power").
+Release 2.3 is the 1.2 GHz part. It takes release 2.2's place with the same
+cycle counts, outline, pins and pin order, and new timing views (see
+"Clocks").
 Release 1.3 (commit c96cc25, ``make release-1.3``) is the 1.0625 GHz part,
-with the same function, cycle counts, outline, pins and pin order, so either
-drops into the same place of the chip's floorplan.
+with the same cycle counts, outline, pins and pin order, so either drops into
+the same place of the chip's floorplan. It has the function of release 2.2,
+without the three reset mends of release 2.3.
 
 ======================================  ==============  ==================
-figure                                  release 2.1     release 1.3
+figure                                  release 2.3     release 1.3
 ======================================  ==============  ==================
 ``clk_core`` period                     833 ps          941 ps
 event interval, 478 cycles              398.2 ns        449.8 ns
@@ -266,9 +275,9 @@ Each constraint file writes the port budgets against a register clock pin of
 this layout that stands at the mean clock arrival (``-reference_pin``), so it
 reads as written on the block's netlist. Each model was written in a session
 of its own from its mode's constraints and the hand-off parasitics, which
-are sign-off's own extraction of the final layout. The flow's extraction,
-which the stages use, had put the derivative's FF hold arcs on the AHB
-inputs up to 8.8 ps lower, and its clock-to-output arcs up to 6 ps
+are sign-off's own extraction of the final layout. In run r17 the flow's
+extraction, which the stages use, put the derivative's FF hold arcs on the
+AHB inputs up to 8.8 ps lower, and its clock-to-output arcs up to 6 ps
 apart. Take the
 mode's own model: the ``func`` model has no scan arcs, and the ``shift`` model
 holds ``scan_en`` and ``test_mode`` high.
@@ -291,24 +300,25 @@ from ``rst_core_n`` and               latency: the views leave the release witho
 both modes: path delay bounds and     inside the block only; nothing to apply
 hold false paths between
 ``clk_core`` and ``clk_fab``
+``func``: ``rst_fab_n`` to            not carried: the views have no arc from
+``ahb_hreadyout`` through the ready   ``rst_fab_n`` to ``ahb_hreadyout``, whose
+register's set pin                    fall the block meets within the 833 ps
+                                      bound, and the top needs it only while the
+                                      fabric is in reset
 ====================================  ============================================
 
 The reset pins' bound, as the latest arrival at the pin from the top's
-launching edge with the clock latency left out, is 648.6 ps (release) and
-649.9 ps (assertion) for ``rst_core_n`` and 719.2 and 712.5 ps for
-``rst_fab_n`` at SS, and 734.3, 732.7, 769.5 and 768.7 ps at FF.
+launching edge with the clock latency left out, is 612.7 ps (release) and
+611.6 ps (assertion) for ``rst_core_n`` and 681.4 and 663.8 ps for
+``rst_fab_n`` at SS, and 715.0, 713.2, 751.4 and 744.6 ps at FF.
 ``make check-models`` compares each view with flat timing of the final
 netlist and its parasitics, port by port, within the larger of 2% of the
 period and 5 ps (16.7 ps for ``clk_core`` at 833 ps). All four views were
-within it in the release run. In ``func`` the largest difference is the
-``clk_fab`` insertion delay at SS (-9.5 ps, against 40 ps), whose clock-tree
-arcs carry no derate, and the ``clk_core`` insertion differs by -7.8 ps at
-SS and -4.6 ps at FF (against 16.7 ps), on the hand-off parasitics of run
-r17. A trial tree that clocked the SRAMs 40 ps
-ahead of the registers at SS, against 25, put the SS view's earliest
-``clk_core`` insertion 18 ps below flat timing's at the port registers, and
-was not kept. The views' delay arcs are written without
-the 5% derate, so the top must apply it to the block's instance.
+within it in run r19a. In ``func`` the largest difference is the
+``clk_fab`` insertion delay at SS (-9.2 ps, against 40 ps), whose clock-tree
+arcs carry no derate, and the ``clk_core`` insertion differs by -5.3 ps at
+SS and -4.9 ps at FF (against 16.7 ps). The views' delay arcs are written
+without the 5% derate, so the top must apply it to the block's instance.
 
 Pins
 ----
@@ -344,18 +354,18 @@ Clocks
 ============  =====  ==================  ==========================
 clock pin     side   insertion, SS, FF   port register skew, SS, FF
 ============  =====  ==================  ==========================
-``clk_core``  west   265 ps, 160 ps      24.0 ps, 14.4 ps
-``clk_fab``   east   196 ps, 118 ps      3.5 ps, 3.1 ps
+``clk_core``  west   266 ps, 158 ps      36.0 ps, 19.7 ps
+``clk_fab``   east   201 ps, 119 ps      4.3 ps, 4.2 ps
 ============  =====  ==================  ==========================
 
 The insertion delay is the mean clock arrival at the block's registers, which
-is also the edge that the constraints' port budgets count from. Release 2.1's
-``clk_core`` insertion is 29 ps (SS) and 14 ps (FF) shorter than release
-2.0's, and ``clk_fab``'s 4 and 1 ps longer, so a top balanced to release 2.0's
+is also the edge that the constraints' port budgets count from. Release 2.3's
+``clk_core`` insertion is 1 ps longer (SS) and 2 ps shorter (FF) than release
+2.2's, and ``clk_fab``'s 5 and 1 ps longer, so a top balanced to release 2.2's
 views must take the new ones. The pass bus's first stage is clocked up to
-24 ps (SS) and 14 ps (FF) before the mean, which is the port register skew
+36 ps (SS) and 20 ps (FF) before the mean, which is the port register skew
 above. The 86 spare flops are sinks of the ``clk_core`` tree. The SRAMs are
-clocked about 29 ps (SS) and 15 ps (FF) ahead of the registers, inside the
+clocked about 45 ps (SS) and 24 ps (FF) ahead of the registers, inside the
 block. *jet_finder design specification*, section "Clock trees", describes
 the trees.
 
@@ -379,13 +389,13 @@ Power
 
 On the bench's workload at TT and 833 ps the block draws 38.3 mW, of which
 22.6 mW is the fixed estimate of 2.83 mW for each SRAM (sign-off's figure, an
-estimate). Its own cells draw 15.7 mW: 6.6 mW in registers, 5.0 mW in the
-clock network with its gates and 4.0 mW in other logic, leakage (0.1 mW)
+estimate). Its own cells draw 15.7 mW: 6.7 mW in registers, 5.0 mW in the
+clock network with its gates and 3.9 mW in other logic, leakage (0.1 mW)
 included. An event takes 15.3 nJ, 6.2 nJ of it in the block's own cells.
-Release 2.0 drew 39.8 mW, 15.9 nJ an event, and release 1.3 drew 34.3 mW at
-941 ps with 2.5 mW for each SRAM, 15.4 nJ an event. Most register clocks are gated, so the power follows the
-traffic: the update pipelines work only while tracks arrive and the scan
-pipelines only during the scan.
+Release 2.2 drew 38.3 mW as well, and release 1.3 draws 34.3 mW at 941 ps
+with 2.5 mW for each SRAM, 15.4 nJ an event. Most register clocks are gated,
+so the power follows the traffic: the update pipelines work only while
+tracks arrive and the scan pipelines only during the scan.
 
 VDD and VSS are the M9 straps above, each a pin of its net. Feed the block
 through bumps over its core. Place a 16 um pad of each net no farther than
@@ -401,10 +411,10 @@ margin, as the table shows.
 =============================  ==============  ==============
 feed                           VDD             VSS
 =============================  ==============  ==============
-pads every 43.2 um (sign-off)  6.0 mV, 0.86%   5.8 mV, 0.83%
-pads every 64.8 um             13.3 mV, 1.90%  10.2 mV, 1.46%
-pads every 86.4 um             16.1 mV, 2.30%  23.6 mV, 3.37%
-strap ends only                18.4 mV, 2.63%  17.6 mV, 2.51%
+pads every 43.2 um (sign-off)  7.6 mV, 1.08%   5.9 mV, 0.85%
+pads every 64.8 um             13.6 mV, 1.94%  10.3 mV, 1.47%
+pads every 86.4 um             17.5 mV, 2.50%  23.3 mV, 3.33%
+strap ends only                19.9 mV, 2.84%  18.2 mV, 2.60%
 =============================  ==============  ==============
 
 The table gives the worst static drop of each rail on the final layout at
@@ -415,11 +425,10 @@ sign-off's south-west pad of its net and steps by its pitch in both
 directions. The strap-end feed has one point at each end of every M9 strap,
 on the core's south and north edges. The worst drop lies at clock buffers
 half-way up the die and at the east edge. At the sign-off feed this analysis
-reads about a third below the sign-off's own (0.86% against 1.28%), since it
+reads about a sixth below the sign-off's own (1.08% against 1.28%), since it
 takes the wires from placement estimates, so the margins are smaller than the
-table shows: the 86.4 um feed goes over the 3% limit on VSS, the strap-end
-feed comes close to it, and the 64.8 um feed, at 1.90% here, would come near
-it by sign-off's measure.
+table shows. The 86.4 um feed goes over the 3% limit on VSS, and the
+strap-end feed comes close to it on VDD.
 
 SRAM black box
 --------------
@@ -439,7 +448,8 @@ its data output. When the real views arrive, put them in ``views/`` and run
 sign-off again. A real LEF with other pin places moves the slice slots and
 the channel, and a real hold time other than the estimate's 37 ps at FF
 changes the hold buffers on the SRAM inputs and the SRAMs' clock advance.
-The IR analysis assumes 2.5 mW for each SRAM.
+The IR analysis assumes 2.83 mW for each SRAM, the requirements' 2.5 mW at
+1.0625 GHz scaled with the clock to 833 ps.
 
 Scan
 ----
@@ -447,13 +457,14 @@ Scan
 =========  =========  ======  =====================================
 chain      clock      flops   ``scan_out`` against the bit shifted in
 =========  =========  ======  =====================================
-0, 2, 4,   clk_core   673     inverted
-7, 9, 11
-1, 3, 5,   clk_core   674     same
-6, 8, 10,
-12, 13
-14         clk_fab    442     same
-15         clk_fab    443     inverted
+0, 2, 5,   clk_core   673     inverted
+8, 11
+1, 3, 4,   clk_core   674     same
+6, 7, 9,
+10, 12,
+13
+14         clk_fab    441     inverted
+15         clk_fab    442     same
 =========  =========  ======  =====================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. For shift, hold
@@ -525,19 +536,14 @@ place of wrapping: a flag, set by the increment that reaches the top, holds
 the counter's clock gate off. It took 39 gates and one flop from 8 clusters,
 and no cell was added, removed, resized or moved (run r09b).
 
-Release 2.2 has already used 17 BUFx2 and four INVx2 from 12 clusters, in
-front of 19 hold ends (*jet_finder design specification*, "Hold in metal
-alone (release 2.2)"). They are listed, with the end that each serves, in
-``build/jet_finder/layout/reports/metal_hold_spares.tsv``, and
-``make spare-cells`` marks them in the picture. A later fix has 69 BUFx2,
-65 INVx2 and every other spare of the table above, and finds a spare as
-free only while its inputs sit on its cluster's tie nets. The trial runs on
-release 2.2's changed layout with those spares (run r18t).
+Every spare of the table above is free in release 2.3. A fix finds a spare
+as free only while its inputs sit on its cluster's tie nets, and ``make
+spare-cells`` marks the spares that the final stage has used, if any.
 
 Derivative at 20 eta bins
 -------------------------
 
-``jet_finder_eta20`` (release 3.0) has the ports, pin sides, pin order
+``jet_finder_eta20`` (release 3.1) has the ports, pin sides, pin order
 rules, budgets, modes and cycle counts of ``jet_finder``, and its own
 outline, so the two take different places in the chip's floorplan. Every
 hand-off file carries the level's name (``jet_finder_eta20.gds``, ``.lef``,
@@ -557,19 +563,20 @@ SRAMs                  ten ``sram_1r1w_128x64`` in two rows of five
 west and east pins     M4, y 6.49 to 141.47 um, 198 and 187 pins
 south and north pins   M5, x 6.44 to 213.42 um, 385 pins each, each
                        output straight above its input
-``clk_core``           mean insertion 277 ps SS, 167 ps FF; port
-                       register skew 34.9 ps SS, 19.2 ps FF
-``clk_fab``            mean insertion 239 ps SS, 148 ps FF
+``clk_core``           mean insertion 267 ps SS, 160 ps FF; port
+                       register skew 28.0 ps SS, 17.1 ps FF
+``clk_fab``            mean insertion 219 ps SS, 133 ps FF
 scan chains 0 to 13    ``clk_core``, 844 or 845 flops (the 845-flop
-                       chains 2, 5, 8, 11 and 13 shift out inverted)
-scan chains 14, 15     ``clk_fab``, 490 and 491 flops (chain 15 inverted)
+                       chains 2, 4, 6, 9, 11 and 13 shift out inverted)
+scan chains 14, 15     ``clk_fab``, 489 and 490 flops (chain 14 inverted)
 spare cells            1,296 in 54 clusters,
                        ``build/jet_finder_eta20/layout/spare_cells.tsv``
-power on the workload  47.1 mW at TT and 833 ps, of which 28.3 mW is the
+power on the workload  47.2 mW at TT and 833 ps, of which 28.3 mW is the
                        SRAMs' estimate; 18.8 nJ an event
-static IR drop         1.80% VDD, 1.19% VSS (sign-off, an estimate)
-hold inside the block  +6.6 ps at FF and +14.7 ps at SS in sign-off, on
-                       sign-off's own extraction
+static IR drop         1.76% VDD, 1.21% VSS (sign-off, an estimate)
+hold inside the block  +6.7 ps at FF and +10.7 ps at SS in sign-off, on
+                       sign-off's own extraction, both at an SRAM data
+                       input and so estimates
 =====================  =================================================
 
 The M9 straps run from y = 2.151 to 145.809 um, VDD centred at
@@ -578,11 +585,11 @@ straps repeat every 21.6 um from y = 9.36 (VDD) and 6.16 um (VSS). Feed the
 derivative by the rule above, pads of each net no farther than 43.2 um
 apart: sign-off feeds VDD at x = 11.36 + 43.2i um, y = 19.98 + 43.2j um and
 VSS at x = 29.76 + 43.2i um, y = 41.58 + 43.2j um, in die coordinates. The
-flow's own drop analysis of the final layout (``make ir-feed``) reads 1.13%
-at that feed, 2.36% with pads 64.8 um apart, 2.63% at 86.4 um and 3.09%
-fed only at the straps' ends, so the 43.2 um rule leaves most of the 3%
-to the chip's grid. The figures come from the sign-off run r17a and the
-checks of the same layout.
+flow's own drop analysis of the final layout (``make ir-feed``) reads 1.10%
+at that feed, 2.36% with pads 64.8 um apart, 2.70% at 86.4 um and 3.17%,
+over the 3% limit, fed only at the straps' ends, so the 43.2 um rule leaves
+most of the 3% to the chip's grid. The figures come from the sign-off run
+r19a and the checks of the same layout.
 
 Start-up and configuration
 --------------------------

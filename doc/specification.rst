@@ -594,7 +594,8 @@ be clocked ahead of the registers rather than balanced with them. Each SRAM gets
 a BUFx12f of its own beside the driver of the tree net two levels above its
 nearest register leaf, a leaf that is reached through buffers alone, so that
 the SRAM sees no clock gate and no inverted edge. The SRAM is then clocked
-about 15 ps ahead of the registers at FF and 29 ps at SS. Its hold time at FF
+ahead of the registers, about 24 ps at FF and 45 ps at SS on ``jet_finder``'s
+layout of release 2.3 (run r19a, 15 and 29 ps in release 2.1). Its hold time at FF
 is met with few hold cells on its inputs, and the read path, which has about
 500 ps to spare, gives up nothing that matters. Because the buffer stands
 beside the upper driver, the upper net carries only its input pin and none of
@@ -1052,7 +1053,8 @@ those corners. Every figure that rests on these views is an estimate.
 The power grid uses M1 and M2 rails, M5 and M6 straps (dense over the SRAM
 rows, where each macro draws 3.6 mA a rail, sparse elsewhere), M7 straps that
 join M6 to the M8 and M9 mesh, and the block's supply pins on M9. Signals
-route on M2 to M7. Static IR is analysed with 2.5 mW for each SRAM.
+route on M2 to M7. Static IR is analysed with 2.83 mW for each SRAM, 2.5 mW
+at 1.0625 GHz scaled with the clock to 833 ps.
 
 Floorplan at 20 eta bins
 ------------------------
