@@ -257,7 +257,7 @@ $(1): $(2) $(3)/SS.spef $(3)/FF.spef scripts/hold_ends.tcl scripts/hold_ends.py 
 	    || exit 1; \
 	done
 	python3 scripts/hold_ends.py $$(HOLD_OUT)/$(4)/func.tsv $$(HOLD_OUT)/$(4)/shift.tsv \
-	  $(if $(6),--touched $$(HOLD_OUT)/$(4)/func_touched.tsv --touched $$(HOLD_OUT)/$(4)/shift_touched.tsv) \
+	  $$(if $(6),--touched $$(HOLD_OUT)/$(4)/func_touched.tsv --touched $$(HOLD_OUT)/$(4)/shift_touched.tsv) \
 	  --title "$$(TOP), $(5)" --output $$(HOLD_OUT)/$(4)/hold_ends.rpt
 endef
 $(eval $(call hold_ends_rule,hold-ends,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,$(HANDOFF_SIGNOFF_DIR)/parasitics,final,the final layout,$$(SPARE_USED)))
