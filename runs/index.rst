@@ -680,3 +680,80 @@ something.
      - 0
      - die 25,675 um2, 57.1% utilization
      - `r18_release.rst`
+   * - r19f1
+     - 0f25416, working tree
+     - first layouts of the mended RTL: ``jet_finder`` stopped at the tree
+       (an early pass-bus register led the mean by 36.1 ps, over 36 ps),
+       the derivative at global route (1 track over on M4); probes of
+       band share, placement aim, padding and M4 capacity
+     - not run
+     - not run
+     - not run
+     - 1 (derivative)
+     - not run
+     - die 25,675 and 32,527 um2
+     - `r19_release.rst`
+   * - r19f2
+     - 0f25416, working tree
+     - the derivative's crossings check: the reset synchronizer's first
+       stage fed the AHB port, which sign-off refuses; the pin now sets
+       the port's ready register
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - die 32,527 um2
+     - `r19_release.rst`
+   * - r19f3
+     - 939fc25, working tree
+     - ``jet_finder`` whole sign-off: SIGNOFF FAIL, 15 bench runs over 12,
+       211 sorter registers changed by the tree stage's scan re-stitch,
+       gatesim fails on the final netlist, mutant 10 survived
+     - +35.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - die 25,675 um2
+     - `r19_release.rst`
+   * - r19f4
+     - 2a5a867, working tree
+     - the derivative's layout of the final RTL: 1 track over on an M4 edge
+       of the channel with M4 at 90%; none with nets weighed by congestion
+       alone on four placements
+     - not run
+     - not run
+     - not run
+     - 1
+     - not run
+     - die 32,527 um2
+     - `r19_release.rst`
+   * - r19a
+     - 1ac6db0, working tree
+     - both levels through make and a whole ``--record`` sign-off each:
+       ``jet_finder`` SIGNOFF PASS, 30 passed, 38.32 mW; derivative 28
+       passed, ``rebuilt`` failed on views that the run's start left
+       unwritten and passed alone; ``make checks`` passed at both; eqcheck
+       proved both final netlists equal to the RTL
+     - +44.0, +37.8
+     - 0
+     - +6.7, +6.7
+     - 0
+     - 0
+     - 57.1% and 56.9% utilization
+     - `r19_release.rst`
+   * - r19
+     - 1ac6db0
+     - releases 2.3 and 3.1 from a clean clone under ``--release``: SIGNOFF
+       PASS for ``jet_finder`` (32 passed, final DEF 2adeaa87) and for
+       ``jet_finder_eta20`` (31 passed, final DEF 85586f03) in 68 minutes;
+       make checks passed at both; 1,857 and 2,132 hold cells; metal-only
+       trial 18 checks passed, 40 spares
+     - +44.0, +37.8
+     - 0
+     - +6.7, +6.7
+     - 0
+     - 0
+     - die 25,675 and 32,527 um2, 57.1% and 56.9% utilization
+     - `r19_release.rst`
