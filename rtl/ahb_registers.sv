@@ -121,8 +121,6 @@ module ahb_registers
   always_ff @(posedge clk) begin
     if (take) begin
       phase_q <= 1'b1;
-    end else if (reset) begin
-      phase_q <= waiting;
     end else begin
       phase_q <= waiting;
     end
