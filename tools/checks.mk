@@ -143,13 +143,20 @@ $(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call model_check,$(mod
 
 check-models: $(MODEL_CHECKS)
 
-checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-spares check-lef check-models
+checks: check-synth-reset check-final-reset check-final-scan check-final-layout check-final-slice check-spares check-lef check-models \
+  check-fabric-pulse
 	@echo "checks: every check passed on $(CHECKS_DEF) and $(CHECKS_NETLIST)"
 
 checks-placed: check-synth-reset check-placed-reset check-placed-scan check-placed-layout
 	@echo "checks: every check passed on $(CHECKS_PLACED_DEF)"
 
-.PHONY: checks checks-placed check-placed-netlist check-placed-pin-table check-synth-reset check-final-slice check-lef \
+# Fabric reset pulses between two fabric edges in a commit's wait state, on the RTL, which the locked bench
+# cannot give
+check-fabric-pulse: $(CHECKS_CELL_MODELS)
+	RTL_SIMULATOR="$(RTL_SIMULATOR)" CELL_MODELS="$(CHECKS_CELL_MODELS)" SIM_TIME_LIMIT=$(CHECKS_TIME_LIMIT) \
+	  $(CHECKS_LEVEL_ENV) bash scripts/pulse_sim.sh rtl $(CHECKS_DIR)/pulse
+
+.PHONY: checks checks-placed check-placed-netlist check-fabric-pulse check-placed-pin-table check-synth-reset check-final-slice check-lef \
   check-models $(MODEL_CHECKS)
 
 # Power of the final layout by unit and class
