@@ -145,6 +145,7 @@ ci-level:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench -j $(CI_JOBS)
 	$(MAKE) place placed_def check_floorplan
 	$(MAKE) equivalence-placed
+	$(MAKE) check-fabric-pulse
 	signoff run signoff/$(TOP).toml --early $(BUILD)/layout/9_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
 	@echo "ci: every step passed for $(TOP)"
 

@@ -46,6 +46,8 @@ module ahb_registers
   // Track the data phase
   logic phase_q;
   logic hreadyout_q;
+  logic ready_q;
+  logic ready_next;
   logic write_q;
   logic [9:0] address_q;
   logic [31:0] hrdata_q;
@@ -62,7 +64,7 @@ module ahb_registers
 
   assign take = hsel && htrans[1] && hready;
   assign waiting = phase_q && !hreadyout_q;
-  assign complete = phase_q && hreadyout_q && !reset;
+  assign complete = phase_q && ready_q && !reset;
   assign fabric_config_write = complete && write_q && config_address(address_q);
   assign commit = complete && write_q && address_q == COMMIT_INDEX;
   assign busy = commit_wait || (commit && !core_in_reset);
@@ -127,22 +129,35 @@ module ahb_registers
   end
 
   // Time the response
+  always_comb begin
+    if (take && reset) begin
+      ready_next = 1'b0;
+    end else if (take) begin
+      ready_next = !(hwrite && haddr[11:2] == COMMIT_INDEX && busy);
+    end else if (reset) begin
+      ready_next = !waiting;
+    end else if (waiting) begin
+      ready_next = !(write_q && address_q == COMMIT_INDEX && busy);
+    end else begin
+      ready_next = 1'b1;
+    end
+  end
+
   // The pin sets the ready register at once, since AHB-Lite asks a subordinate in reset to drive HREADYOUT
   // high. The other registers of the port follow the synchronized reset.
   always_ff @(posedge clk or negedge pin_n) begin
     if (!pin_n) begin
       hreadyout_q <= 1'b1;
-    end else if (take && reset) begin
-      hreadyout_q <= 1'b0;
-    end else if (take) begin
-      hreadyout_q <= !(hwrite && haddr[11:2] == COMMIT_INDEX && busy);
-    end else if (reset) begin
-      hreadyout_q <= !waiting;
-    end else if (waiting) begin
-      hreadyout_q <= !(write_q && address_q == COMMIT_INDEX && busy);
     end else begin
-      hreadyout_q <= 1'b1;
+      hreadyout_q <= ready_next;
     end
+  end
+
+  // A transfer completes only when the port's own timing ends it. One that waits when the pin falls ends on
+  // the bus at the next edge, and is dropped with nothing written or committed, also where the pin rises
+  // again before that edge and the logic is in reset at no edge.
+  always_ff @(posedge clk) begin
+    ready_q <= ready_next;
   end
 
   always_ff @(posedge clk) begin

@@ -76,12 +76,17 @@ module config_sync
     if (fabric_reset) begin
       committed_q <= 1'b0;
       send_q <= 1'b0;
-      request_q <= 1'b0;
     end else begin
       committed_q <= committed_q || commit;
       send_q <= commit || (core_in_reset && committed_q) || (send_q && !start_transfer);
-      request_q <= !core_in_reset && (start_transfer || (request_q && !acknowledge_seen));
     end
+  end
+
+  // A fabric reset starts no transfer but drops no request that is up, since
+  // the core may already have taken it; its acknowledge closes the handshake,
+  // so none is ever taken for a later request, and a commit waits until then.
+  always_ff @(posedge clk_fab) begin
+    request_q <= !core_in_reset && ((start_transfer && !fabric_reset) || (request_q && !acknowledge_seen));
   end
 
   // A commit loads the transfer register only once no handshake is in flight.

@@ -117,15 +117,13 @@ module counter_sync
     .gated_clk   (snapshot_clk)
   );
 
-  // Request the next snapshot as soon as the last one is acknowledged. The
-  // request stays low while the core is in reset, so that the core sees it low
-  // and takes requests again.
+  // Request the next snapshot as soon as the last one is acknowledged. A
+  // fabric reset raises no request but drops none that is up, since the core
+  // may already have taken it; its acknowledge closes the handshake, so none is
+  // ever taken for a later request. The request stays low while the core is in
+  // reset, so that the core sees it low and takes requests again.
   always_ff @(posedge clk_fab) begin
-    if (fabric_reset) begin
-      request_q <= 1'b0;
-    end else begin
-      request_q <= !core_in_reset && !acknowledge_seen;
-    end
+    request_q <= !core_in_reset && !acknowledge_seen && (request_q || !fabric_reset);
   end
 
   // load the readable copy, zero while the core is in reset
@@ -150,14 +148,11 @@ module counter_sync
 
 `ifndef SYNTHESIS
   // Check that the fabric loads a snapshot only once it has been stable for
-  // one core period, the bound that its crossing is timed to.
-  realtime core_edge_time;
-  realtime core_period;
+  // the 833 ps to which the constraints time its crossing.
+  localparam realtime SETTLE_BOUND = 833ps;
   realtime snapshot_time;
 
   always @(posedge clk_core) begin
-    core_period = $realtime - core_edge_time;
-    core_edge_time = $realtime;
     if (take_snapshot) begin
       snapshot_time = $realtime;
     end
@@ -165,9 +160,9 @@ module counter_sync
 
   always @(posedge clk_fab) begin
     if (load_copy && !fabric_reset && !core_in_reset) begin
-      snapshot_settled_check: assert ($realtime - snapshot_time >= core_period)
-        else $error("copy loaded %0t after its snapshot changed, within a core period of %0t",
-                    $realtime - snapshot_time, core_period);
+      snapshot_settled_check: assert ($realtime - snapshot_time >= SETTLE_BOUND)
+        else $error("copy loaded %0t after its snapshot changed, within the crossing's bound of %0t",
+                    $realtime - snapshot_time, SETTLE_BOUND);
     end
   end
 `endif

@@ -157,13 +157,13 @@ reason = "the levels of the two four-phase handshakes and the stretched core-in-
 scheme = "qualified"
 from = ["u_config.transfer_q"]
 to = ["u_config.pending_q"]
-reason = "a commit loads the configuration set into the transfer register only while no handshake is in flight, and it is held until the acknowledge; the core loads its pending copy on the synchronized request, and after a core reset only once it has seen the request low"
+reason = "a commit loads the configuration set into the transfer register only while no handshake is in flight, and it is held until the acknowledge; the core loads its pending copy on the synchronized request, and after a core reset only once it has seen the request low; a fabric reset drops no request that is up, so no acknowledge is taken for a later request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot_q"]
 to = ["u_counters.copy_q"]
-reason = "the core holds the counter snapshot from the synchronized request until the fabric has loaded it on the synchronized acknowledge"
+reason = "the core holds the counter snapshot from the synchronized request until the fabric has loaded it on the synchronized acknowledge, two to three fabric cycles after it changes; a fabric reset drops no request that is up, so no acknowledge is taken for a later request"
 
 # Scan added after synthesis
 [[inserted]]

@@ -48,6 +48,7 @@ default_build=build/tb/verilator
 build=${BENCH_BUILD:-$default_build}
 read -r -a compiler <<< "${BENCH_VERILATOR:-verilator}"
 rtl=${BENCH_RTL:-rtl}
+# Each case runs at a core period of 0.833 ns, or at the one that its folder's period_ns file names.
 period_ns=0.833
 mkdir -p "$build"
 
@@ -95,7 +96,17 @@ for folder in "$cases"/*/; do
   echo "$run" >> "$build/runs.txt"
   log="$build/$run.log"
   start=$(date +%s%N)
-  "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$period_ns" > "$log" 2>&1
+  # A run that needs another core period names it in its folder.
+  run_period=$period_ns
+  if [ -f "$folder/period_ns" ]; then
+    run_period=$(grep -v '^#' "$folder/period_ns")
+    if ! [[ $run_period =~ ^[0-9]+\.[0-9]+$ ]]; then
+      printf "run_bench: %-16s FAIL  cannot read the core period in %speriod_ns\n" "$run" "$folder"
+      failed=$((failed + 1))
+      continue
+    fi
+  fi
+  "$build/jet_finder_tb" +test="$run" +verilator+quiet +period_ns="$run_period" > "$log" 2>&1
   status=$?
   milliseconds=$((($(date +%s%N) - start) / 1000000))
   # The simulator closes with lines of its own that begin with "- ".
@@ -114,7 +125,8 @@ for folder in "$cases"/*/; do
       misses=$((misses + 1))
     fi
   elif [ "$passed" -eq 1 ]; then
-    printf "run_bench: %-16s pass  %6d ms  %s\n" "$run" "$milliseconds" "$(grep '^FIGURE cycles' "$log")"
+    printf "run_bench: %-16s pass  %6d ms  %s at %s ns\n" "$run" "$milliseconds" "$(grep '^FIGURE cycles' "$log")" \
+      "$run_period"
   else
     printf "run_bench: %-16s FAIL  %6d ms  see %s\n" "$run" "$milliseconds" "$log"
     grep "BENCH FAIL" "$log" | head -n 8
