@@ -79,10 +79,12 @@ and were checked in the same way.
      - A transfer register without reset, loaded only when a request starts.
        The core loads a pending copy on the synchronized request and
        acknowledges at once, and moves it to the active copy at the next
-       event. A fabric reset only cancels an open request.
+       event. A fabric reset drops no request that is up, so the core takes
+       that transfer's whole set (see R18).
      - Bench run ``config_transfer``: back-to-back writes with no events, a
-       fabric reset in mid-transfer (the next event uses the whole old or the
-       whole new set), a write during an event applied from the next event.
+       fabric reset in mid-transfer (the bench takes the whole old or the
+       whole new set for the next event; the core now always takes the new
+       one), a write during an event applied from the next event.
    * - R6
      - medium
      - The shift mode held ``scan_en`` at 1. An ICG whose test enable is held
@@ -139,10 +141,13 @@ and were checked in the same way.
        reset the phase register keeps only a transfer that still waits, so
        an unknown start clears at the first edge, a transfer taken after the
        pin rises is still held, and one held when the pin falls again is
-       dropped. No transfer completes while the port is in reset.
-     - The four-state reset simulation (``make checks``) and bench runs
+       dropped. No transfer completes while the port is in reset, and a
+       transfer completes only when a clocked copy of the ready register
+       ends it, so one that waits when the pin falls is dropped also where
+       the pin rises again before the next edge (releases 2.4 and 3.2).
+     - The four-state reset simulation (``make checks``), bench runs
        ``reset_release`` and ``fabric_reset_again`` (``resets`` in
-       sign-off).
+       sign-off), and ``make check-fabric-pulse``.
    * - R12
      - medium
      - A core reset shorter than two fabric cycles could pass unseen by the
@@ -235,15 +240,21 @@ unchanged. R18 was found while the new cases were written.
      - low
      - A fabric reset cancels a request just after the core's synchronizer
        has caught it, and a commit follows at once. The core takes and
-       acknowledges the cancelled request up to two core cycles late. With
-       ``clk_fab`` faster than 1.5 times the ``clk_core`` frequency, or 2/3
-       of it with ``test_mode`` high, the fabric takes that acknowledge for
-       the commit's own, so STATUS bit 0 reads 0 before the core has the new
-       set, and the commit can be lost.
-     - None in the RTL, because ``clk_fab`` runs at 500 MHz, below the bound
-       at either speed grade. The specification states the bound.
-     - No test reaches the bound. The bench runs ``clk_fab`` at 2 ns in
-       every fabric reset.
+       acknowledges the cancelled request up to two core cycles late, and the
+       fabric takes that acknowledge for the commit's own, so STATUS bit 0
+       reads 0 before the core has the new set, and the commit can be lost.
+       The counter snapshot handshake has the same cause: the copy is loaded
+       while the core changes the snapshot.
+     - Releases 2.4 and 3.2: a fabric reset starts no request but drops none
+       that is up, so the acknowledge of every request answers that request,
+       at any clock ratio within the two bounds of the specification
+       ("Configuration and counters"), and a commit after the reset waits
+       until the open handshake has closed.
+     - Bench runs ``fabric_reset_commit`` (fabric resets right after a
+       commit at ``clk_fab`` up to 1.8 times the ``clk_core`` frequency) and
+       ``fabric_reset_snapshot``, which fail on the RTL of releases 2.3 and
+       3.1; ``make check-fabric-pulse`` for pulses with no fabric edge
+       inside.
    * - R19
      - medium
      - A commit made while an event runs, whose set the core has loaded by

@@ -88,9 +88,8 @@ PT_MIN to ETA_BOUND are the configuration registers. A write changes only
 the register, which reads back the new value at once. A write of any value to
 COMMIT sends all of them to the core as one set. STATUS bit 0 is set from the
 commit until the core has taken the set and the handshake has closed, and
-reads 0 while the core is in reset. After a fabric reset that cancelled a
-request it can also read 1 for a few fabric cycles, until the cancelled
-handshake has closed. ``JET_MIN`` is compared with the 20-bit jet pT,
+reads 0 while the core is in reset. After a fabric reset with a transfer
+open it reads 1 until that transfer has closed. ``JET_MIN`` is compared with the 20-bit jet pT,
 zero-extended.
 
 AHB-Lite timing
@@ -127,7 +126,10 @@ from the first normal edge)  the one at the pins in the cycle that begins with
                              ignored and not counted
 fabric pin low               ``ahb_hreadyout`` high at once (the pin sets
                              its register), ``ahb_hresp`` OKAY,
-                             ``ahb_hrdata`` zero
+                             ``ahb_hrdata`` zero; a transfer that waits when
+                             the pin falls ends at the next edge with nothing
+                             written or committed, also where the pin rises
+                             again before that edge
 fabric logic in reset after  a taken address phase is held with
 the pin rises                ``ahb_hreadyout`` low until the first normal edge,
                              then completed normally. If the pin falls again
@@ -184,9 +186,11 @@ core is in reset                       (a commit waits a few fabric cycles for
 commit open when the core reset        the request is cancelled and the set
 begins                                 is sent again when the core leaves
                                        reset
-fabric reset with a transfer open      the request is cancelled; the core
-                                       keeps either the whole old set or the
-                                       whole new set
+fabric reset with a transfer open      a commit whose request has not risen
+                                       is dropped; a request that is up stays
+                                       up, and the core takes its whole set;
+                                       a commit after the reset waits until
+                                       that handshake has closed
 counter read while it counts           returns a snapshot 3 to 20 fabric
                                        cycles old, and an exact count once
                                        the core has been idle for 64 fabric

@@ -407,8 +407,9 @@ becomes the active copy when the next event opens. A committed set therefore
 applies from the first event that opens after the core has loaded it, and
 every event is binned, clustered and judged with one complete committed set.
 A commit waits (HREADYOUT low) while an earlier commit's transfer is open, a
-few fabric cycles. A fabric reset can only cancel an open request, so the core
-keeps either the whole old set or the whole new one.
+few fabric cycles. A fabric reset drops a commit whose request has not risen,
+and no request that is up: the core takes that transfer's whole set, and a
+commit after the reset waits until its handshake has closed.
 
 The core load is a ``clk_core`` edge. An event that opens in the cycle that
 begins with that edge, or later, gets the new set, and one that opens earlier
@@ -445,19 +446,13 @@ reset a read returns counts from 3 to 20 fabric cycles old, counted from the
 edge that samples a word to the read's address phase.
 
 Both crossings are four-phase handshakes. The fabric raises a new request only
-after it has seen the last acknowledge fall, so they work at any ratio of the
-clock frequencies within two bounds, also with ``clk_fab`` faster than
-``clk_core``. ``clk_fab`` must run with a period of at most 15 ``clk_core``
-periods, so that the fabric sees every core reset.
-
-A fabric reset that cancels a configuration request sets the other bound. The
-core can still take the cancelled request, and acknowledge it, up to two core
-cycles after the fabric drops it. The earliest request after the reset rises
-five fabric cycles after the drop (three with ``test_mode`` high), and the
-fabric sees an acknowledge two fabric cycles after the core gives it, so the
-core keeps every commit for ``clk_fab`` up to 1.5 times the ``clk_core``
-frequency, or 2/3 of it with ``test_mode`` high. After such a reset, STATUS
-bit 0 can read 1 for a few fabric cycles while the cancelled handshake closes.
+after it has seen the last acknowledge fall, and a fabric reset drops no
+request that is up, so no acknowledge is taken for a later request. They work
+at any ratio of the clock frequencies within two bounds, also with ``clk_fab``
+faster than ``clk_core``. ``clk_fab`` must run with a period of at most 15
+``clk_core`` periods, so that the fabric sees every core reset, and of at
+least 417 ps, so that the counter copy is loaded at least 833 ps after the
+snapshot changes.
 
 Derivative at 20 eta bins
 =========================
@@ -712,14 +707,17 @@ Fabric reset alone
 ------------------
 
 A fabric reset returns the registers to their defaults. The core keeps the
-configuration it holds until the next transfer. While ``rst_fab_n`` is low the
+configuration it holds until the next transfer, and a transfer whose request
+is up when the pin falls still completes. While ``rst_fab_n`` is low the
 port drives ``ahb_hreadyout`` high with an OKAY response, as AHB-Lite requires,
 and the fabric must address no transfer to the block. A transfer whose address
 phase is taken after the pin rises, while the register logic is still in
 reset, is held with wait states and then completed normally. The pin sets
 the ready register of the port asynchronously, so ``ahb_hreadyout`` goes high
-as soon as the pin falls, and a transfer held after the pin rises is dropped
-if the pin falls again before the logic leaves reset. A counter read
+as soon as the pin falls, and a transfer that waits then, also one held after
+the pin rises, ends at the next edge with nothing written or committed. This
+holds where the pin rises again before that edge, so that the logic is in
+reset at no edge (``test_mode`` high). A counter read
 returns zero without waiting while the core is in reset and until the first
 snapshot after a core or a fabric reset.
 
@@ -1292,6 +1290,13 @@ pins and pin order, floorplan, SRAM places, grid, slice slots and spare grid.
 The sign-off's frozen check compares ``jet_finder`` with release 2.1's final
 layout on its ports, pins, pin order and outline.
 
+Releases 2.4 and 3.2 are RTL revisions of both levels in the same way. They
+mend three faults at fabric resets (a late acknowledge of a dropped request
+taken for the next one in both crossings, a waiting COMMIT completed by a
+pulse of ``rst_fab_n`` with no fabric edge inside, and the bound of
+``snapshot_settled_check``), and each level is laid out again in the same
+way.
+
 The derivative ``jet_finder_eta20`` has an RTL freeze and an outline of its
 own. Its RTL is frozen at commit a8d1db8, with the pipelining of
 "Derivative at 20 eta bins"; commit 342e439 then changed only the define that
@@ -1463,21 +1468,50 @@ tell the committed set from the waiting commit's. ``counter_reset`` pulls
 ``rst_core_n`` low for one or two cycles 257 times, at odd offsets against
 the free fabric clock, with aged and exact counter reads. The RTL assertion
 ``snapshot_settled_check`` fails when the fabric loads its counter copy
-within one ``clk_core`` period of a snapshot change, the delay bound of that
-crossing, since a simulation without delays reads the right counts either
+within 833 ps of a snapshot change, the delay to which the constraints time
+that crossing, since a simulation without delays reads the right counts either
 way.
+
+Three runs test fabric resets across the handshakes. ``fabric_reset_snapshot``
+resets the fabric 32 times at each of 1.7 and 1.8 ns, across one to three
+edges, and 48 times across one edge with ``test_mode`` high, at random moments
+of the counter snapshot handshake, with exact counter reads. With
+``test_mode`` low the bench's resets hold the logic in reset at three edges or
+more, so only the test-mode section shows a fabric that takes the acknowledge
+of a dropped request for its next one. ``fabric_reset_commit`` commits a set,
+resets the fabric at once while its request is up, commits the defaults or a
+new write as soon as the pin has risen and runs an event whose words tell the
+two sets apart, 30 times at each of 470 and 540 ps and, with ``test_mode``
+high, of 540 and 700 ps. ``snapshot_bound`` reads the counters at a core
+period of 1.001 ns, which its folder names in ``period_ns``, and a fabric
+period of 469 ps, so that the copy is loaded less than a core period but more
+than 833 ps after the snapshot changes.
+
+The locked bench moves ``rst_fab_n`` only 10% of a period after a fabric edge
+and for whole fabric cycles, so it never gives a pulse with no fabric edge
+inside. ``make check-fabric-pulse`` (``tests/reset/fabric_pulse_tb.sv``,
+in ``make checks`` and CI) does, on the RTL: 24 times with each
+``test_mode``, a COMMIT completes, a second one waits behind its transfer and
+the pin falls and rises again before the next edge, and the check requires
+the port to commit only the first, never with a handshake in flight, and the
+core to hold its set; in between, 96 pulses at each of 1.7 and 1.8 ns fall at
+random moments of the counter snapshot handshake under
+``snapshot_settled_check``.
 
 Sign-off's bench takes twelve runs at most, and the locked runs are twelve.
 Its list therefore names ``resets`` in place of ``fabric_reset``: the run
 plays ``fabric_reset``'s sequence, whose stimulus records it repeats but for
 the closing counter reads, and then those of ``fabric_reset_again``,
-``counter_reset`` and ``test_mode_reset``. ``bash tests/run_bench.sh`` plays
+``counter_reset`` and ``test_mode_reset``, and shorter sections of
+``fabric_reset_commit`` (three trials at each fabric period, events of 24
+tracks) and the test-mode section of ``fabric_reset_snapshot`` (24 resets),
+within the bench's 8,192 stimulus records. ``bash tests/run_bench.sh`` plays
 every folder, the separate runs included.
 
 20 eta bins
 -----------
 
-The derivative ``jet_finder_eta20`` has sixteen bench runs of its own, named
+The derivative ``jet_finder_eta20`` has nineteen bench runs of its own, named
 as the 16-bin runs, in ``tests/cases/eta20/``. ``python3 model/make_cases.py
 --eta-bins 20`` writes them. The reference model takes its eta-bin count from
 ``JET_FINDER_ETA_BINS`` in the environment, or from ``set_eta_bins``, and
@@ -1495,44 +1529,47 @@ come from its design file unless ``BENCH_DEFINES`` gives them, in a build
 folder of the level's own. The scan shift and reset benches also instantiate
 the level's top by the same define.
 
-======================  =====================================================
-run                     what it adds at 20 eta bins
-======================  =====================================================
-``workload``            13 full events with tracks over all 20 eta bins, so
-                        that jets at eta 16 to 19 set bit 4 of the eta field
-``hot_bank``            banks 4, 9, 5 and 0, the first and last of each
-                        parity, filled from both lanes past cycle A, then
-                        one event with a cluster in each of the ten banks and
-                        one with clusters across each group boundary and at
-                        the end of the row
-``sparse``              track eta drawn over all 20 bins, a track in bin 19
-``lane_skew``           the 16-bin sequence on the wider rows
-``reset_release``       a one-cycle core reset with a full queue in each of
-                        the ten banks
-``config_transfer``     ID 0x4A460114, each of the 19 ETA_BOUND registers
-                        written with a pattern and then its complement and
-                        read back, 0x08C unmapped, and cancelled transfers
-                        with events whose words tell the two sets apart
-``core_reset``          19 boundaries written and committed during a long
-                        reset, and the commit sweep at the end of a core
-                        reset over eight reset lengths (144 steps)
-``fabric_reset``        the 16-bin sequence on the wider rows
-``saturation``          256 isolated peaks at full pT, ten in a row, and the
-                        largest clusters also at eta 15 to 19
-``merge``               merges at the end of the row, across the group
-                        boundaries and over the wrap at eta 19, ten peaks in
-                        each of 25 rows, phi-0 clusters held at ten positions,
-                        up to ten new jets a step placed in the list, and
-                        jets in steps that follow each other, with ties and
-                        one-count margins between the steps
-``random_configs``      random sets of 19 boundaries, sorted, unsorted and at
-                        the extremes
-``early_hold``          the 16-bin sequence on the wider rows
-``test_mode_reset``     the 16-bin sequence on the wider rows
-``fabric_reset_again``  the 16-bin sequence on the wider rows
-``counter_reset``       the 16-bin sequence on the wider rows
-``resets``              the 16-bin sequence on the wider rows
-======================  =====================================================
+=========================  =====================================================
+run                        what it adds at 20 eta bins
+=========================  =====================================================
+``workload``               13 full events with tracks over all 20 eta bins, so
+                           that jets at eta 16 to 19 set bit 4 of the eta field
+``hot_bank``               banks 4, 9, 5 and 0, the first and last of each
+                           parity, filled from both lanes past cycle A, then
+                           one event with a cluster in each of the ten banks and
+                           one with clusters across each group boundary and at
+                           the end of the row
+``sparse``                 track eta drawn over all 20 bins, a track in bin 19
+``lane_skew``              the 16-bin sequence on the wider rows
+``reset_release``          a one-cycle core reset with a full queue in each of
+                           the ten banks
+``config_transfer``        ID 0x4A460114, each of the 19 ETA_BOUND registers
+                           written with a pattern and then its complement and
+                           read back, 0x08C unmapped, and cancelled transfers
+                           with events whose words tell the two sets apart
+``core_reset``             19 boundaries written and committed during a long
+                           reset, and the commit sweep at the end of a core
+                           reset over eight reset lengths (144 steps)
+``fabric_reset``           the 16-bin sequence on the wider rows
+``saturation``             256 isolated peaks at full pT, ten in a row, and the
+                           largest clusters also at eta 15 to 19
+``merge``                  merges at the end of the row, across the group
+                           boundaries and over the wrap at eta 19, ten peaks in
+                           each of 25 rows, phi-0 clusters held at ten positions,
+                           up to ten new jets a step placed in the list, and
+                           jets in steps that follow each other, with ties and
+                           one-count margins between the steps
+``random_configs``         random sets of 19 boundaries, sorted, unsorted and at
+                           the extremes
+``early_hold``             the 16-bin sequence on the wider rows
+``test_mode_reset``        the 16-bin sequence on the wider rows
+``fabric_reset_again``     the 16-bin sequence on the wider rows
+``counter_reset``          the 16-bin sequence on the wider rows
+``resets``                 the 16-bin sequence on the wider rows
+``fabric_reset_snapshot``  the 16-bin sequence on the wider rows
+``fabric_reset_commit``    the 16-bin sequence on the wider rows
+``snapshot_bound``         the 16-bin sequence on the wider rows
+=========================  =====================================================
 
 At 20 bins the sorter compares a step's jets with the list while it merges
 the step before, so a compare takes its result by where each list entry came
