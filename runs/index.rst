@@ -757,3 +757,27 @@ something.
      - 0
      - die 25,675 and 32,527 um2, 57.1% and 56.9% utilization
      - `r19_release.rst`
+   * - r20a
+     - 88f2404, working tree
+     - both levels through make and a whole ``--record`` sign-off each:
+       SIGNOFF PASS, 30 and 29 passed; ``make checks`` passed at both
+     - +28.8, +13.4
+     - 0
+     - +6.6, +6.6
+     - 0
+     - 0
+     - 56.8% and 57.0% utilization
+     - `r20_release.rst`
+   * - r20
+     - c151400
+     - releases 2.4 and 3.2 from a clean clone under ``--release``: SIGNOFF
+       PASS for ``jet_finder`` (32 passed, final DEF 710183b5) and for
+       ``jet_finder_eta20`` (31 passed, final DEF 1fb27e7b) in 71 minutes;
+       make checks passed at both
+     - +28.8, +13.4
+     - 0
+     - +6.6, +6.6
+     - 0
+     - 0
+     - die 25,675 and 32,527 um2
+     - `r20_release.rst`
