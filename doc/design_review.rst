@@ -82,8 +82,8 @@ and were checked in the same way.
        event. A fabric reset drops no request that is up, so the core takes
        that transfer's whole set (see R18).
      - Bench run ``config_transfer``: back-to-back writes with no events, a
-       fabric reset in mid-transfer (the bench takes the whole old or the
-       whole new set for the next event; the core now always takes the new
+       fabric reset in mid-transfer (the bench accepts the whole old or the
+       whole new set for the next event, and the core always takes the new
        one), a write during an event applied from the next event.
    * - R6
      - medium

@@ -781,3 +781,16 @@ something.
      - 0
      - die 25,675 and 32,527 um2
      - `r20_release.rst`
+   * - r20b
+     - 07148f1, working tree (sources of c151400)
+     - both levels through make, a whole sign-off each (31 and 30 passed,
+       no ``--release``), ``make checks``, ``make power-by-unit`` and
+       ``make equivalence-final``, all passed; synthesized netlists and final
+       DEFs equal to r20's by md5; ``jet_finder_eta20`` has 2,636 hold cells
+     - +28.8, +13.4
+     - 0
+     - +6.6, +6.6
+     - 0
+     - 0
+     - 56.8% and 57.0% utilization
+     - `r20_release.rst`

@@ -20,8 +20,8 @@ after a fabric reset the      the reset cleared the request while its     a fabr
 fabric takes the acknowledge  acknowledge could still come, and the       none that is up (``counter_sync``,
 of the dropped request for    fabric raised the next one before that      ``config_sync``); a commit after the reset
 its next one                  acknowledge had passed its synchronizer     waits until that handshake has closed
-a pulse of ``rst_fab_n`` with the pin set the ready register, and with    a clocked copy of the ready register,
-no fabric edge inside         ``test_mode`` high the logic was in reset   which the pin does not set, decides
+a pulse of ``rst_fab_n``      the pin set the ready register, and with    a clocked copy of the ready register,
+with no fabric edge inside    ``test_mode`` high the logic was in reset   which the pin does not set, decides
 completes a waiting COMMIT    at no edge, so the waiting COMMIT           completion; the waiting transfer ends
                               completed with the first request up         with nothing written or committed
 ``snapshot_settled_check``    it compared with the running ``clk_core``   it compares with 833 ps, the crossing's
@@ -67,3 +67,48 @@ Coverage 100% at both; mutants 29 of 30 and 28 of 30: mutant 10
 on the derivative as before. The metal-only trial had not finished when
 this record was written. Figures that rest on the SRAM views are estimates.
 The layout picture is ``r20_layout.png``.
+
+Rebuild r20b
+============
+
+The build folder of r20 and r20a did not survive, so several figures of the
+targets tables were not kept (shift hold and removal, hold cells of the
+derivative, starting utilization, SLVT share, scan chains, timing views,
+equivalence). Run r20b rebuilt both levels in the working tree of commit
+07148f1, whose sources are those of c151400, side by side at eight threads
+each: ``make signoff-level``, then ``make power-by-unit`` and ``make
+equivalence-final``. Its synthesized netlists (4298e4a9, b1127748) and final
+DEFs (710183b5, 1fb27e7b) equal r20's, and its sign-off figures equal
+r20a's.
+
+.. code-block:: text
+
+   SIGNOFF PASS jet_finder: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS jet_finder_eta20: 30 passed; not applicable: frozen, antenna, levels, faults
+   slack removal/shift/FF | 0.010108 ns (at least 0), rst_fab_n to u_fab_reset.stage2_q$_DFF_PN0_/RESETN
+   check_layout: pass: SLVT share 10.8 % of 48552 cells, limit 28 %
+   check_layout: pass: SLVT share 6.3 % of 63466 cells, limit 28 %
+   compare_models: func_ss: ... worst difference -14.9 ps (clk_core insertion); 0 outside the tolerance   (derivative)
+   eqcheck: Verdict: EQUIVALENT (exit 0), both final netlists
+   Total 47.572 mW against the reference 47.180 mW: +0.83 % (limit 2.0 %)   (derivative)
+
+``make power-by-unit`` counts 1,774 hold cells on ``jet_finder`` (161.5
+um2, 0.28 mW) and 2,636 on the derivative (244.6 um2, 0.44 mW), over the
+target of 2,454. Neither sign-off nor ``make checks`` enforces that target,
+so r20 passed with it. Against release 3.1 the derivative's hold cells grew
+in every class but register to register across two units:
+
+==================================  ===========  ===========
+class                               release 3.1  release 3.2
+==================================  ===========  ===========
+pass bus                            727          810
+ports                               133          231
+SRAM inputs                         469          646
+scan paths                          273          340
+register to register, one unit      462          579
+register to register, two units     68           30
+total                               2,132        2,636
+==================================  ===========  ===========
+
+Which part of the layout the growth follows was not traced, and no run tried
+to reduce it. The metal-only trial was not run in r20b.
